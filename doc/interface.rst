@@ -208,7 +208,7 @@ Requests meet in several places. The outcome in each case is given below.
 Timing
 ------
 
-Each core can have one request granted every two cycles, because a grant returns to its queue one cycle after it is made. Each core's queue holds four requests, so a core that sends a burst sees `req_ready` fall and its later requests wait in its queue. Eight cores together can issue four requests per clock. Each slice takes one lookup per cycle, and one updating request (opcodes 0, 1, 2 and 5) every two cycles without end, because every update also needs a write cycle of the memories.
+Each core can have one request granted every two cycles, because a grant returns to its queue one cycle after it is made. Each core's queue holds four requests, so a core that sends a burst sees `req_ready` fall and its later requests wait in its queue. Eight cores together can issue four requests per clock. Each slice takes one lookup per cycle, and one updating request (opcodes 0, 1, 2 and 5) every two cycles without end, because every update also needs a write cycle of the memories. An EVICT takes its write cycle even when its entry does not match and stays unchanged.
 
 A request is without contention when its core's queue is empty, no other request for its slice is waiting in the crossbar or in the slice, and the slice's result channel is ready. Such a request accepted in cycle 0 has its result valid at `res_data` in cycle 5. The specification's limit is 8 cycles.
 
@@ -224,7 +224,7 @@ A register access is a four-phase handshake on `cfg_clk`.
 
 1. You set `cfg_write`, `cfg_addr` and `cfg_wdata` and raise `cfg_req` in the same or a later cycle. You hold all four until `cfg_ack` is 1.
 2. The filter does the access in the `clk` domain and raises `cfg_ack`. For a read, `cfg_rdata` is valid while `cfg_ack` is 1.
-3. You lower `cfg_req`. The filter then lowers `cfg_ack`.
+3. You lower `cfg_req`. The filter then lowers `cfg_ack`, about three `cfg_clk` cycles later.
 4. You may start the next access once `cfg_ack` is 0.
 
 An access takes about five `cfg_clk` cycles from `cfg_req` to `cfg_ack` at 900 MHz on `clk`.
@@ -287,22 +287,22 @@ Other indexes read 0 and ignore writes. Bits not listed read 0.
      - overflow
      - a later lookup found a parity failure while valid was 1
 
-A lookup that finds one or more failing entries in its set logs the failing entry with the lowest index 8 x core + way, if valid is 0. If valid is already 1, it sets overflow instead.
+A lookup of any opcode that finds one or more failing entries in its set logs the failing entry with the lowest index 8 x core + way, if valid is 0. If valid is already 1, it sets overflow instead. A clear leaves the set, core and way fields at their last values.
 
-COUNT s counts the results of slice s with opcodes 0 to 4 in which some core is present only because of a parity failure or because the slice is disabled. It counts one per result, however many cores were added.
+COUNT s counts the results of slice s with opcodes 0 to 4 in which some core is present without a matching entry, that is only because of a parity failure or because the slice is disabled. It counts one per result, however many cores were added.
 
 An INJECT write to slice s arms that slice once. The next request of that slice that updates an entry (opcodes 0 to 2, or an EVICT that clears) writes the entry with its parity bit inverted, and the arm is then spent. A later lookup of that set reports the requester of the injected update as present to other cores, sets `error` and is logged.
 
 Reset
 -----
 
-Each reset must be held low for at least 4 cycles of its own clock, with both clocks running.
+Each reset must be held low for at least 4 cycles of its own clock, with both clocks running. When you assert both, also keep `rst_n` low until at least two `cfg_clk` cycles after `cfg_rst_n` has fallen, so that a request left in the register port by the power-up state is cleared before the `clk` side can act on it.
 
-`rst_n` low resets the whole `clk` domain. `req_ready`, `res_valid` and the `clk` side of the register port stay 0 while it is low, and no request or result is transferred. Requests and results in flight are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished, and rises 70 cycles after the first rising edge of `clk` at which `rst_n` is sampled 1. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
+`rst_n` low resets the whole `clk` domain. From the first rising edge of `clk` at which `rst_n` is sampled 0, `req_ready`, `res_valid` and the `clk` side of the register port are 0, and no request or result is transferred. Requests and results in flight, including a request taken at that first edge, are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished, and rises 67 cycles after the first rising edge of `clk` at which `rst_n` is sampled 1. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
 
 `cfg_rst_n` low resets only the `cfg_clk` side of the register port. `cfg_ack` is 0 while it is low and `cfg_req` is ignored. Registers keep their values and traffic goes on. A write in flight when `cfg_rst_n` falls takes effect once or not at all. You must start the next access after `cfg_rst_n` has risen.
 
-`rst_n` low during a register access holds the access until the reset ends. The access is then done once after the reset, on the reset values, and a read returns either the value before the reset or the value after it. `cfg_ack` rises as usual.
+`rst_n` low during a register access holds the access until the reset ends. The access is then done once after the reset, on the reset values, and `cfg_ack` rises as usual. A read returns either the value before the reset or the value after it. Note that a write already acknowledged, like every other register value, is lost in a later `rst_n` reset, also when the reset starts while `cfg_req` is still 1.
 
 Both resets low together reset the whole block. After both end, the first access may start in the first `cfg_clk` cycle, and it is answered once the `clk` domain has left reset.
 

@@ -1,0 +1,47 @@
+{
+  "top": "sf_slice",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_sram_64x256.sv",
+    "rtl/sf_slice_input.sv",
+    "rtl/sf_lookup.sv",
+    "rtl/sf_compare_stage.sv",
+    "rtl/sf_pub.sv",
+    "rtl/sf_port_control.sv",
+    "rtl/sf_result.sv",
+    "rtl/sf_result_queue.sv",
+    "rtl/sf_clear.sv",
+    "rtl/sf_status.sv",
+    "rtl/sf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "sf_top_tb",
+    "files": [
+      "rtl/sf_sync.sv",
+      "rtl/sf_reset.sv",
+      "rtl/sf_req_queue.sv",
+      "rtl/sf_arbiter.sv",
+      "rtl/sf_crossbar.sv",
+      "rtl/sf_regfile.sv",
+      "rtl/sf_cfg_port.sv",
+      "rtl/sf_top.sv",
+      "tb/sf_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "data": ["tests/cases/directed.vec"],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sf_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sf_slice/config.mk", "sdc": ["constraints/sf_slice.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,119 @@
+Gerfalcon-SF design review
+==========================
+
+The plan was reviewed against the requirements before any RTL was written, and its revision again, by working concrete cases through it and recomputing its budgets (rows R1 to R14, then S1 to S3). Each row gives the failing case, its severity, the fix, and the test or run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 26 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - critical
+     - Cores 0 and 1 update one set of a slice in consecutive cycles. The second lookup prepares its forward selects before the first lookup's PUB entry exists, so its merged word lacks core 0's new entry and its write erases it. A later READ_UNIQUE of the line sends no snoop to core 0.
+     - The selects prepared in the read cycle also compare against the lookup one cycle ahead and pick the slot that its entry takes at that edge.
+     - Pipeline model, started from this case. Directed test of same-set lookups in consecutive cycles, in one macro and in different macros.
+     - fixed in the plan
+   * - R2
+     - high
+     - Core 0 fills way 3 with line L2 while it still holds dirty L1 there, so core 1's READ_UNIQUE of L1 sends no snoop. An EVICT of L1 that arrives after the fill would clear L2's entry.
+     - A core names a way in a fill only after it has sent the EVICT of that way's previous line (interface rule 2). EVICT clears only on a tag match or a parity failure.
+     - Message model with the eviction window. Directed test of EVICT with a non-matching tag.
+     - fixed in the plan
+   * - R3
+     - medium
+     - One core sends six requests back to back to six slices. It issues once every two cycles, so its fifth result takes 9 cycles on an otherwise idle filter.
+     - None needed. The 8-cycle limit holds without contention, which the specification defines, and the specification states the per-core issue rate.
+     - Latency run over every core, slice and opcode. One-core burst run that reports its latencies.
+     - fixed in the specification
+   * - R4
+     - low
+     - With a PUB depth of 2, updates to four different sets of one slice in consecutive cycles stall, so stalls depend on the depth for more than same-set traffic.
+     - None needed. The specification states when the input stalls, and that one request every two cycles never stalls at any depth from 2 to 8.
+     - Burst run that counts stall cycles at the chosen depth. Workload run without a stall.
+     - fixed in the specification
+   * - R5
+     - high
+     - A gate-level run starts from all ones with ``res_ready`` low. The result queue's clock gate never opens during reset, so its valid bits stay set and a phantom result appears. Skid-buffer valid bits, the registered ``req_ready`` and the PUB valid bits fail the same way.
+     - The registered reset is ORed into every clock gate's enable.
+     - Gate-level simulation from random and all-ones starts. Four-state reset simulation. Reset test with ``res_ready`` low.
+     - fixed in the plan
+   * - R6
+     - medium-high
+     - A request offered just after ``rst_n`` rises enters its queue and waits about 65 cycles for the slice's clear, with no sign of it at the port.
+     - Each slice raises ``stat_ready`` after its clear, and every ``req_ready`` stays low until all eight have.
+     - Test of an access in the first cycle after reset, checking ``req_ready`` and the reset-to-ready time.
+     - fixed in the plan
+   * - R7
+     - medium-high
+     - A stuck macro returns an all-zero or all-ones word. With even parity both pass, so cores drop out of presence and no error is logged.
+     - Odd parity. The clear writes 0x8000 into every entry.
+     - Parity-inject test. Test that an all-zero entry reads as a parity failure.
+     - fixed in the plan
+   * - R8
+     - medium
+     - Shift constraints that hold ``scan_en`` at 1 stop the timer's clocks at the ICGs, so the flow never repairs hold on chain links into gated registers.
+     - The flow's constraints leave ``scan_en`` free. The sign-off modes set it by case analysis.
+     - Sign-off in ``shift`` at both levels. Scan shift simulation through every chain.
+     - fixed in the plan
+   * - R9
+     - high
+     - RVT clock buffers at SS give about 340 ps of top trunk and 300 ps in the slice, about 640 ps against 595 ps. An ICGx1 reaches the 60 ps transition at about 4 fF.
+     - LVT clock buffers, with 280 ps at the top and 280 ps in the slice. Each gate is sized or buffered for 60 ps.
+     - Insertion, skew and clock slew scripts on the routed design, flat, at every corner.
+     - fixed in the plan
+   * - R10
+     - high
+     - A second crossbar stage placed ahead of the arbiter makes each core's request, grant and pop loop three cycles long, so eight cores give 2.67 requests per clock.
+     - A second stage registers the grant and muxes the held head in the next cycle, so the loop stays at two cycles. LVT logic and M7 for the crossbar bus.
+     - Placed timing of the crossbar path at SS. Workload run that prints ``requests_per_clock``.
+     - fixed in the plan
+   * - R11
+     - medium
+     - One feed point for each bump on a 50 um pitch reads about 2.7% at 1.6 W/mm2, so the top alone would take about 1.7%, more than its share.
+     - Each feed is several points on the straps under a 16 um pad. The drop is split 0.4% in the slice and 1.6% at the top.
+     - Static IR sign-off at both levels with the bump feed points.
+     - fixed in the plan
+   * - R12
+     - medium
+     - Two macros stacked at each end fix the slice at about 96 um tall. With about 1,600 um2 of cells, 54% gives 150 um of width, an aspect of 1.6, so 54% and two to one cannot both hold.
+     - One row of four macros along the south edge, paired across two channels of at least 16 um, with a full-width strip above. The size follows from the first synthesis.
+     - Utilization script at floorplan. Floorplan check in CI for utilization, keep-outs, pin sides and macro orientation.
+     - fixed in the plan
+   * - R13
+     - low
+     - A 25 um column and a 190 um slice do not fit a 210 um die, and the 496 result ports need buffers.
+     - The die is the column, the slice width and a 5 um buffer strip wide, and eight slices, seven channels and two margins tall.
+     - Top floorplan, and sign-off placement and electrical checks.
+     - fixed in the plan
+   * - R14
+     - medium
+     - The parity checker can be tested only by reaching inside the design, which the testbench may not do, and the automotive safety case needs it testable in the field.
+     - An INJECT register makes the next update of a chosen slice carry inverted parity.
+     - Directed test through the register port that injects, looks up, and checks presence, ``error``, the log and the counter.
+     - fixed in the plan
+   * - S1
+     - high
+     - Core 0 holds dirty L in way 2, sends EVICT L, and keeps answering snoops until its write-back is accepted 40 cycles later. The slice invalidates the entry at once. Core 1's READ_UNIQUE of L ten cycles later finds presence zero and takes stale data from memory.
+     - A core sends EVICT only once it can no longer hit on the line and its dirty data is ordered ahead of later reads (interface rule 1). The fill rule stays (rule 2). Both are in the message model.
+     - Counterexample of the message model. Directed test of an EVICT followed by another core's READ_UNIQUE of the line.
+     - fixed in the specification
+   * - S2
+     - high
+     - Core 0's READ_UNIQUE sets its entry at lookup, long before its data arrives. Core 1's READ_UNIQUE a cycle later correctly snoops core 0, which has no copy of L yet and answers a miss. Both cores end up holding L unique.
+     - A core holds a snoop to a line whose own fill is outstanding until the fill completes (interface rule 4). The dispatch handles the results of one line in slice order (rule 5). The message model sends snoops early.
+     - Message model with early snoops. Directed test of two READ_UNIQUE of one line in successive lookups.
+     - fixed in the specification
+   * - S3
+     - high
+     - The port budgets leave out about 560 ps of clock insertion. Counted from the ``clk`` port, a result register launches at about 560 ps, and 560 + 200 + 555 = 1,315 ps misses 1,078 ps. Request data reaching a queue register at about 100 ps, against a clock arriving at 560 ps, fails hold.
+     - Port delays are referenced to the mean clock arrival at the port registers at each corner (``at_mean_arrival`` in sign-off, which adds the measured latency as a reference). The integration notes give that latency to chip integration as a clock-balancing requirement.
+     - Sign-off timing of the port paths with the mean-arrival reference at both corners.
+     - fixed in the specification
+
+Whether each covering test or run passes is shown in the testbench's report and the run records, not in this table.

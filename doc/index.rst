@@ -1,0 +1,10 @@
+Gerfalcon-SF
+============
+
+.. toctree::
+   :maxdepth: 1
+
+   spec
+   interface
+   integration
+   design_review

@@ -1,0 +1,135 @@
+// Register file
+
+module sf_regfile
+  import sf_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               port_request,
+  output logic                               port_ack,
+  input  logic                               port_write,
+  input  logic [7:0]                         port_addr,
+  input  logic [31:0]                        port_wdata,
+  output logic [31:0]                        port_rdata,
+  output logic [SLICES-1:0]                  ctl_enable,
+  output logic [SLICES-1:0]                  ctl_clear_log,
+  output logic [SLICES-1:0]                  ctl_clear_count,
+  output logic [SLICES-1:0]                  ctl_inject,
+  input  logic [SLICES-1:0]                  stat_ready,
+  input  logic [SLICES-1:0][LOG_BITS-1:0]    stat_log,
+  input  logic [SLICES-1:0][COUNT_BITS-1:0]  stat_count
+);
+
+  localparam logic [7:0] ADDR_ENABLE = 8'h00;
+  localparam logic [7:0] ADDR_INJECT = 8'h01;
+  localparam logic [7:0] ADDR_READY = 8'h02;
+  localparam logic [7:0] ADDR_LOG = 8'h08;
+  localparam logic [7:0] ADDR_COUNT = 8'h10;
+  localparam int LOG_VALID = 12;
+
+  logic request;
+  logic request_seen;
+  logic capture;
+  logic access;
+  logic write;
+  logic held_write;
+  logic [7:0] held_addr;
+  logic [31:0] held_wdata;
+  logic log_hit;
+  logic count_hit;
+  logic [2:0] slice;
+  logic [31:0] read_value;
+
+  // Synchronize the port's request
+  sf_sync u_request_sync (
+    .clk (clk),
+    .d   (port_request),
+    .q   (request)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request;
+    end
+  end
+
+  // Copy the held access into clk registers on the request's rising
+  // The copy keeps the crossing to one register stage, so that the read multiplexer over the whole stack
+  // is timed as an ordinary clk path.
+  assign capture = request & ~request_seen;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_write <= port_write;
+      held_addr <= port_addr;
+      held_wdata <= port_wdata;
+    end
+  end
+
+  // Do each access once, a cycle after the copy
+  assign access = request_seen & ~port_ack & rst_n;
+  assign write = access & held_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ack <= 1'b0;
+    end else begin
+      port_ack <= request_seen;
+    end
+  end
+
+  // Decode the slice registers
+  assign log_hit = held_addr[7:3] == ADDR_LOG[7:3];
+  assign count_hit = held_addr[7:3] == ADDR_COUNT[7:3];
+  assign slice = held_addr[2:0];
+
+  // Select the read data
+  always_comb begin
+    read_value = '0;
+    if (held_addr == ADDR_ENABLE) begin
+      read_value[SLICES-1:0] = ctl_enable;
+    end
+    if (held_addr == ADDR_READY) begin
+      read_value[SLICES-1:0] = stat_ready;
+    end
+    if (log_hit) begin
+      read_value[LOG_BITS-1:0] = stat_log[slice];
+    end
+    if (count_hit) begin
+      read_value[COUNT_BITS-1:0] = stat_count[slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      port_rdata <= read_value;
+    end
+  end
+
+  // Write the enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_enable <= '1;
+    end else if (write && held_addr == ADDR_ENABLE) begin
+      ctl_enable <= held_wdata[SLICES-1:0];
+    end
+  end
+
+  // Pulse the slice controls for one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_clear_log <= '0;
+      ctl_clear_count <= '0;
+      ctl_inject <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        ctl_clear_log[s] <= write && log_hit && slice == 3'(s) && held_wdata[LOG_VALID];
+        ctl_clear_count[s] <= write && count_hit && slice == 3'(s);
+        ctl_inject[s] <= write && held_addr == ADDR_INJECT && held_wdata[2:0] == 3'(s);
+      end
+    end
+  end
+
+endmodule

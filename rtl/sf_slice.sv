@@ -1,0 +1,318 @@
+// Snoop filter slice
+
+module sf_slice
+  import sf_pkg::*;
+#(
+  parameter int PUB_DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic [2:0]            req_core,
+  input  logic [REQ_BITS-1:0]   req_data,
+  output logic                  res_valid,
+  input  logic                  res_ready,
+  output logic [RES_BITS-1:0]   res_data,
+  input  logic                  ctl_enable,
+  input  logic                  ctl_clear_log,
+  input  logic                  ctl_clear_count,
+  input  logic                  ctl_inject,
+  output logic                  stat_ready,
+  output logic [LOG_BITS-1:0]   stat_log,
+  output logic [COUNT_BITS-1:0] stat_count,
+  input  logic                  scan_en,
+  input  logic [1:0]            scan_in,
+  output logic [1:0]            scan_out
+);
+
+  localparam int RESULT_DEPTH = 4;
+
+  logic                                slice_rst_n;
+  logic                                clearing;
+  logic [5:0]                          clear_address;
+
+  logic                                head_valid;
+  logic [2:0]                          head_core;
+  logic [ADDR_BITS-1:0]                head_line_addr;
+  logic [2:0]                          head_opcode;
+  logic [2:0]                          head_way;
+  logic [PTAG_BITS-1:0]                head_ptag;
+
+  logic                                read_issue;
+  logic                                pub_write;
+  logic [MACROS-1:0]                   sram_enable;
+  logic [MACROS-1:0]                   sram_write;
+  logic [5:0]                          sram_address;
+  logic [WORD_BITS-1:0]                sram_write_data;
+  logic [MACROS-1:0][WORD_BITS-1:0]    read_word;
+
+  logic                                stage_valid;
+  logic [2:0]                          stage_core;
+  logic [ADDR_BITS-1:0]                stage_line_addr;
+  logic [2:0]                          stage_opcode;
+  logic [PTAG_BITS-1:0]                stage_ptag;
+  logic [CORES-1:0]                    stage_others;
+  logic                                stage_disabled;
+  logic                                stage_fill;
+  logic                                stage_evict;
+  logic                                stage_may_update;
+  logic                                stage_reserved;
+  logic [MACROS-1:0]                   stage_macro;
+  logic [2*WAYS-1:0]                   stage_entry;
+  logic [MACROS-1:0][PUB_DEPTH-1:0]    stage_forward;
+  logic [MACROS-1:0]                   stage_forward_read;
+
+  logic [MACROS-1:0][PUB_DEPTH-1:0]    forward;
+  logic [MACROS-1:0]                   forward_read;
+  logic [PUB_DEPTH-1:0][WORD_BITS-1:0] pub_word;
+  logic [$clog2(PUB_DEPTH+1)-1:0]      pub_count;
+  logic                                oldest_valid;
+  logic [5:0]                          oldest_set;
+  logic [1:0]                          oldest_macro;
+  logic [WORD_BITS-1:0]                oldest_word;
+
+  logic [MACROS-1:0][WORD_BITS-1:0]    merged_word;
+  logic [CORES-1:0]                    present;
+  logic [MACROS-1:0]                   extra;
+  logic [MACROS-1:0]                   fail_any;
+  logic [MACROS-1:0][3:0]              fail_first;
+  logic [MACROS-1:0]                   requester_hit;
+
+  logic [RES_BITS-1:0]                 result;
+  logic                                event_fail;
+  logic                                event_extra;
+  logic [5:0]                          event_index;
+  logic [RESULT_DEPTH-1:0]             result_occupied;
+  logic                                result_valid;
+
+  // Register the reset again. Every clock gate also opens while it is low, because a
+  // synchronous reset cannot reach a register whose clock is stopped.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  // Tie off the scan outputs, since the chains are stitched after synthesis
+  assign scan_out = '0;
+
+  sf_clear u_clear (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .clearing(clearing),
+    .clear_address(clear_address),
+    .stat_ready(stat_ready)
+  );
+
+  sf_slice_input u_input (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(scan_en),
+    .accept(stat_ready),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_core(req_core),
+    .req_data(req_data),
+    .head_pop(read_issue),
+    .head_valid(head_valid),
+    .head_core(head_core),
+    .head_line_addr(head_line_addr),
+    .head_opcode(head_opcode),
+    .head_way(head_way),
+    .head_ptag(head_ptag)
+  );
+
+  sf_port_control #(
+    .PUB_DEPTH(PUB_DEPTH),
+    .RESULT_DEPTH(RESULT_DEPTH)
+  ) u_port_control (
+    .clearing(clearing),
+    .clear_address(clear_address),
+    .head_valid(head_valid),
+    .head_opcode(head_opcode),
+    .head_set(head_line_addr[8:3]),
+    .stage_valid(stage_valid),
+    .stage_may_update(stage_may_update),
+    .pub_count(pub_count),
+    .oldest_valid(oldest_valid),
+    .oldest_set(oldest_set),
+    .oldest_macro(oldest_macro),
+    .oldest_word(oldest_word),
+    .result_occupied(result_occupied),
+    .read_issue(read_issue),
+    .pub_write(pub_write),
+    .sram_enable(sram_enable),
+    .sram_write(sram_write),
+    .sram_address(sram_address),
+    .sram_write_data(sram_write_data)
+  );
+
+  // Hold cores 2m and 2m+1 in macro m
+  sf_sram_64x256 u_sram_0 (
+    .clk(clk),
+    .enable(sram_enable[0]),
+    .write(sram_write[0]),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(read_word[0])
+  );
+
+  sf_sram_64x256 u_sram_1 (
+    .clk(clk),
+    .enable(sram_enable[1]),
+    .write(sram_write[1]),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(read_word[1])
+  );
+
+  sf_sram_64x256 u_sram_2 (
+    .clk(clk),
+    .enable(sram_enable[2]),
+    .write(sram_write[2]),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(read_word[2])
+  );
+
+  sf_sram_64x256 u_sram_3 (
+    .clk(clk),
+    .enable(sram_enable[3]),
+    .write(sram_write[3]),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(read_word[3])
+  );
+
+  sf_compare_stage #(
+    .PUB_DEPTH(PUB_DEPTH)
+  ) u_compare_stage (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(scan_en),
+    .read_issue(read_issue),
+    .ctl_enable(ctl_enable),
+    .head_core(head_core),
+    .head_line_addr(head_line_addr),
+    .head_opcode(head_opcode),
+    .head_way(head_way),
+    .head_ptag(head_ptag),
+    .forward(forward),
+    .forward_read(forward_read),
+    .stage_valid(stage_valid),
+    .stage_core(stage_core),
+    .stage_line_addr(stage_line_addr),
+    .stage_opcode(stage_opcode),
+    .stage_ptag(stage_ptag),
+    .stage_others(stage_others),
+    .stage_disabled(stage_disabled),
+    .stage_fill(stage_fill),
+    .stage_evict(stage_evict),
+    .stage_may_update(stage_may_update),
+    .stage_reserved(stage_reserved),
+    .stage_macro(stage_macro),
+    .stage_entry(stage_entry),
+    .stage_forward(stage_forward),
+    .stage_forward_read(stage_forward_read)
+  );
+
+  sf_pub #(
+    .PUB_DEPTH(PUB_DEPTH)
+  ) u_pub (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(scan_en),
+    .ctl_inject(ctl_inject),
+    .head_set(head_line_addr[8:3]),
+    .stage_valid(stage_valid),
+    .stage_fill(stage_fill),
+    .stage_evict(stage_evict),
+    .stage_may_update(stage_may_update),
+    .stage_macro_index(stage_core[2:1]),
+    .stage_set(stage_line_addr[8:3]),
+    .stage_ptag(stage_ptag),
+    .stage_macro(stage_macro),
+    .stage_entry(stage_entry),
+    .merged_word(merged_word),
+    .requester_hit(requester_hit),
+    .pub_write(pub_write),
+    .forward(forward),
+    .forward_read(forward_read),
+    .pub_word(pub_word),
+    .pub_count(pub_count),
+    .oldest_valid(oldest_valid),
+    .oldest_set(oldest_set),
+    .oldest_macro(oldest_macro),
+    .oldest_word(oldest_word)
+  );
+
+  // Look up each macro's word beside it
+  for (genvar m = 0; m < MACROS; m++) begin : g_lookup
+    sf_lookup #(
+      .PUB_DEPTH(PUB_DEPTH)
+    ) u_lookup (
+      .read_word(read_word[m]),
+      .pub_word(pub_word),
+      .forward(stage_forward[m]),
+      .forward_read(stage_forward_read[m]),
+      .ptag(stage_ptag),
+      .others(stage_others[2*m +: 2]),
+      .disabled(stage_disabled),
+      .requester(stage_macro[m]),
+      .entry_select(stage_entry),
+      .merged_word(merged_word[m]),
+      .present(present[2*m +: 2]),
+      .extra(extra[m]),
+      .fail_any(fail_any[m]),
+      .fail_first(fail_first[m]),
+      .requester_hit(requester_hit[m])
+    );
+  end
+
+  sf_result u_result (
+    .stage_valid(stage_valid),
+    .stage_line_addr(stage_line_addr),
+    .stage_core(stage_core),
+    .stage_opcode(stage_opcode),
+    .stage_reserved(stage_reserved),
+    .present(present),
+    .extra(extra),
+    .fail_any(fail_any),
+    .fail_first(fail_first),
+    .result(result),
+    .event_fail(event_fail),
+    .event_extra(event_extra),
+    .event_index(event_index)
+  );
+
+  sf_result_queue #(
+    .DEPTH(RESULT_DEPTH)
+  ) u_result_queue (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(scan_en),
+    .push(stage_valid),
+    .push_data(result),
+    .occupied(result_occupied),
+    .res_valid(result_valid),
+    .res_ready(res_ready),
+    .res_data(res_data)
+  );
+
+  // Drop res_valid at the edge that first samples the reset low, one edge before the queue's
+  // own reset acts, so that no result is offered while the slice is in reset.
+  assign res_valid = result_valid & rst_n;
+
+  sf_status u_status (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .event_fail(event_fail),
+    .event_extra(event_extra),
+    .event_set(stage_line_addr[8:3]),
+    .event_index(event_index),
+    .ctl_clear_log(ctl_clear_log),
+    .ctl_clear_count(ctl_clear_count),
+    .stat_log(stat_log),
+    .stat_count(stat_count)
+  );
+
+endmodule
