@@ -16,8 +16,18 @@
     "rtl/sf_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sf_top_tb",
     "files": [
@@ -32,16 +42,44 @@
       "tb/sf_top_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_slice_0",
-    "data": ["tests/cases/directed.vec"],
+    "instance": "dut.g_slice[0].u_slice",
+    "data": [
+      "tests/cases/directed.vec"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=sameset",
+      "+test=evict",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=counter",
+      "+test=reset",
+      "+test=random",
+      "+test=directed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sf_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sf_slice/config.mk", "sdc": ["constraints/sf_slice.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sf_slice/config.mk",
+    "sdc": [
+      "constraints/sf_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

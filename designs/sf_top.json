@@ -58,7 +58,20 @@
       "tests/cases/directed.vec"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=sameset",
+      "+test=evict",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=counter",
+      "+test=reset",
+      "+test=random",
+      "+test=directed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sf_model.py",

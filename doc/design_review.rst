@@ -115,5 +115,29 @@ The plan was reviewed against the requirements before any RTL was written, and i
      - Port delays are referenced to the mean clock arrival at the port registers at each corner (``at_mean_arrival`` in sign-off, which adds the measured latency as a reference). The integration notes give that latency to chip integration as a clock-balancing requirement.
      - Sign-off timing of the port paths with the mean-arrival reference at both corners.
      - fixed in the specification
+   * - P1
+     - high
+     - Placed slice, first trial. The forward selects of the read stage waited for the compare of the lookup ahead, because an EVICT that misses loads no buffer slot. The path from the select registers through the compare back to them missed by 155 ps at SS.
+     - Every EVICT takes a buffer slot and a write cycle, and one that does not match writes its word back unchanged. The selects no longer depend on the compare.
+     - Placed slice timing at SS. Testbench runs ``sameset`` and ``evict``.
+     - fixed in the design
+   * - P2
+     - high
+     - Placed slice, second trial. The new entry was put into the 256-bit merged word before the buffer slot, so the compare that decides an EVICT reached all 256 data inputs of every slot. The worst path missed by 266 ps.
+     - A slot holds the merged word, the new entry, its position and an insert bit, and puts the entry in at its output, where the word has time to spare. Only the insert bit waits for the compare.
+     - Placed slice timing at SS. Testbench runs ``sameset``, ``evict``, ``random`` and ``directed``.
+     - fixed in the design
+   * - P3
+     - high
+     - Placed top, first trial. The slice gated ``res_valid`` with the top's reset register, so a path ran from the west column through each slice to the east ports with 555 ps of output delay, and missed by 384 ps.
+     - The result queue takes its reset from the top's reset register, one edge ahead of the rest of the slice, and ``res_valid`` comes straight from a flop. ``res_valid`` now falls at the second edge that samples ``rst_n`` low, which the interface states.
+     - Placed top timing at SS. Testbench run ``reset``.
+     - fixed in the design
+   * - P4
+     - medium
+     - Placed top, first trial. The register file decoded the address held on the ``cfg_clk`` side directly, so the read multiplexer over the whole stack lay inside the 1 ns crossing bound, and missed by 410 ps.
+     - The ``clk`` side copies the held access into its own registers when the synchronized request rises and does the access a cycle later. Only one register stage lies inside the bound.
+     - Placed top timing at SS. Testbench runs ``registers`` and ``reset``.
+     - fixed in the design
 
 Whether each covering test or run passes is shown in the testbench's report and the run records, not in this table.

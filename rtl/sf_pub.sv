@@ -44,11 +44,11 @@ module sf_pub
   logic                               inject_armed;
   logic                               load_update;
   logic                               entry_update;
+  logic                               evict_clears;
   logic [PUB_DEPTH-1:0]               load_slot;
   logic [ENTRY_BITS-1:0]              base_entry;
   logic [ENTRY_BITS-1:0]              new_entry;
   logic [WORD_BITS-1:0]               requester_word;
-  logic [WORD_BITS-1:0]               new_word;
   logic [PUB_DEPTH-1:0]               slot_clk;
 
   // Step a pointer around the ring
@@ -113,21 +113,21 @@ module sf_pub
   end
 
   // Build the new entry
-  // An EVICT whose entry does not match writes its word back unchanged and leaves the inject armed.
+  // A slot keeps the merged word and the new entry apart and puts the entry in at its output, where the
+  // word has time to spare. Only the slot's insert bit waits for the compare, which decides an EVICT. An
+  // EVICT whose entry does not match writes its word back unchanged and leaves the inject armed.
   assign load_update = stage_valid & stage_may_update;
-  assign entry_update = stage_valid & (stage_fill | (stage_evict & |requester_hit));
+  assign evict_clears = stage_evict & |requester_hit;
+  assign entry_update = stage_valid & (stage_fill | evict_clears);
 
   assign base_entry = stage_fill ? valid_entry(stage_ptag) : ENTRY_CLEAR;
   assign new_entry = base_entry ^ {inject_armed, {(ENTRY_BITS - 1){1'b0}}};
 
-  // Put the new entry into the requester's merged word
+  // Take the requester's merged word
   always_comb begin
     requester_word = '0;
     for (int m = 0; m < MACROS; m++) begin
       requester_word = requester_word | ({WORD_BITS{stage_macro[m]}} & merged_word[m]);
-    end
-    for (int e = 0; e < 2 * WAYS; e++) begin
-      new_word[ENTRY_BITS*e +: ENTRY_BITS] = stage_entry[e] & entry_update ? new_entry : requester_word[ENTRY_BITS*e +: ENTRY_BITS];
     end
   end
 
@@ -170,16 +170,32 @@ module sf_pub
     logic [5:0]           slot_set;
     logic [1:0]           slot_macro;
     logic [WORD_BITS-1:0] slot_word;
+    logic [2*WAYS-1:0]    slot_position;
+    logic [ENTRY_BITS-1:0] slot_entry;
+    logic                 slot_insert;
 
     always_ff @(posedge slot_clk[k]) begin
       slot_set <= stage_set;
       slot_macro <= stage_macro_index;
-      slot_word <= new_word;
+      slot_word <= requester_word;
+      slot_position <= stage_entry;
+      slot_entry <= new_entry;
+      slot_insert <= stage_fill | evict_clears;
+    end
+
+    // Put the new entry into the held word
+    always_comb begin
+      for (int e = 0; e < 2 * WAYS; e++) begin
+        if (slot_insert && slot_position[e]) begin
+          pub_word[k][ENTRY_BITS*e +: ENTRY_BITS] = slot_entry;
+        end else begin
+          pub_word[k][ENTRY_BITS*e +: ENTRY_BITS] = slot_word[ENTRY_BITS*e +: ENTRY_BITS];
+        end
+      end
     end
 
     assign pub_set[k] = slot_set;
     assign pub_macro[k] = slot_macro;
-    assign pub_word[k] = slot_word;
   end
 
   // Count the held updates

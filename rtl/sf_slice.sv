@@ -84,7 +84,6 @@ module sf_slice
   logic                                event_extra;
   logic [5:0]                          event_index;
   logic [RESULT_DEPTH-1:0]             result_occupied;
-  logic                                result_valid;
 
   // Register the reset again. Every clock gate also opens while it is low, because a
   // synchronous reset cannot reach a register whose clock is stopped.
@@ -284,23 +283,21 @@ module sf_slice
     .event_index(event_index)
   );
 
+  // Reset the result queue from the top's reset register, one edge ahead of the rest of the slice,
+  // so that res_valid falls without a gate between the reset and the port.
   sf_result_queue #(
     .DEPTH(RESULT_DEPTH)
   ) u_result_queue (
     .clk(clk),
-    .rst_n(slice_rst_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .push(stage_valid),
     .push_data(result),
     .occupied(result_occupied),
-    .res_valid(result_valid),
+    .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data)
   );
-
-  // Drop res_valid at the edge that first samples the reset low, one edge before the queue's
-  // own reset acts, so that no result is offered while the slice is in reset.
-  assign res_valid = result_valid & rst_n;
 
   sf_status u_status (
     .clk(clk),

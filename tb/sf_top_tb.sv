@@ -1,0 +1,2121 @@
+// Gerfalcon-SF top-level testbench
+
+`timescale 1ns/1ps
+
+module sf_top_tb;
+
+  // Request opcodes
+  localparam logic [2:0] READ_SHARED = 3'd0;
+  localparam logic [2:0] READ_UNIQUE = 3'd1;
+  localparam logic [2:0] CLEAN_UNIQUE = 3'd2;
+  localparam logic [2:0] READ_ONCE = 3'd3;
+  localparam logic [2:0] WRITE_UNIQUE = 3'd4;
+  localparam logic [2:0] EVICT = 3'd5;
+
+  // Snoop commands
+  localparam logic [2:0] SNOOP_NONE = 3'd0;
+  localparam logic [2:0] SNOOP_SHARED = 3'd1;
+  localparam logic [2:0] SNOOP_INVALIDATE = 3'd2;
+  localparam logic [2:0] SNOOP_ONCE = 3'd3;
+
+  // Register indexes
+  localparam logic [7:0] REG_ENABLE = 8'h00;
+  localparam logic [7:0] REG_INJECT = 8'h01;
+  localparam logic [7:0] REG_READY = 8'h02;
+  localparam logic [7:0] REG_LOG = 8'h08;
+  localparam logic [7:0] REG_COUNT = 8'h10;
+
+  // Interface figures
+  localparam int LATENCY_CYCLES = 5;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int READY_CYCLES = 67;
+
+  // req_ready rises at the 67th edge after the first edge with rst_n high,
+  // so the earliest transfer is one edge later.
+  localparam int READY_TRANSFER = READY_CYCLES + 1;
+  localparam int RESET_CYCLES = 4;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int PUB_DEPTH = 4;
+  localparam int COUNT_MAX = 65535;
+
+  // A transfer at the first edge of a reset is lost or not, so outputs are
+  // judged from the second edge on.
+  localparam int RESET_SETTLE = 1;
+  localparam int CFG_RESET_SETTLE = 2;
+
+  // Bench limits
+  localparam int CFG_TIMEOUT = 40;
+  localparam int ERROR_LIMIT = 20;
+
+  // Input modes
+  localparam int MODE_RANDOM = 0;
+  localparam int MODE_RESET = 1;
+  localparam int MODE_RUN = 2;
+
+  // Traffic profiles
+  localparam int TRAFFIC_RANDOM = 0;
+  localparam int TRAFFIC_WORKLOAD = 1;
+  localparam int TRAFFIC_SATURATE = 2;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [7:0] req_valid = 8'h00;
+  logic [7:0] req_ready;
+  logic [383:0] req_data = '0;
+  logic [7:0] res_valid;
+  logic [7:0] res_ready = 8'h00;
+  logic [479:0] res_data;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b1;
+  logic cfg_req = 1'b0;
+  logic cfg_ack;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = 8'h00;
+  logic [31:0] cfg_wdata = 32'h0;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'h0;
+  logic [19:0] scan_out;
+
+  sf_top dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .cfg_clk (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data (req_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data (res_data),
+    .cfg_req (cfg_req),
+    .cfg_ack (cfg_ack),
+    .cfg_write (cfg_write),
+    .cfg_addr (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // Clocks
+  real clk_period = 1.111;
+  real cfg_period = 10.0;
+  real cfg_offset = 2.7;
+  real cfg_stretch = 0.0;
+
+  initial begin
+    real high_time;
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.111;
+    end
+    high_time = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - high_time);
+      clk = 1'b1;
+      #(high_time);
+      clk = 1'b0;
+    end
+  end
+
+  // The stretch moves cfg_clk against clk once, so that reset tests meet
+  // the register transfer at many phases.
+  initial begin
+    #(cfg_offset);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period / 2.0 + cfg_stretch);
+      cfg_stretch = 0.0;
+    end
+  end
+
+  // Run state
+  string test_name = "";
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  int errors = 0;
+  int input_mode = MODE_RANDOM;
+  bit armed = 1'b0;
+  bit judging = 1'b0;
+  int reset_edges = 0;
+  longint reset_start = 0;
+  longint reset_release = 0;
+  bit ready_wait = 1'b0;
+  int ready_delay = 0;
+  int reset_count = 0;
+
+  // Entries by slice, set, core and way
+  logic [15:0] entries [8][64][8][8];
+
+  // Outstanding requests per slice and core
+  typedef struct {
+    logic [47:0] request;
+    longint accepted;
+  } pending_t;
+
+  pending_t pending [8][8][$];
+  int outstanding = 0;
+  int slice_outstanding [8];
+  int slice_returned [8];
+
+  // Register model
+  typedef struct {
+    longint start;
+    longint ack;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+  } window_t;
+
+  window_t enable_windows [$];
+  logic [7:0] enable_base = 8'hFF;
+  logic [7:0] enable_value = 8'hFF;
+  bit inject_armed [8];
+  bit log_valid [8];
+  bit log_overflow [8];
+  logic [5:0] log_set [8];
+  logic [2:0] log_core [8];
+  logic [2:0] log_way [8];
+  int count_model [8];
+  longint count_events [8];
+
+  // Statistics
+  longint accepted_total = 0;
+  longint last_progress = 0;
+  longint results_total = 0;
+  int latency_max = 0;
+  bit record_results = 1'b0;
+  longint result_cycles [8][$];
+  int result_latencies [8][$];
+  int result_cores [8][$];
+  longint last_accept [8];
+
+  // Result channel watch
+  bit held_valid [8];
+  logic [59:0] held_result [8];
+
+  // Request offers
+  typedef struct {
+    logic [47:0] request;
+    int order;
+  } offer_t;
+
+  offer_t offers [8][$];
+  bit offering [8];
+  int valid_percent = 100;
+  int ready_percent [8];
+  int ready_period = 0;
+
+  // Background traffic
+  bit traffic_on = 1'b0;
+  int traffic_profile = TRAFFIC_RANDOM;
+  int traffic_backlog = 2;
+  int workload_step [8];
+  int set_pool [4];
+  logic [32:0] tag_pool [8];
+  int saturate_slices [2];
+
+  // Reference vector results
+  logic [59:0] expected_results [8][$];
+  bit vectors_active = 1'b0;
+
+  // Register port state
+  bit cfg_armed = 1'b0;
+  bit cfg_judging = 1'b0;
+  bit cfg_abort = 1'b0;
+  bit cfg_busy = 1'b0;
+  int cfg_reset_edges = 0;
+  int cfg_after_reset = 0;
+  int clk_reset_cfg_edges = 0;
+  bit cfg_ack_prev = 1'b0;
+  bit cfg_req_prev = 1'b0;
+  logic [31:0] cfg_rdata_prev = 32'h0;
+  bit rst_n_quiet = 1'b0;
+  longint cfg_started = 0;
+  longint cfg_acked = 0;
+  longint cfg_finished = 0;
+  bit cfg_write_pending = 1'b0;
+  bit cfg_reset_caught = 1'b0;
+  longint cfg_reset_cycle = 0;
+  realtime ack_rise_time = 0.0;
+  realtime cfg_started_time = 0.0;
+  realtime rst_fall_time = 0.0;
+  realtime rst_rise_time = 0.0;
+  longint cfg_write_started = 0;
+  logic [7:0] cfg_index_pending = 8'h00;
+  logic [31:0] cfg_data_pending = 32'h0;
+
+  // Report a failure
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("bench: %0d requests, %0d results, %0d cycles, %0d errors", accepted_total, results_total, cycle, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Field helpers
+  function automatic logic [13:0] partial_tag(logic [41:0] line);
+    logic [32:0] tag;
+    tag = line[41:9];
+    return tag[13:0] ^ tag[27:14] ^ {9'b0, tag[32:28]};
+  endfunction
+
+  function automatic logic [15:0] make_entry(logic [13:0] tag);
+    logic [14:0] body;
+    body = {1'b1, tag};
+    return {~(^body), body};
+  endfunction
+
+  function automatic logic [41:0] make_line(int slice, int set, logic [32:0] tag);
+    return {tag, 6'(set), 3'(slice)};
+  endfunction
+
+  function automatic logic [47:0] make_request(logic [41:0] line, logic [2:0] opcode, logic [2:0] way);
+    return {line, opcode, way};
+  endfunction
+
+  function automatic int slice_of(logic [47:0] request);
+    return int'(request[8:6]);
+  endfunction
+
+  function automatic logic [32:0] alias_tag(logic [32:0] tag, int variant);
+    case (variant % 3)
+      0: return tag ^ 33'h0_0000_4001;
+      1: return tag ^ 33'h1_0000_0001;
+      default: return tag ^ 33'h0_1000_4000;
+    endcase
+  endfunction
+
+  function automatic logic [32:0] random_tag();
+    return {1'($urandom), $urandom};
+  endfunction
+
+  function automatic logic [47:0] random_bits48();
+    return {16'($urandom), $urandom};
+  endfunction
+
+  function automatic logic [2:0] snoop_for(logic [2:0] opcode);
+    case (opcode)
+      READ_SHARED: return SNOOP_SHARED;
+      READ_UNIQUE: return SNOOP_INVALIDATE;
+      CLEAN_UNIQUE: return SNOOP_INVALIDATE;
+      READ_ONCE: return SNOOP_ONCE;
+      WRITE_UNIQUE: return SNOOP_INVALIDATE;
+      default: return SNOOP_NONE;
+    endcase
+  endfunction
+
+  // Expected register values
+  function automatic logic [31:0] log_word(int slice);
+    return {18'b0, log_overflow[slice], log_valid[slice], log_way[slice], log_core[slice], log_set[slice]};
+  endfunction
+
+  function automatic logic [31:0] register_expected(logic [7:0] index);
+    if (index == REG_ENABLE) return {24'b0, enable_value};
+    if (index == REG_READY) return 32'h0000_00FF;
+    if (index >= REG_LOG && index < REG_LOG + 8) return log_word(index - REG_LOG);
+    if (index >= REG_COUNT && index < REG_COUNT + 8) return 32'(count_model[index - REG_COUNT]);
+    return 32'h0;
+  endfunction
+
+  function automatic void clear_model();
+    for (int s = 0; s < 8; s++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int c = 0; c < 8; c++) begin
+          for (int w = 0; w < 8; w++) begin
+            entries[s][set][c][w] = 16'h8000;
+          end
+        end
+      end
+      for (int c = 0; c < 8; c++) begin
+        pending[s][c].delete();
+      end
+      slice_outstanding[s] = 0;
+      slice_returned[s] = 0;
+      held_valid[s] = 1'b0;
+      inject_armed[s] = 1'b0;
+      log_valid[s] = 1'b0;
+      log_overflow[s] = 1'b0;
+      log_set[s] = 6'h0;
+      log_core[s] = 3'h0;
+      log_way[s] = 3'h0;
+      count_model[s] = 0;
+      count_events[s] = 0;
+      expected_results[s].delete();
+    end
+    for (int q = 0; q < 8; q++) begin
+      offers[q].delete();
+      offering[q] = 1'b0;
+    end
+    outstanding = 0;
+    enable_windows.delete();
+    enable_base = 8'hFF;
+    enable_value = 8'hFF;
+
+    // A register write caught by the reset is done again afterwards.
+    if (cfg_busy && cfg_write_pending && cfg_index_pending == REG_ENABLE) begin
+      enable_windows.push_back('{cycle, -1, 8'hFF, cfg_data_pending[7:0]});
+      cfg_reset_caught = 1'b1;
+    end
+  endfunction
+
+  // Return the enable settings that a lookup may have seen, with bit 1 for
+  // enabled and bit 0 for disabled.
+  function automatic logic [1:0] enable_options(int slice, longint from, longint to);
+    logic value;
+    logic [1:0] options;
+    value = enable_base[slice];
+    options = 2'b00;
+    foreach (enable_windows[i]) begin
+      longint ack;
+      ack = enable_windows[i].ack < 0 ? to + 1 : enable_windows[i].ack;
+      if (ack < from) begin
+        value = enable_windows[i].new_value[slice];
+      end else if (enable_windows[i].start <= to) begin
+        options[enable_windows[i].old_value[slice] ? 1 : 0] = 1'b1;
+        options[enable_windows[i].new_value[slice] ? 1 : 0] = 1'b1;
+        value = enable_windows[i].new_value[slice];
+      end
+    end
+    options[value ? 1 : 0] = 1'b1;
+    return options;
+  endfunction
+
+  function automatic void open_enable_window(logic [7:0] value);
+    enable_windows.push_back('{cycle, -1, enable_value, value});
+  endfunction
+
+  function automatic void close_enable_window(logic [7:0] value);
+    if (enable_windows.size() > 0 && enable_windows[enable_windows.size() - 1].ack < 0) begin
+      enable_windows[enable_windows.size() - 1].ack = cycle;
+      enable_windows[enable_windows.size() - 1].new_value = value;
+    end else if (value != enable_value) begin
+      enable_windows.push_back('{cycle, cycle, enable_value, value});
+    end
+    enable_value = value;
+
+    // Fold old windows into the base once no request can still see them.
+    while (enable_windows.size() > 32 && enable_windows[0].ack >= 0 && enable_windows[0].ack < cycle - 100000) begin
+      enable_base = enable_windows[0].new_value;
+      void'(enable_windows.pop_front());
+    end
+  endfunction
+
+  // Check one result
+  function automatic void process_result(int slice, logic [59:0] result);
+    pending_t item;
+    logic [41:0] line;
+    logic [2:0] core;
+    logic [2:0] opcode;
+    logic [2:0] way;
+    logic [5:0] set;
+    logic [13:0] tag;
+    logic [7:0] matched;
+    logic [7:0] failing;
+    logic [7:0] others;
+    logic [7:0] expected_presence;
+    logic [2:0] expected_snoop;
+    logic expected_error;
+    logic [1:0] options;
+    logic [15:0] own;
+    bit any_failure;
+    int first_failure;
+    int latency;
+
+    core = result[17:15];
+    if (pending[slice][core].size() == 0) begin
+      fail($sformatf("slice %0d returned %h for core %0d, which has no request outstanding there", slice, result, core));
+      return;
+    end
+    item = pending[slice][core].pop_front();
+    outstanding--;
+    slice_outstanding[slice]--;
+    slice_returned[slice]++;
+    results_total++;
+    last_progress = cycle;
+    line = item.request[47:6];
+    opcode = item.request[5:3];
+    way = item.request[2:0];
+    latency = int'(cycle - item.accepted);
+    if (latency > latency_max) latency_max = latency;
+    if (record_results) begin
+      result_cycles[slice].push_back(cycle);
+      result_latencies[slice].push_back(latency);
+      result_cores[slice].push_back(int'(core));
+    end
+
+    if (result[59:18] != line || result[14:12] != opcode) begin
+      fail($sformatf("slice %0d core %0d: result %h names line %h opcode %0d, expected line %h opcode %0d accepted at cycle %0d",
+                     slice, core, result, result[59:18], result[14:12], line, opcode, item.accepted));
+      return;
+    end
+
+    if (vectors_active) begin
+      if (expected_results[slice].size() == 0) begin
+        fail($sformatf("slice %0d: result %h beyond the reference vectors", slice, result));
+      end else begin
+        logic [59:0] reference;
+        reference = expected_results[slice].pop_front();
+        if (result != reference) begin
+          fail($sformatf("slice %0d: result %h, reference vector %h", slice, result, reference));
+        end
+      end
+    end
+
+    // Scan the set
+    set = line[8:3];
+    tag = partial_tag(line);
+    matched = 8'h00;
+    failing = 8'h00;
+    any_failure = 1'b0;
+    first_failure = -1;
+    for (int c = 0; c < 8; c++) begin
+      for (int w = 0; w < 8; w++) begin
+        logic [15:0] entry;
+        entry = entries[slice][set][c][w];
+        if (!(^entry)) begin
+          failing[c] = 1'b1;
+          any_failure = 1'b1;
+          if (first_failure < 0) first_failure = 8 * c + w;
+        end else if (entry[14] && entry[13:0] == tag) begin
+          matched[c] = 1'b1;
+        end
+      end
+    end
+    others = ~(8'h01 << core);
+
+    // Build the expected answer
+    if (opcode >= 3'd6) begin
+      expected_presence = 8'h00;
+      expected_error = 1'b1;
+    end else if (opcode == EVICT) begin
+      expected_presence = 8'h00;
+      expected_error = any_failure;
+    end else begin
+      options = enable_options(slice, item.accepted, cycle);
+      expected_presence = (matched | failing) & others;
+      if (options == 2'b01 || (options == 2'b11 && result[11:4] == others)) begin
+        expected_presence = others;
+      end
+      expected_error = any_failure;
+    end
+    expected_snoop = expected_presence != 8'h00 ? snoop_for(opcode) : SNOOP_NONE;
+    if (result[11:4] != expected_presence || result[3:1] != expected_snoop || result[0] != expected_error) begin
+      fail($sformatf("slice %0d core %0d line %h opcode %0d way %0d: presence %b snoop %0d error %0d, expected presence %b snoop %0d error %0d (matched %b, parity failures %b, enable options %b)",
+                     slice, core, line, opcode, way, result[11:4], result[3:1], result[0],
+                     expected_presence, expected_snoop, expected_error, matched, failing,
+                     opcode <= WRITE_UNIQUE ? options : 2'b10));
+    end
+
+    // Count the extra snoop
+    if (opcode <= WRITE_UNIQUE && (expected_presence & ~matched) != 8'h00) begin
+      count_events[slice]++;
+      if (count_model[slice] < COUNT_MAX) count_model[slice]++;
+    end
+
+    // Log the parity failure
+    if (any_failure) begin
+      if (!log_valid[slice]) begin
+        log_valid[slice] = 1'b1;
+        log_set[slice] = set;
+        log_core[slice] = 3'(first_failure / 8);
+        log_way[slice] = 3'(first_failure % 8);
+      end else begin
+        log_overflow[slice] = 1'b1;
+      end
+    end
+
+    // Update the requester's entry
+    own = entries[slice][set][core][way];
+    if (opcode <= CLEAN_UNIQUE) begin
+      entries[slice][set][core][way] = make_entry(tag) ^ {inject_armed[slice], 15'h0};
+      inject_armed[slice] = 1'b0;
+    end else if (opcode == EVICT) begin
+      if (!(^own) || (own[14] && own[13:0] == tag)) begin
+        entries[slice][set][core][way] = inject_armed[slice] ? 16'h0000 : 16'h8000;
+        inject_armed[slice] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Watch rst_n
+  function automatic void watch_reset();
+    if (!rst_n) begin
+      reset_edges++;
+      if (armed && reset_edges == 1) begin
+        reset_start = cycle;
+        clear_model();
+      end
+      if (armed && reset_edges > RESET_SETTLE) begin
+        judging = 1'b1;
+        if (req_ready != 8'h00) fail($sformatf("req_ready %b during rst_n", req_ready));
+        if (res_valid != 8'h00) fail($sformatf("res_valid %b during rst_n", res_valid));
+      end
+    end else begin
+      if (reset_edges > 0 && judging) begin
+        reset_release = cycle;
+        ready_wait = 1'b1;
+        reset_count++;
+      end
+      reset_edges = 0;
+      if (ready_wait) begin
+        int since;
+        since = int'(cycle - reset_release);
+        if (req_ready == 8'hFF) begin
+          ready_delay = since - 1;
+          ready_wait = 1'b0;
+          if (since != READY_TRANSFER) begin
+            fail($sformatf("req_ready rose %0d cycles after the reset ended, expected %0d", since - 1, READY_CYCLES));
+          end
+        end else if (req_ready != 8'h00) begin
+          fail($sformatf("req_ready %b %0d cycles after the reset ended, expected all low or all high", req_ready, since));
+          ready_wait = 1'b0;
+        end else if (since > 20 * READY_CYCLES) begin
+          fail($sformatf("req_ready still low %0d cycles after the reset ended", since));
+          ready_wait = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Watch the result channels
+  function automatic void watch_results();
+    for (int s = 0; s < 8; s++) begin
+      logic [59:0] result;
+      result = res_data[60 * s +: 60];
+      if (held_valid[s]) begin
+        if (!res_valid[s]) begin
+          fail($sformatf("slice %0d dropped res_valid while res_ready was low", s));
+        end else if (result != held_result[s]) begin
+          fail($sformatf("slice %0d changed res_data from %h to %h while res_ready was low", s, held_result[s], result));
+        end
+      end
+      if (res_valid[s] && slice_outstanding[s] == 0) begin
+        fail($sformatf("slice %0d shows result %h with no request outstanding", s, result));
+      end else if (res_valid[s] && res_ready[s]) begin
+        process_result(s, result);
+      end
+      held_valid[s] = res_valid[s] && !res_ready[s];
+      held_result[s] = result;
+    end
+  endfunction
+
+  // Record accepted requests
+  function automatic void watch_requests();
+    for (int q = 0; q < 8; q++) begin
+      if (req_valid[q] && req_ready[q]) begin
+        logic [47:0] request;
+        int slice;
+        request = req_data[48 * q +: 48];
+        slice = slice_of(request);
+        pending[slice][q].push_back('{request, cycle});
+        outstanding++;
+        slice_outstanding[slice]++;
+        accepted_total++;
+        last_progress = cycle;
+        last_accept[q] = cycle;
+        if (offering[q]) begin
+          void'(offers[q].pop_front());
+          offering[q] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit offer_allowed(int core);
+    int order;
+    order = offers[core][0].order;
+    if (order >= 0 && slice_returned[slice_of(offers[core][0].request)] != order) return 1'b0;
+    return valid_percent >= 100 || $urandom_range(99) < valid_percent;
+  endfunction
+
+  // Watch outputs, then drive inputs
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    watch_reset();
+    if (judging && rst_n) begin
+      watch_results();
+      watch_requests();
+    end
+    if (!bench_idle() && cycle - last_progress > 30000) begin
+      fail($sformatf("no progress for 30000 cycles: %0d requests outstanding, req_ready %b, res_valid %b", outstanding, req_ready, res_valid));
+      finish_run();
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+
+    for (int q = 0; q < 8; q++) begin
+      if (input_mode != MODE_RUN) begin
+        req_valid[q] <= 1'($urandom);
+        req_data[48 * q +: 48] <= random_bits48();
+      end else if (offering[q]) begin
+        req_valid[q] <= 1'b1;
+      end else if (offers[q].size() > 0 && offer_allowed(q)) begin
+        offering[q] = 1'b1;
+        req_valid[q] <= 1'b1;
+        req_data[48 * q +: 48] <= offers[q][0].request;
+      end else begin
+        req_valid[q] <= 1'b0;
+        req_data[48 * q +: 48] <= random_bits48();
+      end
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      if (input_mode == MODE_RANDOM) begin
+        res_ready[s] <= 1'($urandom);
+      end else if (input_mode == MODE_RESET) begin
+        res_ready[s] <= 1'b0;
+      end else if (ready_period > 0) begin
+        res_ready[s] <= ((cycle + longint'(s)) / longint'(ready_period)) % 2 == 0;
+      end else begin
+        res_ready[s] <= ready_percent[s] >= 100 || $urandom_range(99) < ready_percent[s];
+      end
+    end
+
+    if (input_mode == MODE_RANDOM) begin
+      scan_en <= 1'($urandom);
+      scan_in <= 20'($urandom);
+    end else begin
+      scan_en <= 1'b0;
+      scan_in <= 20'h0;
+    end
+  end
+
+  // Watch the register handshake
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_reset_edges++;
+      cfg_after_reset = 0;
+    end else begin
+      cfg_reset_edges = 0;
+      if (cfg_after_reset < 1000) cfg_after_reset++;
+    end
+    if (!rst_n && reset_edges > RESET_SETTLE) begin
+      clk_reset_cfg_edges++;
+    end else if (rst_n) begin
+      clk_reset_cfg_edges = 0;
+    end
+    if (cfg_armed && cfg_reset_edges > CFG_RESET_SETTLE) cfg_judging = 1'b1;
+    if (cfg_judging) begin
+      if (!cfg_rst_n) begin
+        if (cfg_reset_edges > CFG_RESET_SETTLE && cfg_ack !== 1'b0) fail("cfg_ack high during cfg_rst_n");
+      end else if (cfg_after_reset > 2) begin
+        if (cfg_ack && !cfg_ack_prev && !cfg_req_prev) fail("cfg_ack rose while cfg_req was low");
+        if (!cfg_ack && cfg_ack_prev && cfg_req) fail("cfg_ack fell while cfg_req was still high");
+        if (cfg_ack && !cfg_ack_prev && clk_reset_cfg_edges > 3) fail("cfg_ack rose during rst_n");
+        if (cfg_ack && cfg_ack_prev && rst_n_quiet && cfg_rdata != cfg_rdata_prev) begin
+          fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", cfg_rdata_prev, cfg_rdata));
+        end
+      end
+    end
+    rst_n_quiet = rst_n && clk_reset_cfg_edges == 0 && cycle - reset_start > 200;
+    cfg_ack_prev = cfg_ack;
+    cfg_req_prev = cfg_req;
+    cfg_rdata_prev = cfg_rdata;
+  end
+
+  // Record the acknowledge at the port
+  always @(posedge cfg_ack) ack_rise_time = $realtime;
+
+  // Randomize register inputs before reset
+  always @(negedge cfg_clk) begin
+    if (input_mode == MODE_RANDOM) begin
+      cfg_rst_n = 1'($urandom);
+      cfg_req = 1'($urandom);
+      cfg_write = 1'($urandom);
+      cfg_addr = 8'($urandom);
+      cfg_wdata = $urandom;
+    end
+  end
+
+  // Generate background requests
+  function automatic logic [47:0] traffic_request(int core);
+    int slice;
+    int set;
+    int pick;
+    logic [2:0] opcode;
+    if (traffic_profile == TRAFFIC_WORKLOAD) begin
+      slice = (core + workload_step[core]) % 8;
+      workload_step[core]++;
+      set = $urandom_range(63);
+      pick = $urandom_range(99);
+      if (pick < 30) opcode = READ_SHARED;
+      else if (pick < 48) opcode = READ_UNIQUE;
+      else if (pick < 60) opcode = CLEAN_UNIQUE;
+      else if (pick < 80) opcode = EVICT;
+      else if (pick < 90) opcode = READ_ONCE;
+      else opcode = WRITE_UNIQUE;
+      return make_request(make_line(slice, set, tag_pool[$urandom_range(7)]), opcode, 3'($urandom));
+    end
+    if (traffic_profile == TRAFFIC_SATURATE) begin
+      slice = saturate_slices[workload_step[core] % 2];
+      workload_step[core]++;
+      opcode = $urandom_range(1) ? READ_ONCE : WRITE_UNIQUE;
+      return make_request(make_line(slice, $urandom_range(63), random_tag()), opcode, 3'($urandom));
+    end
+    slice = $urandom_range(7);
+    set = set_pool[$urandom_range(3)];
+    pick = $urandom_range(99);
+    if (pick < 20) opcode = READ_SHARED;
+    else if (pick < 34) opcode = READ_UNIQUE;
+    else if (pick < 44) opcode = CLEAN_UNIQUE;
+    else if (pick < 58) opcode = READ_ONCE;
+    else if (pick < 68) opcode = WRITE_UNIQUE;
+    else if (pick < 94) opcode = EVICT;
+    else opcode = 3'(6 + $urandom_range(1));
+    return make_request(make_line(slice, set, tag_pool[$urandom_range(7)]), opcode, 3'($urandom_range(3)));
+  endfunction
+
+  always @(negedge clk) begin
+    if (traffic_on && rst_n) begin
+      for (int q = 0; q < 8; q++) begin
+        while (offers[q].size() < traffic_backlog) begin
+          offers[q].push_back('{traffic_request(q), -1});
+        end
+      end
+    end
+  end
+
+  function automatic void new_pools();
+    for (int i = 0; i < 4; i++) set_pool[i] = $urandom_range(63);
+    for (int i = 0; i < 4; i++) tag_pool[i] = random_tag();
+    for (int i = 4; i < 8; i++) tag_pool[i] = alias_tag(tag_pool[i - 4], i);
+  endfunction
+
+  // Offer helpers
+  function automatic void offer(int core, logic [47:0] request);
+    offers[core].push_back('{request, -1});
+  endfunction
+
+  function automatic bit bench_idle();
+    if (outstanding != 0) return 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      if (offers[q].size() != 0 || offering[q]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void set_ready(int percent);
+    ready_period = 0;
+    for (int s = 0; s < 8; s++) ready_percent[s] = percent;
+  endfunction
+
+  // The clock monitor stops a run that makes no progress.
+  task automatic wait_idle();
+    while (!bench_idle()) @(negedge clk);
+  endtask
+
+  task automatic quiet(int cycles = 8);
+    wait_idle();
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic step(int core, logic [47:0] request);
+    @(negedge clk);
+    offer(core, request);
+    wait_idle();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!rst_n || reset_edges != 0 || ready_wait || req_ready != 8'hFF) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("req_ready %b still not all high", req_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void record_start();
+    record_results = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      result_cycles[s].delete();
+      result_latencies[s].delete();
+      result_cores[s].delete();
+    end
+  endfunction
+
+  // Check the gaps between results
+  function automatic void check_gaps(string what, int slice, int count, int first_gaps, int first_gap, int later_gap);
+    string gaps;
+    bit bad;
+    gaps = "";
+    bad = 1'b0;
+    if (result_cycles[slice].size() != count) begin
+      fail($sformatf("%s: %0d results on slice %0d, expected %0d", what, result_cycles[slice].size(), slice, count));
+      return;
+    end
+    for (int i = 1; i < count; i++) begin
+      int gap;
+      gap = int'(result_cycles[slice][i] - result_cycles[slice][i - 1]);
+      gaps = {gaps, $sformatf(" %0d", gap)};
+      if (gap != (i <= first_gaps ? first_gap : later_gap)) bad = 1'b1;
+    end
+    if (bad) fail($sformatf("%s: result gaps on slice %0d were%s", what, slice, gaps));
+  endfunction
+
+  // Start a register access
+  task automatic cfg_begin(bit write, logic [7:0] index, logic [31:0] data, bit align = 1'b1);
+    if (align) @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = index;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_busy = 1'b1;
+    cfg_started = cycle;
+    cfg_started_time = $realtime;
+    cfg_reset_caught = 1'b0;
+    cfg_write_pending = write;
+    cfg_index_pending = index;
+    cfg_data_pending = data;
+    if (write && index == REG_ENABLE) begin
+      open_enable_window(data[7:0]);
+    end
+  endtask
+
+  task automatic cfg_finish(output logic [31:0] rdata, output bit done);
+    int waited;
+    done = 1'b0;
+    rdata = 32'h0;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_abort) return;
+      if (cfg_ack === 1'b1) break;
+      waited++;
+      if (waited > CFG_TIMEOUT) begin
+        fail($sformatf("no cfg_ack for access to register %h", cfg_index_pending));
+        finish_run();
+      end
+    end
+    rdata = cfg_rdata;
+    cfg_acked = cycle;
+
+    // Apply the write to the model
+    if (cfg_write_pending) begin
+      logic [7:0] index;
+      logic [31:0] data;
+      index = cfg_index_pending;
+      data = cfg_data_pending;
+      // The outcome of a write caught by a reset is known only from a read.
+      if (index == REG_ENABLE) begin
+        if (!cfg_reset_caught) close_enable_window(data[7:0]);
+      end else if (index == REG_INJECT) begin
+        inject_armed[data[2:0]] = 1'b1;
+      end else if (index >= REG_LOG && index < REG_LOG + 8) begin
+        if (data[12]) begin
+          log_valid[index - REG_LOG] = 1'b0;
+          log_overflow[index - REG_LOG] = 1'b0;
+        end
+      end else if (index >= REG_COUNT && index < REG_COUNT + 8) begin
+        count_model[index - REG_COUNT] = 0;
+      end
+    end
+
+    // Drop cfg_req and scramble fields
+    @(negedge cfg_clk);
+    if (cfg_abort) return;
+    cfg_req = 1'b0;
+    cfg_write = 1'($urandom);
+    cfg_addr = 8'($urandom);
+    cfg_wdata = $urandom;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_abort) return;
+      if (cfg_ack === 1'b0) break;
+      waited++;
+      if (waited > CFG_TIMEOUT) begin
+        fail($sformatf("cfg_ack stayed high after the access to register %h", cfg_index_pending));
+        finish_run();
+      end
+    end
+    cfg_busy = 1'b0;
+    cfg_finished = cycle;
+    done = 1'b1;
+  endtask
+
+  // One process makes every ordinary register access, so that the access
+  // code is built once.
+  bit agent_request = 1'b0;
+  bit agent_write = 1'b0;
+  bit agent_check = 1'b0;
+  logic [7:0] agent_index = 8'h00;
+  logic [31:0] agent_data = 32'h0;
+  logic [31:0] agent_rdata = 32'h0;
+
+  initial begin
+    forever begin
+      logic [31:0] rdata;
+      bit done;
+      wait (agent_request);
+      cfg_begin(agent_write, agent_index, agent_data);
+      cfg_finish(rdata, done);
+      if (agent_check) begin
+        if (rdata != register_expected(agent_index)) begin
+          fail($sformatf("register %h reads %h, expected %h", agent_index, rdata, register_expected(agent_index)));
+        end
+      end
+      agent_rdata = rdata;
+      agent_request = 1'b0;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [7:0] index, logic [31:0] data, bit check);
+    agent_write = write;
+    agent_index = index;
+    agent_data = data;
+    agent_check = check;
+    agent_request = 1'b1;
+    wait (!agent_request);
+  endtask
+
+  task automatic reg_write(logic [7:0] index, logic [31:0] data);
+    reg_access(1'b1, index, data, 1'b0);
+  endtask
+
+  task automatic reg_read(logic [7:0] index, output logic [31:0] rdata);
+    reg_access(1'b0, index, $urandom, 1'b0);
+    rdata = agent_rdata;
+  endtask
+
+  task automatic reg_check(logic [7:0] index);
+    reg_access(1'b0, index, $urandom, 1'b1);
+  endtask
+
+  // Compare every register
+  task automatic check_registers();
+    $display("registers: comparing ENABLE, INJECT, READY, LOG and COUNT with the model");
+    reg_check(REG_ENABLE);
+    reg_check(REG_INJECT);
+    reg_check(REG_READY);
+    for (int s = 0; s < 8; s++) begin
+      reg_check(REG_LOG + 8'(s));
+      reg_check(REG_COUNT + 8'(s));
+    end
+  endtask
+
+  // Pulse rst_n
+  task automatic pulse_rst(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+  endtask
+
+  // Queue one request per core during the reset, so that each is offered in
+  // the first cycle after the reset and waits for req_ready.
+  task automatic reset_with_requests(int cycles, bit requests, int cfg_cycles = 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    @(negedge clk);
+    if (requests) begin
+      for (int q = 0; q < 8; q++) begin
+        offer(q, make_request(make_line((q + reset_count) % 8, $urandom_range(63), tag_pool[q]), 3'($urandom_range(5)), 3'(q)));
+      end
+    end
+    repeat (cycles - 1) @(negedge clk);
+    if (cfg_cycles > 0) begin
+      repeat (cfg_cycles) @(negedge cfg_clk);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+  endtask
+
+  // Randomize the inputs, then reset
+  task automatic start_run();
+    input_mode = MODE_RANDOM;
+    repeat (16) begin
+      @(negedge clk);
+      rst_n = 1'($urandom);
+    end
+
+    // Reset both domains, the register side first
+    @(negedge cfg_clk);
+    input_mode = MODE_RESET;
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_armed = 1'b1;
+    fork
+      begin
+        @(negedge clk);
+        reset_edges = 0;
+        armed = 1'b1;
+        rst_n = 1'b0;
+        rst_fall_time = $realtime;
+
+        // Hold rst_n until two cfg_clk cycles after cfg_rst_n fell
+        repeat (RESET_CYCLES) @(negedge clk);
+        repeat (2) @(negedge cfg_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+        input_mode = MODE_RUN;
+      end
+      begin
+        repeat (RESET_CYCLES) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    set_ready(100);
+    new_pools();
+    wait_ready();
+    $display("reset: req_ready rose %0d cycles after rst_n", ready_delay);
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    longint first_request;
+    longint first_result;
+    longint first_cycle;
+    longint requests;
+    longint window;
+    real rate;
+    $display("workload: every core always offers, rotating over the slices");
+    set_ready(100);
+    traffic_profile = TRAFFIC_WORKLOAD;
+    traffic_backlog = QUEUE_DEPTH + 2;
+    for (int q = 0; q < 8; q++) workload_step[q] = 0;
+    @(negedge clk);
+    traffic_on = 1'b1;
+    repeat (400) @(negedge clk);
+    first_request = accepted_total;
+    first_result = results_total;
+    first_cycle = cycle;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    repeat (4000) @(negedge clk);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    requests = accepted_total - first_request;
+    window = cycle - first_cycle;
+    rate = real'(requests) / real'(window);
+    $display("workload: %0d requests and %0d results in %0d cycles", requests, results_total - first_result, window);
+    $display("FIGURE requests_per_clock %0.2f", rate);
+    if (requests < 4 * window - 8) fail($sformatf("workload rate %0.3f requests per clock, expected at least 4.00", rate));
+    traffic_on = 1'b0;
+    offers_drop();
+    wait_idle();
+    check_registers();
+  endtask
+
+  // Drop offers not yet presented
+  function automatic void offers_drop();
+    for (int q = 0; q < 8; q++) begin
+      while (offers[q].size() > (offering[q] ? 1 : 0)) void'(offers[q].pop_back());
+    end
+  endfunction
+
+  // Isolated request latency
+  task automatic test_latency();
+    int count;
+    $display("latency: isolated requests for every core, slice and opcode");
+    set_ready(100);
+    count = 0;
+    for (int opcode = 0; opcode < 8; opcode++) begin
+      for (int turn = 0; turn < 8; turn++) begin
+        quiet(6);
+        record_start();
+        @(negedge clk);
+        for (int q = 0; q < 8; q++) begin
+          offer(q, make_request(make_line((q + turn) % 8, $urandom_range(63), tag_pool[$urandom_range(7)]), 3'(opcode), 3'($urandom)));
+        end
+        wait_idle();
+        for (int s = 0; s < 8; s++) begin
+          if (result_latencies[s].size() != 1) begin
+            fail($sformatf("latency: %0d results on slice %0d, expected 1", result_latencies[s].size(), s));
+          end else begin
+            count++;
+            if (result_latencies[s][0] != LATENCY_CYCLES) begin
+              fail($sformatf("latency: opcode %0d on slice %0d took %0d cycles, the interface states %0d",
+                             opcode, s, result_latencies[s][0], LATENCY_CYCLES));
+            end
+          end
+        end
+      end
+      $display("latency: opcode %0d done, longest so far %0d cycles", opcode, latency_max);
+    end
+    record_results = 1'b0;
+    $display("latency: %0d isolated requests", count);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds the specification's limit of %0d", latency_max, LATENCY_LIMIT));
+    check_registers();
+  endtask
+
+  // Consecutive updates of one set
+  task automatic same_set_group(int slice, int set, int first, int second, int third, logic [32:0] tag);
+    logic [41:0] line;
+    line = make_line(slice, set, tag);
+    quiet(8);
+    record_start();
+    @(negedge clk);
+    offer(first, make_request(line, 3'($urandom_range(2)), 3'($urandom)));
+    @(negedge clk);
+    offer(second, make_request(line, 3'($urandom_range(2)), 3'($urandom)));
+    @(negedge clk);
+    offer(third, make_request(line, $urandom_range(1) ? READ_ONCE : READ_UNIQUE, 3'($urandom)));
+    wait_idle();
+    check_gaps($sformatf("same set, cores %0d %0d %0d", first, second, third), slice, 3, 2, 1, 1);
+    record_results = 1'b0;
+  endtask
+
+  task automatic test_same_set();
+    int pairs [8][2] = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{1, 6}, '{3, 4}, '{7, 5}};
+    set_ready(100);
+    for (int s = 0; s < 8; s++) begin
+      int set;
+      logic [32:0] tags [3];
+      set = $urandom_range(63);
+      tags[0] = random_tag();
+      tags[1] = alias_tag(tags[0], s);
+      tags[2] = random_tag();
+      $display("same set: slice %0d set %0d", s, set);
+
+      // Update twice, then look up
+      for (int p = 0; p < 8; p++) begin
+        int first;
+        int second;
+        first = pairs[(p + s) % 8][p % 2];
+        second = pairs[(p + s) % 8][1 - p % 2];
+        same_set_group(s, set, first, second, (second + 3) % 8 == first ? (second + 4) % 8 : (second + 3) % 8, tags[p % 3]);
+      end
+
+      // Update from every core
+      quiet(8);
+      for (int q = 0; q < 8; q++) begin
+        @(negedge clk);
+        offer(q, make_request(make_line(s, set, tags[q % 3]), 3'(q % 3), 3'(q)));
+      end
+
+      // Look up from every core
+      for (int q = 0; q < 8; q++) begin
+        @(negedge clk);
+        offer(q, make_request(make_line(s, set, tags[(q + 1) % 3]), READ_ONCE, 3'(q)));
+      end
+      wait_idle();
+
+      // Look up behind an update
+      for (int distance = 1; distance <= 6; distance++) begin
+        int updater;
+        int reader;
+        updater = (s + distance) % 8;
+        reader = (updater + distance) % 8;
+        if (reader == updater) reader = (reader + 1) % 8;
+        quiet(8);
+        @(negedge clk);
+        offer(updater, make_request(make_line(s, set, tags[distance % 3]), 3'(distance % 3), 3'(distance)));
+        repeat (distance - 1) @(negedge clk);
+        @(negedge clk);
+        offer(reader, make_request(make_line(s, set, tags[distance % 3]), READ_UNIQUE, 3'(distance + 1)));
+        wait_idle();
+      end
+
+      // Fill twice, evict, look up
+      quiet(8);
+      @(negedge clk);
+      offer(s, make_request(make_line(s, set, tags[2]), READ_SHARED, 3'd2));
+      @(negedge clk);
+      offer((s + 1) % 8, make_request(make_line(s, set, tags[2]), READ_UNIQUE, 3'd5));
+      @(negedge clk);
+      offer(s, make_request(make_line(s, set, tags[2]), EVICT, 3'd2));
+      @(negedge clk);
+      offer((s + 2) % 8, make_request(make_line(s, set, tags[2]), READ_UNIQUE, 3'd1));
+      wait_idle();
+
+      // Update one set eight times
+      quiet(8);
+      for (int q = 0; q < 8; q++) begin
+        @(negedge clk);
+        offer(q, make_request(make_line(s, set, tags[$urandom_range(2)]), $urandom_range(3) == 0 ? EVICT : 3'($urandom_range(2)), 3'($urandom_range(1))));
+      end
+      @(negedge clk);
+      offer((s + 5) % 8, make_request(make_line(s, set, tags[0]), READ_ONCE, 3'd0));
+      @(negedge clk);
+      offer((s + 6) % 8, make_request(make_line(s, set, tags[2]), WRITE_UNIQUE, 3'd0));
+      wait_idle();
+    end
+    check_registers();
+  endtask
+
+  // EVICT tags and aliases
+  task automatic test_evict();
+    set_ready(100);
+    for (int s = 0; s < 8; s++) begin
+      int set;
+      int a;
+      int b;
+      int c;
+      logic [32:0] tag_one;
+      logic [32:0] tag_two;
+      logic [41:0] line_one;
+      logic [41:0] line_two;
+      logic [41:0] line_alias;
+      set = $urandom_range(63);
+      a = s;
+      b = (s + 3) % 8;
+      c = (s + 5) % 8;
+      tag_one = random_tag();
+      tag_two = random_tag();
+      line_one = make_line(s, set, tag_one);
+      line_two = make_line(s, set, tag_two);
+      line_alias = make_line(s, set, alias_tag(tag_one, s));
+      $display("evict: slice %0d set %0d", s, set);
+
+      // Send one step at a time
+      step(a, make_request(line_one, READ_SHARED, 3'd3));
+      step(b, make_request(line_one, READ_UNIQUE, 3'd6));
+      step(a, make_request(line_two, EVICT, 3'd3));
+      step(c, make_request(line_one, READ_SHARED, 3'd0));
+      step(a, make_request(line_one, EVICT, 3'd5));
+      step(c, make_request(line_one, READ_ONCE, 3'd0));
+      step(a, make_request(line_one, EVICT, 3'd3));
+      step(c, make_request(line_one, READ_UNIQUE, 3'd0));
+      step(a, make_request(line_two, READ_SHARED, 3'd3));
+      step(c, make_request(line_two, WRITE_UNIQUE, 3'd0));
+      step(c, make_request(line_alias, READ_SHARED, 3'd1));
+      step(b, make_request(line_alias, EVICT, 3'd6));
+      step(a, make_request(line_alias, READ_ONCE, 3'd7));
+      step(a, make_request(line_alias, EVICT, 3'd4));
+      step(c, make_request(line_alias, CLEAN_UNIQUE, 3'd1));
+      step(b, make_request(line_two, READ_ONCE, 3'd0));
+
+      // Fill over a held line, then send its late EVICT
+      step(a, make_request(line_one, READ_UNIQUE, 3'd2));
+      step(a, make_request(line_two, READ_SHARED, 3'd2));
+      step(a, make_request(line_one, EVICT, 3'd2));
+      step(b, make_request(line_two, READ_UNIQUE, 3'd7));
+      step(c, make_request(line_one, READ_UNIQUE, 3'd7));
+      step(a, make_request(line_two, EVICT, 3'd2));
+
+      // Repeat back to back
+      quiet(8);
+      for (int i = 0; i < 4; i++) begin
+        @(negedge clk);
+        offer((a + i) % 8, make_request(line_one, READ_SHARED, 3'(i)));
+        @(negedge clk);
+        offer((a + i + 4) % 8, make_request(line_two, EVICT, 3'(i)));
+      end
+      for (int i = 0; i < 4; i++) begin
+        @(negedge clk);
+        offer((a + i) % 8, make_request(line_alias, EVICT, 3'(i)));
+        @(negedge clk);
+        offer((a + i + 4) % 8, make_request(line_one, READ_UNIQUE, 3'(i + 4)));
+      end
+      wait_idle();
+    end
+    check_registers();
+  endtask
+
+  // Request bursts
+  task automatic test_burst();
+    set_ready(100);
+    for (int round = 0; round < 2; round++) begin
+      int core;
+      longint accepts [6];
+      longint results [6];
+      string line_text;
+      core = round * 5;
+      $display("burst: core %0d sends six requests to six slices back to back", core);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 6; i++) begin
+        offer(core, make_request(make_line((core + i + 1) % 8, $urandom_range(63), random_tag()), 3'($urandom_range(5)), 3'(i)));
+      end
+      wait_idle();
+      line_text = "";
+      for (int i = 0; i < 6; i++) begin
+        int slice;
+        slice = (core + i + 1) % 8;
+        if (result_cycles[slice].size() != 1) begin
+          fail($sformatf("burst: %0d results on slice %0d", result_cycles[slice].size(), slice));
+          return;
+        end
+        results[i] = result_cycles[slice][0];
+        accepts[i] = result_cycles[slice][0] - longint'(result_latencies[slice][0]);
+        line_text = {line_text, $sformatf(" %0d", result_latencies[slice][0])};
+      end
+      $display("burst: latencies%s cycles", line_text);
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        if (accepts[i] != accepts[i - 1] + 1) fail($sformatf("burst: request %0d accepted %0d cycles after the one before, expected 1", i, accepts[i] - accepts[i - 1]));
+      end
+      if (results[0] - accepts[0] != LATENCY_CYCLES) fail($sformatf("burst: first request took %0d cycles", results[0] - accepts[0]));
+      for (int i = 1; i < 6; i++) begin
+        if (results[i] != results[i - 1] + 2) fail($sformatf("burst: result %0d came %0d cycles after the one before, expected 2", i, results[i] - results[i - 1]));
+      end
+      record_results = 1'b0;
+    end
+
+    for (int s = 0; s < 8; s += 3) begin
+      int set;
+      set = $urandom_range(63);
+
+      // Fill one set sixteen times
+      $display("burst: sixteen fills of one set of slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) offer(i % 8, make_request(make_line(s, set, tag_pool[i % 8]), 3'(i % 3), 3'(i / 8)));
+      wait_idle();
+      report_stalls("one set", s, 16);
+      check_gaps("one set", s, 16, PUB_DEPTH - 1, 1, 2);
+      check_fair("one set", s);
+
+      // Evict the sixteen new entries
+      $display("burst: sixteen clearing EVICTs to one set of slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) offer(i % 8, make_request(make_line(s, set, tag_pool[i % 8]), EVICT, 3'(i / 8)));
+      wait_idle();
+      report_stalls("clearing EVICTs", s, 16);
+      check_gaps("clearing EVICTs", s, 16, PUB_DEPTH - 1, 1, 2);
+
+      // An EVICT that clears nothing still takes its write cycle.
+      $display("burst: fills mixed with EVICTs that clear nothing, slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) offer(i % 8, make_request(make_line(s, set, tag_pool[i % 8] ^ 33'h2), i % 4 == 3 ? EVICT : 3'(i % 3), 3'(i / 2)));
+      wait_idle();
+      report_stalls("non-clearing EVICTs", s, 16);
+      check_gaps("non-clearing EVICTs", s, 16, PUB_DEPTH - 1, 1, 2);
+
+      // Update sixteen different sets
+      $display("burst: sixteen updates to different sets of slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) offer(i % 8, make_request(make_line(s, (set + i) % 64, tag_pool[i % 8]), 3'(i % 3), 3'(i % 8)));
+      wait_idle();
+      report_stalls("different sets", s, 16);
+      check_gaps("different sets", s, 16, PUB_DEPTH - 1, 1, 2);
+
+      // Send sixteen non-updating lookups
+      $display("burst: sixteen non-updating lookups to slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) offer(i % 8, make_request(make_line(s, (set + i) % 64, tag_pool[i % 8]), i % 4 == 3 ? 3'd6 : (i % 2 == 0 ? READ_ONCE : WRITE_UNIQUE), 3'(i % 8)));
+      wait_idle();
+      report_stalls("non-updating", s, 16);
+      check_gaps("non-updating", s, 16, 15, 1, 1);
+
+      // Update from one core only
+      $display("burst: one core sends twenty updates to slice %0d", s);
+      quiet(8);
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 20; i++) offer((s + 1) % 8, make_request(make_line(s, set, tag_pool[i % 8]), i % 4 == 3 ? EVICT : 3'(i % 3), 3'(i % 8)));
+      wait_idle();
+      report_stalls("one every two cycles", s, 20);
+      check_gaps("one every two cycles", s, 20, 19, 2, 2);
+      record_results = 1'b0;
+    end
+    check_registers();
+  endtask
+
+  // Every core waits from the start, so the first eight grants go to eight different cores.
+  function automatic void check_fair(string what, int slice);
+    logic [7:0] granted;
+    granted = 8'h00;
+    for (int i = 0; i < 8 && i < result_cores[slice].size(); i++) granted[result_cores[slice][i]] = 1'b1;
+    if (granted != 8'hFF) fail($sformatf("%s: the first eight results on slice %0d came from cores %b only", what, slice, granted));
+  endfunction
+
+  function automatic void report_stalls(string what, int slice, int count);
+    int stalls;
+    stalls = 0;
+    for (int i = 1; i < result_cycles[slice].size(); i++) begin
+      stalls += int'(result_cycles[slice][i] - result_cycles[slice][i - 1]) - 1;
+    end
+    $display("burst: %s, %0d results on slice %0d over %0d cycles with %0d stall cycles", what, result_cycles[slice].size(), slice,
+             result_cycles[slice].size() > 0 ? int'(result_cycles[slice][result_cycles[slice].size() - 1] - result_cycles[slice][0]) + 1 : 0, stalls);
+  endfunction
+
+  // Result back-pressure
+  task automatic test_backpressure();
+    traffic_profile = TRAFFIC_RANDOM;
+    traffic_backlog = 3;
+
+    $display("backpressure: res_ready low on every slice");
+    set_ready(0);
+    traffic_on = 1'b1;
+    repeat (400) @(negedge clk);
+    traffic_on = 1'b0;
+    repeat (100) @(negedge clk);
+    set_ready(100);
+    wait_idle();
+
+    $display("backpressure: res_ready toggling");
+    for (int period = 1; period <= 3; period++) begin
+      ready_period = period;
+      traffic_on = 1'b1;
+      repeat (600) @(negedge clk);
+      traffic_on = 1'b0;
+      wait_idle();
+    end
+    ready_period = 0;
+
+    $display("backpressure: res_ready random per slice");
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 8; s++) ready_percent[s] = 5 + $urandom_range(90);
+      valid_percent = 40 + 20 * round;
+      traffic_on = 1'b1;
+      repeat (1000) @(negedge clk);
+      traffic_on = 1'b0;
+      set_ready(100);
+      wait_idle();
+    end
+    valid_percent = 100;
+
+    $display("backpressure: one slice held while the others run");
+    for (int s = 0; s < 8; s += 5) begin
+      set_ready(100);
+      ready_percent[s] = 0;
+      traffic_on = 1'b1;
+      repeat (500) @(negedge clk);
+      traffic_on = 1'b0;
+      repeat (50) @(negedge clk);
+      set_ready(100);
+      wait_idle();
+    end
+    check_registers();
+  endtask
+
+  // Parity inject and lookups
+  task automatic inject_case(int slice, int victim, int way, bit evict_clear);
+    int set;
+    int reader;
+    logic [41:0] line;
+    logic [41:0] other;
+    set = $urandom_range(63);
+    reader = (victim + 1 + $urandom_range(6)) % 8;
+    line = make_line(slice, set, random_tag());
+    other = make_line(slice, set, random_tag());
+    quiet(8);
+    if (evict_clear) begin
+      // An injected EVICT that clears writes 0x0000.
+      step(victim, make_request(line, READ_SHARED, 3'(way)));
+      reg_write(REG_INJECT, {24'($urandom), 5'($urandom), 3'(slice)});
+      step(victim, make_request(line, READ_ONCE, 3'(way)));
+      step(victim, make_request(other, EVICT, 3'(way)));
+      step(victim, make_request(line, EVICT, 3'(way)));
+    end else begin
+      reg_write(REG_INJECT, {24'($urandom), 5'($urandom), 3'(slice)});
+      step(reader, make_request(other, WRITE_UNIQUE, 3'(way)));
+      step(victim, make_request(line, 3'($urandom_range(2)), 3'(way)));
+    end
+    step(reader, make_request(other, READ_UNIQUE, 3'd0));
+    step(victim, make_request(line, READ_SHARED, 3'((way + 1) % 8)));
+    step(reader, make_request(line, EVICT, 3'd1));
+    reg_check(REG_LOG + 8'(slice));
+    reg_check(REG_COUNT + 8'(slice));
+
+    // The victim's EVICT of any tag clears its failing entry.
+    step(victim, make_request(other, EVICT, 3'(way)));
+    step(reader, make_request(line, READ_ONCE, 3'd2));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] rdata;
+    logic [7:0] unused [21] = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h18, 8'h1F, 8'h20, 8'h28, 8'h30, 8'h40, 8'h41,
+                              8'h48, 8'h50, 8'h80, 8'h81, 8'h82, 8'h88, 8'h90, 8'hC8, 8'hFF};
+    set_ready(100);
+    traffic_profile = TRAFFIC_RANDOM;
+    traffic_backlog = 2;
+
+    $display("registers: reset values");
+    check_registers();
+
+    $display("registers: ENABLE bits and unused bits");
+    reg_write(REG_ENABLE, 32'hFFFF_FF00);
+    reg_check(REG_ENABLE);
+    reg_write(REG_ENABLE, 32'h0000_005A);
+    reg_check(REG_ENABLE);
+    for (int q = 0; q < 8; q++) begin
+      for (int s = 0; s < 8; s++) offer(q, make_request(make_line(s, $urandom_range(63), tag_pool[$urandom_range(7)]), 3'($urandom_range(4)), 3'($urandom)));
+    end
+    wait_idle();
+    check_registers();
+
+    $display("registers: slices disabled and enabled again in traffic");
+    traffic_on = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      reg_write(REG_ENABLE, {24'($urandom), ~(8'h01 << s)});
+      repeat (60) @(negedge clk);
+    end
+    reg_write(REG_ENABLE, 32'h0000_00FF);
+    repeat (60) @(negedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_registers();
+
+    $display("registers: counter clear");
+    for (int s = 0; s < 8; s++) reg_write(REG_COUNT + 8'(s), $urandom);
+    check_registers();
+
+    $display("registers: reserved opcodes");
+    for (int q = 0; q < 8; q++) begin
+      for (int s = 0; s < 8; s++) offer(q, make_request(make_line(s, set_pool[q % 4], tag_pool[s]), 3'(6 + (q + s) % 2), 3'(q)));
+    end
+    wait_idle();
+    for (int q = 0; q < 8; q++) begin
+      for (int s = 0; s < 8; s++) offer(q, make_request(make_line(s, set_pool[q % 4], tag_pool[s]), READ_UNIQUE, 3'(q)));
+    end
+    wait_idle();
+    check_registers();
+
+    $display("registers: parity inject on every slice");
+    for (int s = 0; s < 8; s++) begin
+      inject_case(s, (s + 2) % 8, $urandom_range(7), 1'b0);
+    end
+    check_registers();
+
+    $display("registers: injected EVICT that clears writes an all-zero entry");
+    for (int s = 0; s < 8; s++) begin
+      inject_case(s, (s + 5) % 8, $urandom_range(7), 1'b1);
+    end
+    check_registers();
+
+    $display("registers: log keeps the lowest failing entry, then overflows");
+    for (int s = 0; s < 8; s += 3) begin
+      int set;
+      logic [41:0] line;
+      set = $urandom_range(63);
+      line = make_line(s, set, random_tag());
+      reg_write(REG_LOG + 8'(s), 32'h0000_1000);
+      reg_check(REG_LOG + 8'(s));
+
+      // Inject three failing entries
+      reg_write(REG_INJECT, 32'(s));
+      step(5, make_request(line, READ_SHARED, 3'd2));
+      reg_write(REG_INJECT, 32'(s));
+      step(3, make_request(line, READ_UNIQUE, 3'd6));
+      reg_write(REG_INJECT, 32'(s));
+      step(3, make_request(line, CLEAN_UNIQUE, 3'd1));
+      reg_check(REG_LOG + 8'(s));
+      reg_write(REG_LOG + 8'(s), 32'h0000_1000);
+      reg_check(REG_LOG + 8'(s));
+      step(0, make_request(line, READ_ONCE, 3'd0));
+      reg_check(REG_LOG + 8'(s));
+      step(0, make_request(line, READ_SHARED, 3'd0));
+      reg_check(REG_LOG + 8'(s));
+      reg_check(REG_COUNT + 8'(s));
+
+      // Writing 0 to the valid bit leaves the log as it is.
+      reg_write(REG_LOG + 8'(s), 32'hFFFF_EFFF);
+      reg_check(REG_LOG + 8'(s));
+      reg_write(REG_LOG + 8'(s), 32'h0000_1000);
+      reg_check(REG_LOG + 8'(s));
+      step(7, make_request(line, EVICT, 3'd0));
+      reg_check(REG_LOG + 8'(s));
+      step(5, make_request(line, EVICT, 3'd2));
+      step(3, make_request(line, EVICT, 3'd6));
+      step(3, make_request(line, EVICT, 3'd1));
+      step(6, make_request(line, READ_SHARED, 3'd0));
+    end
+    for (int s = 0; s < 8; s++) reg_write(REG_LOG + 8'(s), 32'h0000_1000);
+    check_registers();
+
+    $display("registers: the arm waits for an update and then is spent");
+    begin
+      logic [41:0] line;
+      line = make_line(4, 17, random_tag());
+      reg_write(REG_INJECT, 32'h4);
+      step(1, make_request(line, READ_ONCE, 3'd3));
+      step(1, make_request(line, WRITE_UNIQUE, 3'd3));
+      step(1, make_request(line, 3'd7, 3'd3));
+      step(1, make_request(line, EVICT, 3'd3));
+      step(1, make_request(line, READ_UNIQUE, 3'd3));
+      step(1, make_request(line, READ_SHARED, 3'd4));
+      step(2, make_request(line, READ_ONCE, 3'd0));
+      reg_check(REG_LOG + 8'd4);
+      reg_check(REG_COUNT + 8'd4);
+    end
+
+    $display("registers: unused indexes read 0 and ignore writes");
+    reg_write(REG_ENABLE, 32'h0000_005A);
+    for (int q = 0; q < 8; q++) begin
+      for (int s = 0; s < 8; s++) offer(q, make_request(make_line(s, $urandom_range(63), random_tag()), READ_ONCE, 3'(q)));
+    end
+    wait_idle();
+    for (int s = 1; s < 8; s += 5) begin
+      logic [41:0] line;
+      line = make_line(s, 33, random_tag());
+      reg_write(REG_INJECT, 32'(s));
+      step(2, make_request(line, READ_SHARED, 3'd4));
+      step(6, make_request(line, READ_ONCE, 3'd4));
+    end
+    check_registers();
+    foreach (unused[i]) begin
+      reg_write(unused[i], 32'h0000_0000);
+      reg_read(unused[i], rdata);
+      if (rdata != 32'h0) fail($sformatf("unused register %h reads %h", unused[i], rdata));
+      reg_write(unused[i], 32'hFFFF_FFFF);
+      reg_read(unused[i], rdata);
+      if (rdata != 32'h0) fail($sformatf("unused register %h reads %h", unused[i], rdata));
+    end
+    reg_write(REG_READY, 32'h0);
+    check_registers();
+    for (int s = 0; s < 8; s++) begin
+      quiet(4);
+      step(s, make_request(make_line(s, 9, tag_pool[0]), READ_SHARED, 3'd1));
+      step((s + 4) % 8, make_request(make_line(s, 9, tag_pool[0]), READ_ONCE, 3'd1));
+    end
+    reg_write(REG_ENABLE, 32'h0000_00FF);
+    for (int s = 0; s < 8; s++) begin
+      reg_write(REG_LOG + 8'(s), 32'h0000_1000);
+      reg_write(REG_COUNT + 8'(s), 32'h0);
+    end
+    check_registers();
+
+    $display("registers: disabled slice counts results with opcodes 0 to 4");
+    reg_write(REG_ENABLE, 32'h0000_00EE);
+    for (int q = 0; q < 8; q++) begin
+      for (int i = 0; i < 6; i++) offer(q, make_request(make_line(i % 2 == 0 ? 0 : 4, $urandom_range(63), tag_pool[$urandom_range(7)]), 3'($urandom), 3'($urandom)));
+    end
+    wait_idle();
+    check_registers();
+    reg_write(REG_ENABLE, 32'h0000_00FF);
+    for (int s = 0; s < 8; s++) reg_write(REG_COUNT + 8'(s), 32'h0);
+    check_registers();
+  endtask
+
+  // Extra-snoop counter up to saturation
+  task automatic test_counter();
+    longint target;
+    set_ready(100);
+    saturate_slices[0] = 2;
+    saturate_slices[1] = 5;
+    watchdog_cycles = 400000;
+    $display("counter: slices 2 and 5 disabled, every core sends lookups to them");
+    reg_write(REG_ENABLE, 32'h0000_00DB);
+    traffic_profile = TRAFFIC_SATURATE;
+    traffic_backlog = 3;
+    for (int q = 0; q < 8; q++) workload_step[q] = q;
+
+    // Stop short of saturation
+    target = COUNT_MAX - 600;
+    traffic_on = 1'b1;
+    while (count_events[2] < target || count_events[5] < target) @(negedge clk);
+    traffic_on = 1'b0;
+    offers_drop();
+    wait_idle();
+    $display("counter: %0d and %0d extra snoops counted", count_events[2], count_events[5]);
+    reg_check(REG_COUNT + 8'd2);
+    reg_check(REG_COUNT + 8'd5);
+
+    // Run past saturation
+    traffic_on = 1'b1;
+    while (count_events[2] < COUNT_MAX + 300 || count_events[5] < COUNT_MAX + 300) @(negedge clk);
+    traffic_on = 1'b0;
+    offers_drop();
+    wait_idle();
+    $display("counter: %0d and %0d extra snoops, counters expected at %0d", count_events[2], count_events[5], COUNT_MAX);
+    check_registers();
+
+    // Clear one and count again
+    reg_write(REG_COUNT + 8'd2, 32'h0000_0001);
+    for (int q = 0; q < 8; q++) offer(q, make_request(make_line(2, q, random_tag()), READ_ONCE, 3'(q)));
+    wait_idle();
+    reg_write(REG_ENABLE, 32'h0000_00FF);
+    check_registers();
+  endtask
+
+  // Resets in traffic and accesses
+  task automatic test_reset();
+    logic [31:0] rdata;
+    bit done;
+    watchdog_cycles = 200000;
+
+    // Reset in traffic
+    for (int round = 0; round < 4; round++) begin
+      $display("reset: rst_n in traffic, round %0d", round);
+      set_ready(70);
+      traffic_profile = TRAFFIC_RANDOM;
+      traffic_backlog = 3;
+      traffic_on = 1'b1;
+      repeat (150 + $urandom_range(60)) @(negedge clk);
+      set_ready(0);
+      repeat (round * 7) @(negedge clk);
+      traffic_on = 1'b0;
+      reset_with_requests(RESET_CYCLES, 1'b1);
+      set_ready(100);
+      reg_read(REG_READY, rdata);
+      if (rdata != 32'h00 && rdata != 32'hFF || cfg_acked < reset_release + 64 && rdata != 32'h00) begin
+        fail($sformatf("reset: READY reads %h %0d cycles after rst_n ended", rdata, cfg_acked - reset_release));
+      end
+      wait_ready();
+      wait_idle();
+      for (int q = 0; q < 8; q++) begin
+        if (last_accept[q] != reset_release + READY_TRANSFER) begin
+          fail($sformatf("reset: core %0d request accepted %0d cycles after the reset, expected %0d", q, last_accept[q] - reset_release, READY_TRANSFER));
+        end
+      end
+    end
+    check_registers();
+
+    // Sweep rst_n over a write
+    $display("reset: rst_n swept over a write of ENABLE");
+    for (int offset = 0; offset < 80; offset += offset < 48 ? 1 : 4) reset_during_write(offset, RESET_CYCLES);
+
+    // A longer rst_n near the acknowledge outlasts cfg_req.
+    $display("reset: a longer rst_n swept over the end of a write of ENABLE");
+    for (int offset = 26; offset < 50; offset += 2) reset_during_write(offset, 30);
+
+    // Sweep rst_n over a read
+    $display("reset: rst_n swept over a read of ENABLE");
+    for (int offset = 0; offset < 56; offset += 3) begin
+      logic [7:0] value;
+      value = 8'($urandom) & 8'h7E;
+      reg_write(REG_ENABLE, {24'h0, value});
+      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+      fork
+        begin
+          cfg_begin(1'b0, REG_ENABLE, $urandom);
+          cfg_finish(rdata, done);
+        end
+        begin
+          wait (cfg_req == 1'b1);
+          repeat (offset) @(negedge clk);
+          reset_with_requests(RESET_CYCLES, 1'b0);
+        end
+      join
+      if (rdata != {24'h0, value} && rdata != 32'hFF) begin
+        fail($sformatf("reset: rst_n at cycle %0d of a read of ENABLE %h, read returned %h", offset, value, rdata));
+      end
+      wait_ready();
+      reg_check(REG_ENABLE);
+    end
+
+    // Hold a write with a long rst_n
+    $display("reset: long rst_n in a register write");
+    begin
+      longint release_cycle;
+      fork
+        begin
+          cfg_begin(1'b1, REG_ENABLE, 32'h0000_0033);
+          cfg_finish(rdata, done);
+        end
+        begin
+          wait (cfg_req == 1'b1);
+          repeat (6) @(negedge clk);
+          pulse_rst(90);
+          release_cycle = cycle;
+        end
+      join
+      if (cfg_acked < release_cycle) fail($sformatf("reset: cfg_ack seen at cycle %0d, before rst_n ended at cycle %0d", cfg_acked, release_cycle));
+      wait_ready();
+      reg_read(REG_ENABLE, rdata);
+      if (rdata != 32'h33) fail($sformatf("reset: a write of ENABLE 33 held by a long rst_n, then ENABLE reads %h", rdata));
+      close_enable_window(rdata[7:0]);
+    end
+
+    // Sweep cfg_rst_n over a write
+    $display("reset: cfg_rst_n swept over a write of ENABLE, traffic running");
+    set_ready(80);
+    traffic_on = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [7:0] previous;
+      logic [7:0] value;
+      logic [31:0] second;
+      previous = enable_value;
+      value = 8'($urandom) | 8'h81;
+      if (value == previous) value = value ^ 8'h10;
+      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+      fork
+        begin
+          cfg_begin(1'b1, REG_ENABLE, {24'($urandom), value});
+          cfg_finish(rdata, done);
+        end
+        begin
+          wait (cfg_req == 1'b1);
+          repeat (offset / 2) @(negedge cfg_clk);
+          cfg_reset_with_access(value, previous);
+        end
+      join
+      cfg_finish(rdata, done);
+      $display("reset: cfg_rst_n %0d cycles into a write of ENABLE %h over %h, ENABLE then reads %h",
+               cfg_reset_cycle - cfg_write_started, value, previous, rdata[7:0]);
+      if (rdata[7:0] != previous && rdata[7:0] != value || rdata[31:8] != 0) begin
+        fail($sformatf("reset: cfg_rst_n in a write of ENABLE %h over %h, ENABLE reads %h", value, previous, rdata));
+      end
+      reg_read(REG_ENABLE, second);
+      if (second != rdata) fail($sformatf("reset: ENABLE read %h, then %h", rdata, second));
+      close_enable_window(rdata[7:0]);
+    end
+    traffic_on = 1'b0;
+    set_ready(100);
+    wait_idle();
+    reg_write(REG_ENABLE, 32'hFF);
+    check_registers();
+
+    // Reset both domains together
+    $display("reset: rst_n and cfg_rst_n together");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [7:0] value;
+      longint rst_release;
+      bit covering;
+      covering = offset % 2 == 1;
+      value = 8'($urandom) & 8'hBD;
+      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+      fork
+        begin
+          cfg_begin(1'b1, REG_ENABLE, {24'h0, value});
+          cfg_finish(rdata, done);
+        end
+        begin
+          wait (cfg_req == 1'b1);
+          repeat (offset / 2 + 1) @(negedge cfg_clk);
+          fork
+            cfg_reset_with_access(value, 8'hFF, 1'b0);
+            begin
+              reset_with_requests(covering ? 60 : RESET_CYCLES, 1'b1, covering ? 0 : 2);
+              rst_release = cycle;
+            end
+          join
+        end
+      join
+      cfg_finish(rdata, done);
+      $display("reset: both resets %s, write of ENABLE %h, then ENABLE reads %h, access answered %0d cycles after rst_n ended",
+               covering ? "with rst_n covering cfg_rst_n" : "at their minimum lengths", value, rdata[7:0], cfg_acked - rst_release);
+      if (cfg_acked < rst_release) fail($sformatf("reset: access answered at cycle %0d, before rst_n ended at cycle %0d", cfg_acked, rst_release));
+      if (rdata != 32'hFF) fail($sformatf("reset: both resets in a write of ENABLE %h, then ENABLE reads %h, expected ff", value, rdata));
+      close_enable_window(rdata[7:0]);
+      wait_ready();
+      wait_idle();
+      reg_check(REG_ENABLE);
+    end
+    reg_write(REG_ENABLE, 32'hFF);
+    check_registers();
+  endtask
+
+  // Start rst_n in one cycle of a write of ENABLE, then read ENABLE back
+  task automatic reset_during_write(int offset, int length);
+    logic [31:0] rdata;
+    logic [7:0] value;
+    realtime acked;
+    realtime fall;
+    realtime rise;
+    realtime started;
+    bit done;
+    value = 8'($urandom) & ~(8'h01 << (offset % 8));
+    cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+    fork
+      begin
+        cfg_begin(1'b1, REG_ENABLE, {24'($urandom), value});
+        cfg_finish(rdata, done);
+      end
+      begin
+        wait (cfg_req == 1'b1);
+        repeat (offset) @(negedge clk);
+        reset_with_requests(length, offset % 4 == 0);
+      end
+    join
+    acked = ack_rise_time;
+    fall = rst_fall_time;
+    rise = rst_rise_time;
+    started = cfg_started_time;
+    wait_ready();
+    reg_read(REG_ENABLE, rdata);
+    $display("reset: rst_n for %0d cycles from %0.1f ns into a write of ENABLE %h acknowledged at %0.1f ns, ENABLE then reads %h",
+             length, fall - started, value, acked - started, rdata[7:0]);
+
+    // A reset before the acknowledge holds the write, a later one clears it.
+    if (fall < acked) begin
+      if (rdata != {24'h0, value}) begin
+        fail($sformatf("reset: rst_n %0.1f ns before the acknowledge of a write of ENABLE %h, ENABLE reads %h", acked - fall, value, rdata));
+      end
+      if (acked < rise) begin
+        fail($sformatf("reset: cfg_ack rose %0.1f ns before rst_n ended", rise - acked));
+      end
+    end else if (rdata != 32'hFF) begin
+      fail($sformatf("reset: rst_n %0.1f ns after the acknowledge of a write of ENABLE %h, ENABLE reads %h", fall - acked, value, rdata));
+    end
+    close_enable_window(rdata[7:0]);
+    wait_idle();
+  endtask
+
+  // Hold cfg_rst_n for the minimum length with cfg_req scrambled, then start
+  // a read of ENABLE in the first cycle after it.
+  task automatic cfg_reset_with_access(logic [7:0] value, logic [7:0] previous, bit align = 1'b1);
+    if (align) @(negedge cfg_clk);
+    cfg_abort = 1'b1;
+    cfg_rst_n = 1'b0;
+    cfg_reset_cycle = cycle;
+    cfg_write_started = cfg_started;
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      logic [7:0] noise;
+      noise = 8'($urandom);
+      if (noise == value || noise == previous || noise == 8'hFF) noise = 8'h00;
+      if (noise == value || noise == previous) noise = 8'h24;
+      cfg_req = 1'($urandom);
+      cfg_write = 1'b1;
+      cfg_addr = REG_ENABLE;
+      cfg_wdata = {24'h0, noise};
+      @(negedge cfg_clk);
+    end
+    cfg_rst_n = 1'b1;
+    cfg_abort = 1'b0;
+    cfg_begin(1'b0, REG_ENABLE, $urandom, 1'b0);
+  endtask
+
+  // Random mixed traffic
+  task automatic test_random();
+    for (int phase = 0; phase < 10; phase++) begin
+      new_pools();
+      valid_percent = 30 + $urandom_range(70);
+      if (phase % 3 == 2) begin
+        ready_period = 1 + $urandom_range(3);
+      end else begin
+        ready_period = 0;
+        for (int s = 0; s < 8; s++) ready_percent[s] = 20 + $urandom_range(80);
+      end
+      traffic_profile = TRAFFIC_RANDOM;
+      traffic_backlog = 1 + $urandom_range(3);
+      $display("random: phase %0d, valid %0d%%, backlog %0d", phase, valid_percent, traffic_backlog);
+      traffic_on = 1'b1;
+      fork
+        begin
+          repeat (1500) @(negedge clk);
+        end
+        begin
+          repeat (3) begin
+            repeat ($urandom_range(300)) @(negedge clk);
+            reg_write(REG_ENABLE, $urandom_range(3) == 0 ? 32'hFF : $urandom);
+          end
+        end
+      join
+      traffic_on = 1'b0;
+      set_ready(100);
+      valid_percent = 100;
+      wait_idle();
+      if (phase % 2 == 1) begin
+        check_registers();
+        for (int s = 0; s < 8; s++) begin
+          reg_write(REG_LOG + 8'(s), $urandom | 32'h1000);
+          reg_write(REG_COUNT + 8'(s), $urandom);
+        end
+      end
+      if (phase % 3 == 0) begin
+        reg_write(REG_INJECT, $urandom);
+      end
+    end
+    reg_write(REG_ENABLE, 32'hFF);
+    check_registers();
+  endtask
+
+  // Reference vectors
+  // Each slice has one request in flight, so that it sees the file order.
+  task automatic test_directed();
+    int file;
+    int line_number;
+    int requests;
+    int results;
+    int slice_orders [8];
+    string text;
+    file = $fopen("tests/cases/directed.vec", "r");
+    if (file == 0) begin
+      fail("directed: cannot open tests/cases/directed.vec");
+      return;
+    end
+    line_number = 0;
+    requests = 0;
+    results = 0;
+    for (int s = 0; s < 8; s++) slice_orders[s] = 0;
+    while (!$feof(file)) begin
+      string kind;
+      int index;
+      logic [63:0] value;
+      int fields;
+      text = "";
+      if ($fgets(text, file) == 0) break;
+      line_number++;
+      if (text.len() == 0 || text == "\n") continue;
+      fields = $sscanf(text, "%s %d %h", kind, index, value);
+      if (fields != 3 || index < 0 || index > 7) begin
+        fail($sformatf("directed: cannot read line %0d: %s", line_number, text));
+        continue;
+      end
+      if (kind == "R") begin
+        offers[index].push_back('{value[47:0], slice_orders[slice_of(value[47:0])]});
+        slice_orders[slice_of(value[47:0])]++;
+        requests++;
+      end else if (kind == "E") begin
+        expected_results[index].push_back(value[59:0]);
+        results++;
+      end else begin
+        fail($sformatf("directed: unknown event on line %0d: %s", line_number, text));
+      end
+    end
+    $fclose(file);
+    $display("directed: %0d requests and %0d expected results read", requests, results);
+    if (requests == 0 || results != requests) fail("directed: the vectors hold no requests, or not one result for each");
+    for (int s = 0; s < 8; s++) slice_returned[s] = 0;
+    set_ready(100);
+    vectors_active = 1'b1;
+    wait_idle();
+    vectors_active = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (expected_results[s].size() != 0) fail($sformatf("directed: %0d reference results on slice %0d never came", expected_results[s].size(), s));
+    end
+    $display("directed: all %0d results matched the reference vectors", results);
+    check_registers();
+  endtask
+
+  // Run selection
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int s = 0; s < 8; s++) begin
+      ready_percent[s] = 100;
+      workload_step[s] = 0;
+      last_accept[s] = 0;
+    end
+    $display("bench: test %s, clk period %0.3f ns", test_name, clk_period);
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "sameset": test_same_set();
+      "evict": test_evict();
+      "burst": test_burst();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "counter": test_counter();
+      "reset": test_reset();
+      "random": test_random();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
+
