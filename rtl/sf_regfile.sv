@@ -35,9 +35,12 @@ module sf_regfile
   logic held_write;
   logic [7:0] held_addr;
   logic [31:0] held_wdata;
-  logic log_hit;
-  logic count_hit;
-  logic [2:0] slice;
+  logic request_decoded;
+  logic select_enable;
+  logic select_inject;
+  logic select_ready;
+  logic [SLICES-1:0] select_log;
+  logic [SLICES-1:0] select_count;
   logic [31:0] read_value;
 
   // Synchronize the port's request
@@ -68,37 +71,46 @@ module sf_regfile
     end
   end
 
-  // Do each access once, a cycle after the copy
-  assign access = request_seen & ~port_ack & rst_n;
+  // Decode the copied index into registered selects
+  // The selects fan out to the status of all eight slices over the height of the stack, so they start
+  // from flops and the access waits a further cycle for them.
+  always_ff @(posedge clk) begin
+    select_enable <= held_addr == ADDR_ENABLE;
+    select_inject <= held_addr == ADDR_INJECT;
+    select_ready <= held_addr == ADDR_READY;
+    for (int s = 0; s < SLICES; s++) begin
+      select_log[s] <= held_addr == ADDR_LOG + 8'(s);
+      select_count[s] <= held_addr == ADDR_COUNT + 8'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_decoded <= 1'b0;
+    end else begin
+      request_decoded <= request_seen;
+    end
+  end
+
+  // Do each access once, two cycles after the copy
+  assign access = request_decoded & ~port_ack & rst_n;
   assign write = access & held_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_ack <= 1'b0;
     end else begin
-      port_ack <= request_seen;
+      port_ack <= request_decoded;
     end
   end
-
-  // Decode the slice registers
-  assign log_hit = held_addr[7:3] == ADDR_LOG[7:3];
-  assign count_hit = held_addr[7:3] == ADDR_COUNT[7:3];
-  assign slice = held_addr[2:0];
 
   // Select the read data
   always_comb begin
     read_value = '0;
-    if (held_addr == ADDR_ENABLE) begin
-      read_value[SLICES-1:0] = ctl_enable;
-    end
-    if (held_addr == ADDR_READY) begin
-      read_value[SLICES-1:0] = stat_ready;
-    end
-    if (log_hit) begin
-      read_value[LOG_BITS-1:0] = stat_log[slice];
-    end
-    if (count_hit) begin
-      read_value[COUNT_BITS-1:0] = stat_count[slice];
+    read_value[SLICES-1:0] = ({SLICES{select_enable}} & ctl_enable) | ({SLICES{select_ready}} & stat_ready);
+    for (int s = 0; s < SLICES; s++) begin
+      read_value[LOG_BITS-1:0] = read_value[LOG_BITS-1:0] | ({LOG_BITS{select_log[s]}} & stat_log[s]);
+      read_value[COUNT_BITS-1:0] = read_value[COUNT_BITS-1:0] | ({COUNT_BITS{select_count[s]}} & stat_count[s]);
     end
   end
 
@@ -112,7 +124,7 @@ module sf_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_enable <= '1;
-    end else if (write && held_addr == ADDR_ENABLE) begin
+    end else if (write && select_enable) begin
       ctl_enable <= held_wdata[SLICES-1:0];
     end
   end
@@ -125,9 +137,9 @@ module sf_regfile
       ctl_inject <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        ctl_clear_log[s] <= write && log_hit && slice == 3'(s) && held_wdata[LOG_VALID];
-        ctl_clear_count[s] <= write && count_hit && slice == 3'(s);
-        ctl_inject[s] <= write && held_addr == ADDR_INJECT && held_wdata[2:0] == 3'(s);
+        ctl_clear_log[s] <= write && select_log[s] && held_wdata[LOG_VALID];
+        ctl_clear_count[s] <= write && select_count[s];
+        ctl_inject[s] <= write && select_inject && held_wdata[2:0] == 3'(s);
       end
     end
   end
