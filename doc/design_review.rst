@@ -100,13 +100,13 @@ The plan was reviewed against the requirements before any RTL was written, and i
    * - S1
      - high
      - Core 0 holds dirty L in way 2, sends EVICT L, and keeps answering snoops until its write-back is accepted 40 cycles later. The slice invalidates the entry at once. Core 1's READ_UNIQUE of L ten cycles later finds presence zero and takes stale data from memory.
-     - A core sends EVICT only once it can no longer hit on the line and its dirty data is ordered ahead of later reads (interface rule 1). The fill rule stays (rule 2). Both are in the message model.
+     - A core sends EVICT only once it can no longer hit on the line and its dirty data is ordered ahead of later reads (interface rule 1). A snoop of a line whose write-back is in flight is held until memory accepts it. The fill rule stays (rule 2). All are in the message model.
      - Counterexample of the message model. Directed test of an EVICT followed by another core's READ_UNIQUE of the line.
      - fixed in the specification
    * - S2
      - high
      - Core 0's READ_UNIQUE sets its entry at lookup, long before its data arrives. Core 1's READ_UNIQUE a cycle later correctly snoops core 0, which has no copy of L yet and answers a miss. Both cores end up holding L unique.
-     - A core holds a snoop to a line whose own fill is outstanding until the fill completes (interface rule 4). The dispatch handles the results of one line in slice order (rule 5). The message model sends snoops early.
+     - The dispatch handles the results of one line in slice order and starts the next transaction of a line only after the previous requester has acknowledged its fill (interface rule 4). A core answers every other snoop from its current state (rule 3). The first fix, in which a core held a snoop to a line whose fill was outstanding, deadlocks in the message model and was dropped.
      - Message model with early snoops. Directed test of two READ_UNIQUE of one line in successive lookups.
      - fixed in the specification
    * - S3

@@ -8,3 +8,4 @@ Gerfalcon-SF
    interface
    integration
    design_review
+   models

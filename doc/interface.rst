@@ -186,11 +186,12 @@ Rules for the cores and the snoop dispatch
 
 The answer is a superset of the true one only if the cores and the dispatch keep these rules. The message model in the models document checks them.
 
-1. A core sends EVICT for a line only when it can no longer hit on that line and its dirty data, if any, is already ordered ahead of every later read of the line (its write-back has been accepted). Until then it keeps the line and does not send the EVICT.
+1. A core sends EVICT for a line only when it can no longer hit on that line and its dirty data, if any, has been accepted by memory, so that it is ordered ahead of every later read of the line. A snoop of a line whose write-back is still in flight is held until memory accepts the write-back, and is then answered as a miss.
 2. A core names a way in a fill (opcodes 0 to 2) only after it has sent the EVICT of that way's previous line.
-3. A core answers a snoop of a line it does not hold as a miss. This is how an alias is answered.
-4. A core that receives a snoop of a line whose own fill is still outstanding holds the snoop until that fill has completed, and then answers it.
-5. The dispatch handles the results of one line in the order in which its slice returns them.
+3. A core answers every other snoop at once, from its current state. A line that it does not hold, including one whose own fill is still outstanding, is a miss. This is also how an alias is answered.
+4. The dispatch handles the results of one line in the order in which its slice returns them, and starts the next transaction of a line only after the previous requester has acknowledged its fill.
+
+Note that a core must not hold a snoop of a line whose fill is outstanding. The message model shows that this deadlocks, because the core cannot tell a snoop of an earlier transaction from one of a later transaction. Rule 4 keeps the fill and the later snoop apart instead.
 
 An entry that is stale because its core dropped a clean line silently costs an extra snoop, never a missed one. It stays stale until the core fills or evicts that way again.
 

@@ -33,7 +33,7 @@ Parity is odd, so a stuck macro output of all zeros or all ones is reported as a
 The filter never clears another core's entry, because a partial-tag match can be an alias. It clears only the requester's own entry, and only on an EVICT that matches or finds a parity failure. This keeps presence safe only if the cores and the snoop dispatch keep the rules in the Gerfalcon-SF interface, section Rules for the cores and the snoop dispatch. The message model in the models document checks those rules. The second review of this plan added two of them:
 
 - A core sends EVICT only once it can no longer hit on the line and its dirty data is ordered ahead of later reads. Otherwise the filter reports the line absent while the core still owns it (case S1 of the Gerfalcon-SF design review).
-- A core holds a snoop to a line whose own fill is still outstanding until the fill completes, and the dispatch handles the results of one line in slice order. Otherwise a snoop that overtakes the fill data is answered as a miss and two cores end up owning the line (case S2).
+- The dispatch handles the results of one line in slice order and starts the next transaction of a line only after the previous requester has acknowledged its fill. Otherwise a snoop that overtakes the fill data is answered as a miss and two cores end up owning the line (case S2). Holding such a snoop in the core instead deadlocks in the message model.
 
 The register file holds the slice enables, the parity-inject control, one parity error log and one saturating extra-snoop counter for each slice. The register map is in the Gerfalcon-SF interface, section Register port.
 

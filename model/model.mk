@@ -1,0 +1,5 @@
+# Murphi models
+
+.PHONY: model
+model:
+	bash model/murphi/run.sh
