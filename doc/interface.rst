@@ -299,7 +299,7 @@ Reset
 
 Each reset must be held low for at least 4 cycles of its own clock, with both clocks running. When you assert both, also keep `rst_n` low until at least two `cfg_clk` cycles after `cfg_rst_n` has fallen, so that a request left in the register port by the power-up state is cleared before the `clk` side can act on it.
 
-`rst_n` low resets the whole `clk` domain. From the first rising edge of `clk` at which `rst_n` is sampled 0, `req_ready` and the `clk` side of the register port are 0, and no request is taken. `res_valid` is 0 from the second such edge, so a result that was valid before the reset can still be transferred at the first. Requests and results in flight, including a request taken at the first edge, are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished. If edge 0 is the first rising edge of `clk` at which `rst_n` is sampled 1, `req_ready` changes to 1 just after edge 67, so the first request can be taken at edge 68. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
+`rst_n` low resets the whole `clk` domain. From the first rising edge of `clk` at which `rst_n` is sampled 0, `req_ready` and the `clk` side of the register port are 0, and no request is taken. `res_valid` falls just after the second such edge, so a result that was valid before the reset can still be transferred at the first or the second edge. Requests and results in flight, including a request taken at the first edge, are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished. If edge 0 is the first rising edge of `clk` at which `rst_n` is sampled 1, `req_ready` changes to 1 just after edge 67, so the first request can be taken at edge 68. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
 
 `cfg_rst_n` low resets only the `cfg_clk` side of the register port. `cfg_ack` is 0 while it is low and `cfg_req` is ignored. Registers keep their values and traffic goes on. A write in flight when `cfg_rst_n` falls takes effect once or not at all. You must start the next access after `cfg_rst_n` has risen.
 

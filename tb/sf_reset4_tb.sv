@@ -72,12 +72,44 @@ module sf_reset4_tb;
   reg [7:0] accepted = 8'h00;
   integer slot;
 
+  // Edges of rst_n low, and edges since the first with rst_n high
+  integer low_edges = 0;
+  integer since = -1;
+  integer cfg_low_edges = 0;
+  integer ready_checked = 0;
+
   task fail(input [8*96-1:0] message);
     begin
       errors = errors + 1;
       $display("BENCH FAIL: %0.3f ns: %0s", $realtime, message);
     end
   endtask
+
+  // req_ready is 0 from the second edge of a reset until just after edge 67,
+  // and res_valid from the third
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_edges = low_edges + 1;
+      since = -1;
+      if (low_edges > 1 && req_ready !== 8'h00) fail("req_ready is not 0 during rst_n");
+      if (low_edges > 2 && res_valid !== 8'h00) fail("res_valid is not 0 during rst_n");
+    end else if (low_edges > 0 || since >= 0) begin
+      low_edges = 0;
+      since = since + 1;
+      if (since <= 67 && req_ready !== 8'h00) begin
+        $display("BENCH FAIL: %0.3f ns: req_ready is %b at edge %0d after rst_n", $realtime, req_ready, since);
+        errors = errors + 1;
+      end
+      if (since == 68) begin
+        if (req_ready !== 8'hFF) begin
+          $display("BENCH FAIL: %0.3f ns: req_ready is %b at edge 68 after rst_n", $realtime, req_ready);
+          errors = errors + 1;
+        end
+        ready_checked = ready_checked + 1;
+        since = -1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     clk_edges = clk_edges + 1;
@@ -102,6 +134,8 @@ module sf_reset4_tb;
 
   always @(posedge cfg_clk) begin
     cfg_edges = cfg_edges + 1;
+    cfg_low_edges = cfg_rst_n === 1'b0 ? cfg_low_edges + 1 : 0;
+    if (cfg_low_edges > 1 && cfg_ack !== 1'b0) fail("cfg_ack is not 0 during cfg_rst_n");
     if (cfg_edges > 3) begin
       if (^cfg_ack === 1'bx) fail("cfg_ack is unknown");
       if (cfg_ack === 1'b1 && ^cfg_rdata === 1'bx) fail("cfg_rdata is unknown while cfg_ack is high");
@@ -123,6 +157,7 @@ module sf_reset4_tb;
       end
       if (cfg_ack !== 1'b1) fail("no cfg_ack for a read of READY");
       $display("reset4: READY reads %h", cfg_rdata);
+      if (cfg_rdata !== 32'h0000_00FF) fail("READY does not read ff once req_ready is high");
       @(negedge cfg_clk);
       cfg_req = 1'b0;
       waited = 0;
@@ -130,6 +165,7 @@ module sf_reset4_tb;
         @(posedge cfg_clk);
         waited = waited + 1;
       end
+      if (cfg_ack !== 1'b0) fail("cfg_ack stayed high after cfg_req fell");
     end
   endtask
 
@@ -180,13 +216,37 @@ module sf_reset4_tb;
       $display("BENCH FAIL: %0d results, expected 8", results);
     end
 
-    $display("reset4: rst_n again with res_ready low");
+    // Leave one result per slice in flight, then reset
+    $display("reset4: rst_n again with results held by res_ready low");
     res_ready = 8'h00;
+    accepted = 8'h00;
+    @(negedge clk);
+    req_valid = 8'hFF;
+    waited = 0;
+    while (waited < 12) begin
+      @(negedge clk);
+      req_valid = req_valid & ~accepted;
+      waited = waited + 1;
+    end
+    if (req_valid !== 8'h00) fail("requests were not accepted before the second reset");
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (100) @(negedge clk);
     read_ready;
+
+    // Results in flight at the reset are lost
+    results = 0;
+    res_ready = 8'hFF;
+    repeat (20) @(negedge clk);
+    if (results != 0) begin
+      errors = errors + 1;
+      $display("BENCH FAIL: %0d results after the reset, expected none", results);
+    end
+    if (ready_checked != 2) begin
+      errors = errors + 1;
+      $display("BENCH FAIL: req_ready timing checked after %0d resets, expected 2", ready_checked);
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

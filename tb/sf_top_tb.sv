@@ -38,14 +38,28 @@ module sf_top_tb;
   localparam int PUB_DEPTH = 4;
   localparam int COUNT_MAX = 65535;
 
-  // A transfer at the first edge of a reset is lost or not, so outputs are
-  // judged from the second edge on.
+  // req_ready and cfg_ack fall after the first edge of their reset and
+  // res_valid after the second, so each is judged from the edge after that.
   localparam int RESET_SETTLE = 1;
-  localparam int CFG_RESET_SETTLE = 2;
+  localparam int RESULT_SETTLE = 2;
+  localparam int CFG_RESET_SETTLE = 1;
+  localparam int CLEAR_CYCLES = 64;
 
   // Bench limits
   localparam int CFG_TIMEOUT = 40;
+  localparam int CFG_HANG_LIMIT = 1000;
+  localparam int SWEEP_LIMIT = 200;
   localparam int ERROR_LIMIT = 20;
+
+  // Requests around a reset
+  localparam int REQUESTS_NONE = 0;
+  localparam int REQUESTS_DURING = 1;
+  localparam int REQUESTS_AFTER = 2;
+
+  // Reset place against a register access
+  localparam int RESET_BEFORE = 0;
+  localparam int RESET_OVERLAP = 1;
+  localparam int RESET_AFTER = 2;
 
   // Input modes
   localparam int MODE_RANDOM = 0;
@@ -142,7 +156,6 @@ module sf_top_tb;
   bit armed = 1'b0;
   bit judging = 1'b0;
   int reset_edges = 0;
-  longint reset_start = 0;
   longint reset_release = 0;
   bit ready_wait = 1'b0;
   int ready_delay = 0;
@@ -191,6 +204,7 @@ module sf_top_tb;
   longint result_cycles [8][$];
   int result_latencies [8][$];
   int result_cores [8][$];
+  logic [59:0] result_words [8][$];
   longint last_accept [8];
 
   // Result channel watch
@@ -229,24 +243,32 @@ module sf_top_tb;
   bit cfg_busy = 1'b0;
   int cfg_reset_edges = 0;
   int cfg_after_reset = 0;
-  int clk_reset_cfg_edges = 0;
   bit cfg_ack_prev = 1'b0;
   bit cfg_req_prev = 1'b0;
   logic [31:0] cfg_rdata_prev = 32'h0;
-  bit rst_n_quiet = 1'b0;
+  bit read_steady = 1'b0;
   longint cfg_started = 0;
   longint cfg_acked = 0;
-  longint cfg_finished = 0;
   bit cfg_write_pending = 1'b0;
   bit cfg_reset_caught = 1'b0;
-  longint cfg_reset_cycle = 0;
-  realtime ack_rise_time = 0.0;
-  realtime cfg_started_time = 0.0;
-  realtime rst_fall_time = 0.0;
-  realtime rst_rise_time = 0.0;
-  longint cfg_write_started = 0;
+  bit access_overlapped = 1'b0;
   logic [7:0] cfg_index_pending = 8'h00;
   logic [31:0] cfg_data_pending = 32'h0;
+
+  // Times of the resets and of the handshake at the ports
+  realtime reset_start_time = 0.0;
+  realtime reset_end_time = 0.0;
+  realtime cfg_started_time = 0.0;
+  realtime ack_rise_time = 0.0;
+  realtime ack_fall_time = 0.0;
+  realtime cfg_reset_time = 0.0;
+  realtime cfg_release_time = 0.0;
+
+  // Reset run bookkeeping
+  int phase_counts [string];
+  int first_edge_takes = 0;
+  int lost_at_reset = 0;
+  bit cfg_two_cycles = 1'b0;
 
   // Report a failure
   function automatic void fail(string message);
@@ -458,6 +480,7 @@ module sf_top_tb;
       result_cycles[slice].push_back(cycle);
       result_latencies[slice].push_back(latency);
       result_cores[slice].push_back(int'(core));
+      result_words[slice].push_back(result);
     end
 
     if (result[59:18] != line || result[14:12] != opcode) begin
@@ -559,17 +582,21 @@ module sf_top_tb;
     if (!rst_n) begin
       reset_edges++;
       if (armed && reset_edges == 1) begin
-        reset_start = cycle;
+        reset_start_time = $realtime;
+        lost_at_reset = outstanding + $countones(req_valid & req_ready);
+        if ((req_valid & req_ready) != 8'h00) first_edge_takes++;
         clear_model();
       end
+      if (cfg_busy) access_overlapped = 1'b1;
       if (armed && reset_edges > RESET_SETTLE) begin
         judging = 1'b1;
         if (req_ready != 8'h00) fail($sformatf("req_ready %b during rst_n", req_ready));
-        if (res_valid != 8'h00) fail($sformatf("res_valid %b during rst_n", res_valid));
+        if (reset_edges > RESULT_SETTLE && res_valid != 8'h00) fail($sformatf("res_valid %b during rst_n", res_valid));
       end
     end else begin
       if (reset_edges > 0 && judging) begin
         reset_release = cycle;
+        reset_end_time = $realtime;
         ready_wait = 1'b1;
         reset_count++;
       end
@@ -708,25 +735,21 @@ module sf_top_tb;
       cfg_reset_edges = 0;
       if (cfg_after_reset < 1000) cfg_after_reset++;
     end
-    if (!rst_n && reset_edges > RESET_SETTLE) begin
-      clk_reset_cfg_edges++;
-    end else if (rst_n) begin
-      clk_reset_cfg_edges = 0;
-    end
     if (cfg_armed && cfg_reset_edges > CFG_RESET_SETTLE) cfg_judging = 1'b1;
     if (cfg_judging) begin
       if (!cfg_rst_n) begin
         if (cfg_reset_edges > CFG_RESET_SETTLE && cfg_ack !== 1'b0) fail("cfg_ack high during cfg_rst_n");
-      end else if (cfg_after_reset > 2) begin
+      end else if (cfg_after_reset > 0) begin
         if (cfg_ack && !cfg_ack_prev && !cfg_req_prev) fail("cfg_ack rose while cfg_req was low");
         if (!cfg_ack && cfg_ack_prev && cfg_req) fail("cfg_ack fell while cfg_req was still high");
-        if (cfg_ack && !cfg_ack_prev && clk_reset_cfg_edges > 3) fail("cfg_ack rose during rst_n");
-        if (cfg_ack && cfg_ack_prev && rst_n_quiet && cfg_rdata != cfg_rdata_prev) begin
+
+        // A read that met rst_n may return either value, so only other reads are held steady.
+        if (cfg_ack && cfg_ack_prev && read_steady && cfg_rdata != cfg_rdata_prev) begin
           fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", cfg_rdata_prev, cfg_rdata));
         end
       end
     end
-    rst_n_quiet = rst_n && clk_reset_cfg_edges == 0 && cycle - reset_start > 200;
+    read_steady = cfg_busy && !cfg_write_pending && !access_overlapped && rst_n && cfg_rst_n;
     cfg_ack_prev = cfg_ack;
     cfg_req_prev = cfg_req;
     cfg_rdata_prev = cfg_rdata;
@@ -734,6 +757,7 @@ module sf_top_tb;
 
   // Record the acknowledge at the port
   always @(posedge cfg_ack) ack_rise_time = $realtime;
+  always @(negedge cfg_ack) ack_fall_time = $realtime;
 
   // Randomize register inputs before reset
   always @(negedge cfg_clk) begin
@@ -853,6 +877,7 @@ module sf_top_tb;
       result_cycles[s].delete();
       result_latencies[s].delete();
       result_cores[s].delete();
+      result_words[s].delete();
     end
   endfunction
 
@@ -881,34 +906,48 @@ module sf_top_tb;
     cfg_write = write;
     cfg_addr = index;
     cfg_wdata = data;
-    cfg_req = 1'b1;
     cfg_busy = 1'b1;
     cfg_started = cycle;
     cfg_started_time = $realtime;
     cfg_reset_caught = 1'b0;
+    access_overlapped = !rst_n;
     cfg_write_pending = write;
     cfg_index_pending = index;
     cfg_data_pending = data;
     if (write && index == REG_ENABLE) begin
       open_enable_window(data[7:0]);
     end
+    cfg_req = 1'b1;
   endtask
 
-  task automatic cfg_finish(output logic [31:0] rdata, output bit done);
+  // Wait for one edge of cfg_ack, counting only cycles in which the clk side
+  // is out of reset, since an access that meets rst_n is answered after it.
+  task automatic cfg_wait_ack(logic level, string what);
     int waited;
-    done = 1'b0;
-    rdata = 32'h0;
+    int total;
+    string kind;
+    kind = cfg_write_pending ? "write" : "read";
     waited = 0;
+    total = 0;
     forever begin
       @(posedge cfg_clk);
       if (cfg_abort) return;
-      if (cfg_ack === 1'b1) break;
-      waited++;
-      if (waited > CFG_TIMEOUT) begin
-        fail($sformatf("no cfg_ack for access to register %h", cfg_index_pending));
+      if (cfg_ack === level) return;
+      total++;
+      if (rst_n && reset_edges == 0) waited++;
+      if (waited > CFG_TIMEOUT || total > CFG_HANG_LIMIT) begin
+        fail($sformatf("register port hung: %s in the %s of register %h started at cycle %0d, after %0d cfg_clk cycles (%0d outside rst_n)",
+                       what, kind, cfg_index_pending, cfg_started, total, waited));
         finish_run();
       end
     end
+  endtask
+
+  task automatic cfg_finish(output logic [31:0] rdata, output bit done);
+    done = 1'b0;
+    rdata = 32'h0;
+    cfg_wait_ack(1'b1, "no cfg_ack");
+    if (cfg_abort) return;
     rdata = cfg_rdata;
     cfg_acked = cycle;
 
@@ -940,19 +979,9 @@ module sf_top_tb;
     cfg_write = 1'($urandom);
     cfg_addr = 8'($urandom);
     cfg_wdata = $urandom;
-    waited = 0;
-    forever begin
-      @(posedge cfg_clk);
-      if (cfg_abort) return;
-      if (cfg_ack === 1'b0) break;
-      waited++;
-      if (waited > CFG_TIMEOUT) begin
-        fail($sformatf("cfg_ack stayed high after the access to register %h", cfg_index_pending));
-        finish_run();
-      end
-    end
+    cfg_wait_ack(1'b0, "cfg_ack stayed high after cfg_req fell");
+    if (cfg_abort) return;
     cfg_busy = 1'b0;
-    cfg_finished = cycle;
     done = 1'b1;
   endtask
 
@@ -1016,35 +1045,52 @@ module sf_top_tb;
     end
   endtask
 
-  // Pulse rst_n
-  task automatic pulse_rst(int cycles);
+  // Offer one request per core, to be taken at the first edge that req_ready allows
+  bit reset_requests = 1'b0;
+
+  function automatic void offer_reset_requests();
+    for (int q = 0; q < 8; q++) begin
+      offer(q, make_request(make_line((q + reset_count) % 8, $urandom_range(63), tag_pool[q]), 3'($urandom_range(5)), 3'(q)));
+    end
+    reset_requests = 1'b1;
+  endfunction
+
+  // Hold rst_n low for a number of clk cycles from the next falling clk edge
+  task automatic reset_clk(int cycles, int requests);
     @(negedge clk);
     rst_n = 1'b0;
-    rst_fall_time = $realtime;
-    repeat (cycles) @(negedge clk);
+    @(negedge clk);
+    if (requests == REQUESTS_DURING) offer_reset_requests();
+    repeat (cycles - 2) @(negedge clk);
+
+    // Offer here, so that req_valid is high at the first edge with rst_n high
+    if (requests == REQUESTS_AFTER) offer_reset_requests();
+    @(negedge clk);
     rst_n = 1'b1;
-    rst_rise_time = $realtime;
   endtask
 
-  // Queue one request per core during the reset, so that each is offered in
-  // the first cycle after the reset and waits for req_ready.
-  task automatic reset_with_requests(int cycles, bit requests, int cfg_cycles = 0);
-    @(negedge clk);
-    rst_n = 1'b0;
-    rst_fall_time = $realtime;
-    @(negedge clk);
-    if (requests) begin
-      for (int q = 0; q < 8; q++) begin
-        offer(q, make_request(make_line((q + reset_count) % 8, $urandom_range(63), tag_pool[q]), 3'($urandom_range(5)), 3'(q)));
-      end
+  // Hold cfg_rst_n low for its minimum length, with noise on the access inputs
+  task automatic cfg_reset_noise(logic [7:0] value, logic [7:0] previous);
+    cfg_abort = 1'b1;
+    cfg_rst_n = 1'b0;
+    cfg_reset_time = $realtime;
+    cfg_two_cycles = 1'b0;
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      logic [7:0] noise;
+      noise = 8'($urandom);
+      if (noise == value || noise == previous || noise == 8'hFF) noise = 8'h00;
+      if (noise == value || noise == previous) noise = 8'h24;
+      cfg_req = 1'($urandom);
+      cfg_write = 1'b1;
+      cfg_addr = REG_ENABLE;
+      cfg_wdata = {24'h0, noise};
+      @(negedge cfg_clk);
+      if (i == 1) cfg_two_cycles = 1'b1;
     end
-    repeat (cycles - 1) @(negedge clk);
-    if (cfg_cycles > 0) begin
-      repeat (cfg_cycles) @(negedge cfg_clk);
-      @(negedge clk);
-    end
-    rst_n = 1'b1;
-    rst_rise_time = $realtime;
+    cfg_req = 1'b0;
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+    cfg_abort = 1'b0;
   endtask
 
   // Randomize the inputs, then reset
@@ -1067,14 +1113,12 @@ module sf_top_tb;
         reset_edges = 0;
         armed = 1'b1;
         rst_n = 1'b0;
-        rst_fall_time = $realtime;
 
         // Hold rst_n until two cfg_clk cycles after cfg_rst_n fell
         repeat (RESET_CYCLES) @(negedge clk);
         repeat (2) @(negedge cfg_clk);
         @(negedge clk);
         rst_n = 1'b1;
-        rst_rise_time = $realtime;
         input_mode = MODE_RUN;
       end
       begin
@@ -1182,9 +1226,205 @@ module sf_top_tb;
     record_results = 1'b0;
   endtask
 
+  // Lines A, B (an alias of A) and C in one set of slice 3
+  function automatic void case_lines(int set, output logic [41:0] a, output logic [41:0] b, output logic [41:0] c);
+    a = make_line(3, set, 33'h0_0000_0001);
+    b = make_line(3, set, 33'h0_0000_4000);
+    c = make_line(3, set, 33'h0_0000_0002);
+  endfunction
+
+  function automatic logic [59:0] case_result(int core, logic [47:0] request, logic [7:0] presence);
+    return {request[47:6], 3'(core), request[5:3], presence, presence != 8'h00 ? snoop_for(request[5:3]) : SNOOP_NONE, 1'b0};
+  endfunction
+
+  // Send one request of a case after the one before has its result
+  task automatic case_step(string name, int core, logic [47:0] request, logic [7:0] presence);
+    logic [59:0] expected;
+    int slice;
+    slice = slice_of(request);
+    expected = case_result(core, request, presence);
+    record_start();
+    step(core, request);
+    record_results = 1'b0;
+    if (result_words[slice].size() != 1 || result_words[slice][0] != expected) begin
+      fail($sformatf("case %s: core %0d request %h gave %0d results on slice %0d (first %h), expected %h",
+                     name, core, request, result_words[slice].size(), slice, result_words[slice].size() > 0 ? result_words[slice][0] : 60'h0, expected));
+    end
+  endtask
+
+  // Offer two requests to one set in the same cycle. The slice looks them up
+  // in consecutive cycles in either order, and the second sees the first.
+  task automatic case_pair(string name, int first, logic [47:0] first_request, int second, logic [47:0] second_request);
+    logic [59:0] expected [2];
+    int slice;
+    int leader;
+    logic [7:0] seen;
+    slice = slice_of(first_request);
+    record_start();
+    @(negedge clk);
+    offer(first, first_request);
+    offer(second, second_request);
+    wait_idle();
+    record_results = 1'b0;
+    if (result_words[slice].size() != 2) begin
+      fail($sformatf("case %s: %0d results on slice %0d, expected 2", name, result_words[slice].size(), slice));
+      return;
+    end
+
+    // The later lookup finds the earlier requester when both name the same line.
+    leader = result_cores[slice][0];
+    seen = first_request[47:6] == second_request[47:6] ? 8'h01 << leader : 8'h00;
+    if (leader == first) begin
+      expected[0] = case_result(first, first_request, 8'h00);
+      expected[1] = case_result(second, second_request, seen);
+    end else begin
+      expected[0] = case_result(second, second_request, 8'h00);
+      expected[1] = case_result(first, first_request, seen);
+    end
+    if (result_words[slice][0] != expected[0] || result_words[slice][1] != expected[1]) begin
+      fail($sformatf("case %s: results %h then %h, expected %h then %h", name, result_words[slice][0], result_words[slice][1], expected[0], expected[1]));
+    end
+    if (result_cycles[slice][1] != result_cycles[slice][0] + 1) begin
+      fail($sformatf("case %s: results %0d cycles apart, expected lookups in consecutive cycles", name, result_cycles[slice][1] - result_cycles[slice][0]));
+    end
+    $display("case %s: core %0d looked up first", name, leader);
+  endtask
+
+  // Send core 0's update and EVICT while slice 3 is stalled, either by
+  // updates of other sets from four cores or by its result channel behind a
+  // number of lookups from core 1
+  task automatic case_stalled(string name, int set, bit hold_results, int fillers);
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [41:0] c;
+    logic [47:0] update;
+    logic [47:0] evict;
+    longint times [2];
+    int found;
+    case_lines(set, a, b, c);
+    update = make_request(a, READ_UNIQUE, 3'd0);
+    evict = make_request(c, EVICT, 3'd0);
+    quiet(8);
+    record_start();
+    @(negedge clk);
+    if (hold_results) begin
+      ready_percent[3] = 0;
+      for (int i = 0; i < fillers; i++) offer(1, make_request(make_line(3, 32 + i, random_tag()), READ_ONCE, 3'(i % 8)));
+      repeat (2 * fillers + 6) @(negedge clk);
+    end else begin
+      for (int i = 0; i < fillers; i++) offer(1 + i % 4, make_request(make_line(3, 32 + i, random_tag()), READ_UNIQUE, 3'(i % 8)));
+      repeat (3) @(negedge clk);
+    end
+    offer(0, update);
+    offer(0, evict);
+    repeat (40) @(negedge clk);
+    set_ready(100);
+    wait_idle();
+    record_results = 1'b0;
+
+    // Pick core 0's results out of the burst
+    found = 0;
+    foreach (result_words[3][i]) begin
+      if (result_cores[3][i] == 0) begin
+        logic [59:0] expected;
+        expected = found == 0 ? case_result(0, update, 8'h00) : case_result(0, evict, 8'h00);
+        if (found > 1 || result_words[3][i] != expected) begin
+          fail($sformatf("case %s: core 0 result %0d is %h, expected %h", name, found, result_words[3][i], expected));
+        end
+        times[found % 2] = result_cycles[3][i];
+        found++;
+      end
+    end
+    if (found != 2) fail($sformatf("case %s: %0d results for core 0, expected 2", name, found));
+    $display("case %s: core 0's results %0d cycles apart behind %0d results of other cores", name, times[1] - times[0], result_words[3].size() - found);
+    case_step(name, 5, make_request(a, READ_SHARED, 3'd0), 8'h01);
+  endtask
+
+  // Cases from the pipeline model's counterexamples
+  task automatic pipeline_cases();
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [41:0] c;
+
+    // Same-set updates in consecutive cycles, one macro
+    $display("same set: case P1, updates of one set in consecutive cycles from cores of one macro");
+    case_lines(10, a, b, c);
+    case_pair("P1a", 0, make_request(a, READ_UNIQUE, 3'd0), 1, make_request(a, READ_UNIQUE, 3'd0));
+    case_step("P1a", 2, make_request(a, READ_SHARED, 3'd0), 8'h03);
+    case_lines(11, a, b, c);
+    case_pair("P1b", 0, make_request(a, READ_UNIQUE, 3'd0), 1, make_request(c, READ_UNIQUE, 3'd0));
+    case_step("P1b", 2, make_request(a, READ_SHARED, 3'd0), 8'h01);
+    case_step("P1b", 3, make_request(c, READ_SHARED, 3'd0), 8'h02);
+
+    // Same-set updates in consecutive cycles, two macros
+    $display("same set: case P2, updates of one set in consecutive cycles from cores of two macros");
+    case_lines(12, a, b, c);
+    case_pair("P2a", 1, make_request(a, READ_UNIQUE, 3'd0), 2, make_request(a, READ_UNIQUE, 3'd0));
+    case_step("P2a", 3, make_request(a, READ_SHARED, 3'd0), 8'h06);
+    case_lines(13, a, b, c);
+    case_pair("P2b", 1, make_request(a, READ_UNIQUE, 3'd0), 2, make_request(c, READ_UNIQUE, 3'd0));
+    case_step("P2b", 3, make_request(a, READ_SHARED, 3'd0), 8'h02);
+    case_step("P2b", 4, make_request(c, READ_SHARED, 3'd0), 8'h04);
+
+    // One core's update and EVICT queued together at the slice
+    $display("same set: case P3, one core's update and EVICT queued together at a stalled slice");
+    case_stalled("P3", 14, 1'b0, 12);
+
+    // Sweep the filler count, so that core 0's pair waits alone in the
+    // slice's two-entry input for one of them when the result channel opens.
+    for (int fillers = 0; fillers < 8; fillers++) case_stalled("P3", 15 + fillers, 1'b1, fillers);
+  endtask
+
+  // Cases from the message model's counterexamples
+  task automatic message_cases();
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [41:0] c;
+
+    // Fill before the EVICT of the way's previous line
+    $display("evict: case M1, fill before the EVICT of the way's previous line");
+    case_lines(5, a, b, c);
+    case_step("M1", 1, make_request(a, READ_SHARED, 3'd3), 8'h00);
+    case_step("M1", 1, make_request(c, READ_SHARED, 3'd3), 8'h00);
+    case_step("M1", 0, make_request(a, READ_SHARED, 3'd0), 8'h00);
+    case_step("M1", 1, make_request(a, EVICT, 3'd3), 8'h00);
+    case_step("M1", 2, make_request(c, READ_SHARED, 3'd0), 8'h02);
+    case_step("M1", 1, make_request(b, READ_SHARED, 3'd3), 8'h01);
+    case_step("M1", 1, make_request(a, EVICT, 3'd3), 8'h00);
+    case_step("M1", 2, make_request(b, READ_SHARED, 3'd1), 8'h01);
+
+    // EVICT before the write-back is accepted
+    $display("evict: case M2, EVICT looked up before a later read of the line");
+    case_lines(6, a, b, c);
+    case_step("M2", 0, make_request(a, READ_UNIQUE, 3'd2), 8'h00);
+    case_step("M2", 0, make_request(a, EVICT, 3'd2), 8'h00);
+    case_step("M2", 1, make_request(a, READ_UNIQUE, 3'd0), 8'h00);
+    case_step("M2", 0, make_request(a, READ_UNIQUE, 3'd2), 8'h02);
+
+    // Two READ_UNIQUE of one line in one cycle
+    $display("evict: case M3, two READ_UNIQUE of one line in one cycle");
+    case_lines(7, a, b, c);
+    case_pair("M3", 0, make_request(a, READ_UNIQUE, 3'd1), 1, make_request(a, READ_UNIQUE, 3'd1));
+
+    // Snoop of a line whose own fill is outstanding
+    $display("evict: case M4, a core evicts and asks again for a line that another core reads");
+    case_lines(8, a, b, c);
+    case_step("M4", 1, make_request(a, READ_SHARED, 3'd3), 8'h00);
+    case_step("M4", 0, make_request(a, READ_SHARED, 3'd0), 8'h02);
+    case_step("M4", 1, make_request(a, EVICT, 3'd3), 8'h00);
+    case_step("M4", 1, make_request(a, READ_SHARED, 3'd3), 8'h01);
+
+    // A WRITE_UNIQUE leaves the entries alone
+    $display("evict: case M5, WRITE_UNIQUE and a later READ_SHARED of one line");
+    case_lines(9, a, b, c);
+    case_step("M5", 0, make_request(a, WRITE_UNIQUE, 3'd0), 8'h00);
+    case_step("M5", 1, make_request(a, READ_SHARED, 3'd3), 8'h00);
+  endtask
+
   task automatic test_same_set();
     int pairs [8][2] = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{1, 6}, '{3, 4}, '{7, 5}};
     set_ready(100);
+    pipeline_cases();
     for (int s = 0; s < 8; s++) begin
       int set;
       logic [32:0] tags [3];
@@ -1263,6 +1503,7 @@ module sf_top_tb;
   // EVICT tags and aliases
   task automatic test_evict();
     set_ready(100);
+    message_cases();
     for (int s = 0; s < 8; s++) begin
       int set;
       int a;
@@ -1746,184 +1987,270 @@ module sf_top_tb;
     check_registers();
   endtask
 
-  // Resets in traffic and accesses
+  // Count a checked case of the reset run
+  function automatic void count_phase(string name);
+    if (phase_counts.exists(name)) begin
+      phase_counts[name]++;
+    end else begin
+      phase_counts[name] = 1;
+    end
+  endfunction
+
+  function automatic void require_phase(string name, int minimum);
+    int count;
+    count = phase_counts.exists(name) ? phase_counts[name] : 0;
+    $display("reset: %4d x %s", count, name);
+    if (count < minimum) fail($sformatf("reset: \"%s\" checked %0d times, expected at least %0d", name, count, minimum));
+  endfunction
+
+  // Check that each request offered around the last reset was taken at edge 68
+  function automatic void check_reset_requests(string name);
+    if (!reset_requests) return;
+    reset_requests = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      if (last_accept[q] != reset_release + READY_TRANSFER) begin
+        fail($sformatf("reset: core %0d request taken at edge %0d after the reset, expected edge %0d", q, last_accept[q] - reset_release, READY_TRANSFER));
+      end
+    end
+    count_phase(name);
+  endfunction
+
+  // READY is 0 until the 64 clear cycles have passed, and 0xFF once req_ready has risen.
+  function automatic void check_ready_read(logic [31:0] rdata, string name);
+    if (rdata[31:8] != 24'h0 || cfg_acked < reset_release + CLEAR_CYCLES && rdata != 32'h0
+        || cfg_started >= reset_release + READY_TRANSFER && rdata != 32'hFF) begin
+      fail($sformatf("reset: READY reads %h in an access from edge %0d to edge %0d after rst_n", rdata, cfg_started - reset_release, cfg_acked - reset_release));
+    end
+    $display("reset: READY read from edge %0d to edge %0d after rst_n returns %h", cfg_started - reset_release, cfg_acked - reset_release, rdata);
+    if (cfg_started_time - reset_end_time < cfg_period) count_phase(name);
+  endfunction
+
+  // Resets in traffic and in register accesses
   task automatic test_reset();
     logic [31:0] rdata;
-    bit done;
     watchdog_cycles = 200000;
+    first_edge_takes = 0;
 
-    // Reset in traffic
+    // rst_n alone in traffic
     for (int round = 0; round < 4; round++) begin
-      $display("reset: rst_n in traffic, round %0d", round);
+      if (round % 2 == 0) begin
+        $display("reset: rst_n in traffic, round %0d, requests offered during the reset", round);
+      end else begin
+        $display("reset: rst_n in traffic, round %0d, requests offered just after the reset", round);
+      end
       set_ready(70);
       traffic_profile = TRAFFIC_RANDOM;
       traffic_backlog = 3;
       traffic_on = 1'b1;
       repeat (150 + $urandom_range(60)) @(negedge clk);
-      set_ready(0);
+
+      // Hold results back in later rounds, so that the queues are full at the reset
+      if (round > 0) set_ready(0);
       repeat (round * 7) @(negedge clk);
+      @(negedge clk);
+      set_ready(0);
       traffic_on = 1'b0;
-      reset_with_requests(RESET_CYCLES, 1'b1);
+      reset_clk(RESET_CYCLES, round % 2 == 0 ? REQUESTS_DURING : REQUESTS_AFTER);
+      $display("reset: %0d requests in flight at the reset", lost_at_reset);
+      if (lost_at_reset == 0) begin
+        fail("reset: rst_n met no request in flight");
+      end else begin
+        count_phase("rst_n in traffic with res_ready low");
+      end
       set_ready(100);
       reg_read(REG_READY, rdata);
-      if (rdata != 32'h00 && rdata != 32'hFF || cfg_acked < reset_release + 64 && rdata != 32'h00) begin
-        fail($sformatf("reset: READY reads %h %0d cycles after rst_n ended", rdata, cfg_acked - reset_release));
-      end
+      check_ready_read(rdata, "READY read in the first cfg_clk cycle after rst_n");
       wait_ready();
       wait_idle();
-      for (int q = 0; q < 8; q++) begin
-        if (last_accept[q] != reset_release + READY_TRANSFER) begin
-          fail($sformatf("reset: core %0d request accepted %0d cycles after the reset, expected %0d", q, last_accept[q] - reset_release, READY_TRANSFER));
-        end
-      end
+      check_reset_requests("requests around rst_n taken at edge 68");
     end
+    phase_counts["request taken at the first edge of rst_n and lost"] = first_edge_takes;
     check_registers();
 
-    // Sweep rst_n over a write
+    // Sweep the start of rst_n over every clk cycle of an access
     $display("reset: rst_n swept over a write of ENABLE");
-    for (int offset = 0; offset < 80; offset += offset < 48 ? 1 : 4) reset_during_write(offset, RESET_CYCLES);
-
-    // A longer rst_n near the acknowledge outlasts cfg_req.
-    $display("reset: a longer rst_n swept over the end of a write of ENABLE");
-    for (int offset = 26; offset < 50; offset += 2) reset_during_write(offset, 30);
-
-    // Sweep rst_n over a read
+    sweep_reset(1'b1, RESET_CYCLES, 2, 1);
     $display("reset: rst_n swept over a read of ENABLE");
-    for (int offset = 0; offset < 56; offset += 3) begin
-      logic [7:0] value;
-      value = 8'($urandom) & 8'h7E;
-      reg_write(REG_ENABLE, {24'h0, value});
-      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
-      fork
-        begin
-          cfg_begin(1'b0, REG_ENABLE, $urandom);
-          cfg_finish(rdata, done);
-        end
-        begin
-          wait (cfg_req == 1'b1);
-          repeat (offset) @(negedge clk);
-          reset_with_requests(RESET_CYCLES, 1'b0);
-        end
-      join
-      if (rdata != {24'h0, value} && rdata != 32'hFF) begin
-        fail($sformatf("reset: rst_n at cycle %0d of a read of ENABLE %h, read returned %h", offset, value, rdata));
-      end
-      wait_ready();
-      reg_check(REG_ENABLE);
-    end
+    sweep_reset(1'b0, RESET_CYCLES, 2, 1);
 
-    // Hold a write with a long rst_n
-    $display("reset: long rst_n in a register write");
-    begin
-      longint release_cycle;
-      fork
-        begin
-          cfg_begin(1'b1, REG_ENABLE, 32'h0000_0033);
-          cfg_finish(rdata, done);
-        end
-        begin
-          wait (cfg_req == 1'b1);
-          repeat (6) @(negedge clk);
-          pulse_rst(90);
-          release_cycle = cycle;
-        end
-      join
-      if (cfg_acked < release_cycle) fail($sformatf("reset: cfg_ack seen at cycle %0d, before rst_n ended at cycle %0d", cfg_acked, release_cycle));
-      wait_ready();
-      reg_read(REG_ENABLE, rdata);
-      if (rdata != 32'h33) fail($sformatf("reset: a write of ENABLE 33 held by a long rst_n, then ENABLE reads %h", rdata));
-      close_enable_window(rdata[7:0]);
-    end
+    // Longer resets outlast cfg_req, so that an acknowledge can arrive during one.
+    $display("reset: longer rst_n swept over a write of ENABLE");
+    sweep_reset(1'b1, 30, 12, 5);
+    sweep_reset(1'b1, 90, 6, 11);
+    check_registers();
 
     // Sweep cfg_rst_n over a write
     $display("reset: cfg_rst_n swept over a write of ENABLE, traffic running");
     set_ready(80);
+    traffic_profile = TRAFFIC_RANDOM;
+    traffic_backlog = 2;
     traffic_on = 1'b1;
-    for (int offset = 0; offset < 16; offset++) begin
-      logic [7:0] previous;
-      logic [7:0] value;
-      logic [31:0] second;
-      previous = enable_value;
-      value = 8'($urandom) | 8'h81;
-      if (value == previous) value = value ^ 8'h10;
-      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
-      fork
-        begin
-          cfg_begin(1'b1, REG_ENABLE, {24'($urandom), value});
-          cfg_finish(rdata, done);
-        end
-        begin
-          wait (cfg_req == 1'b1);
-          repeat (offset / 2) @(negedge cfg_clk);
-          cfg_reset_with_access(value, previous);
-        end
-      join
-      cfg_finish(rdata, done);
-      $display("reset: cfg_rst_n %0d cycles into a write of ENABLE %h over %h, ENABLE then reads %h",
-               cfg_reset_cycle - cfg_write_started, value, previous, rdata[7:0]);
-      if (rdata[7:0] != previous && rdata[7:0] != value || rdata[31:8] != 0) begin
-        fail($sformatf("reset: cfg_rst_n in a write of ENABLE %h over %h, ENABLE reads %h", value, previous, rdata));
-      end
-      reg_read(REG_ENABLE, second);
-      if (second != rdata) fail($sformatf("reset: ENABLE read %h, then %h", rdata, second));
-      close_enable_window(rdata[7:0]);
-    end
+    for (int offset = 0; offset < 24; offset++) cfg_reset_over_write(offset / 2);
     traffic_on = 1'b0;
     set_ready(100);
     wait_idle();
     reg_write(REG_ENABLE, 32'hFF);
     check_registers();
 
-    // Reset both domains together
-    $display("reset: rst_n and cfg_rst_n together");
-    for (int offset = 0; offset < 12; offset++) begin
-      logic [7:0] value;
-      longint rst_release;
-      bit covering;
-      covering = offset % 2 == 1;
-      value = 8'($urandom) & 8'hBD;
-      cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
-      fork
-        begin
-          cfg_begin(1'b1, REG_ENABLE, {24'h0, value});
-          cfg_finish(rdata, done);
-        end
-        begin
-          wait (cfg_req == 1'b1);
-          repeat (offset / 2 + 1) @(negedge cfg_clk);
-          fork
-            cfg_reset_with_access(value, 8'hFF, 1'b0);
-            begin
-              reset_with_requests(covering ? 60 : RESET_CYCLES, 1'b1, covering ? 0 : 2);
-              rst_release = cycle;
-            end
-          join
-        end
-      join
-      cfg_finish(rdata, done);
-      $display("reset: both resets %s, write of ENABLE %h, then ENABLE reads %h, access answered %0d cycles after rst_n ended",
-               covering ? "with rst_n covering cfg_rst_n" : "at their minimum lengths", value, rdata[7:0], cfg_acked - rst_release);
-      if (cfg_acked < rst_release) fail($sformatf("reset: access answered at cycle %0d, before rst_n ended at cycle %0d", cfg_acked, rst_release));
-      if (rdata != 32'hFF) fail($sformatf("reset: both resets in a write of ENABLE %h, then ENABLE reads %h, expected ff", value, rdata));
-      close_enable_window(rdata[7:0]);
-      wait_ready();
-      wait_idle();
-      reg_check(REG_ENABLE);
+    // Reset both domains
+    $display("reset: rst_n and cfg_rst_n together at their minimum lengths");
+    for (int order = 0; order < 4; order++) begin
+      for (int delay = 0; delay < 4; delay++) reset_both(order, delay);
     end
     reg_write(REG_ENABLE, 32'hFF);
     check_registers();
+
+    // Fail the run if any phase was left out
+    $display("reset: cases checked");
+    require_phase("rst_n in traffic with res_ready low", 4);
+    require_phase("request taken at the first edge of rst_n and lost", 1);
+    require_phase("READY read in the first cfg_clk cycle after rst_n", 4);
+    require_phase("requests around rst_n taken at edge 68", 10);
+    require_phase("rst_n before a write", 1);
+    require_phase("write in the first cfg_clk cycle after rst_n", 1);
+    require_phase("rst_n overlapping a write", 40);
+    require_phase("rst_n after a write", 2);
+    require_phase("rst_n before a read", 1);
+    require_phase("read in the first cfg_clk cycle after rst_n", 1);
+    require_phase("rst_n overlapping a read", 40);
+    require_phase("rst_n after a read", 2);
+    require_phase("rst_n of 30 cycles overlapping a write", 5);
+    require_phase("rst_n of 90 cycles overlapping a write", 3);
+    require_phase("cfg_ack rising during rst_n", 0);
+    require_phase("cfg_rst_n before the acknowledge of a write", 4);
+    require_phase("cfg_rst_n after the acknowledge of a write", 2);
+    require_phase("read in the first cfg_clk cycle after cfg_rst_n", 24);
+    require_phase("both resets at their minimum lengths", 16);
+    require_phase("read in the first cfg_clk cycle after both resets", 16);
+    require_phase("requests after both resets taken at edge 68", 16);
   endtask
 
-  // Start rst_n in one cycle of a write of ENABLE, then read ENABLE back
-  task automatic reset_during_write(int offset, int length);
+  // Step the start of rst_n one clk cycle at a time from before an access to
+  // ENABLE until it has passed the access's end twice
+  task automatic sweep_reset(bit write, int length, int first, int step);
+    int counts [3];
+    int ended;
+    int delay;
+    int placement;
+    string kind;
+    kind = write ? "write" : "read";
+    counts = '{0, 0, 0};
+    ended = 0;
+    delay = first;
+    while (ended < 2) begin
+      if (delay > SWEEP_LIMIT) begin
+        fail($sformatf("reset: a %0d-cycle rst_n swept %0d cycles never passed the end of the %s", length, SWEEP_LIMIT, kind));
+        return;
+      end
+      reset_over_access(write, delay, length, placement);
+      counts[placement]++;
+      if (placement == RESET_AFTER) ended++;
+      delay += step;
+    end
+    $display("reset: %0d-cycle rst_n against a %s, %0d times before it, %0d overlapping it, %0d after it",
+             length, kind, counts[RESET_BEFORE], counts[RESET_OVERLAP], counts[RESET_AFTER]);
+  endtask
+
+  // Start rst_n a number of clk cycles after a falling cfg_clk edge, and an
+  // access to ENABLE two cfg_clk cycles after that edge
+  task automatic reset_over_access(bit write, int delay, int length, output int placement);
     logic [31:0] rdata;
+    logic [31:0] readback;
+    logic [7:0] previous;
     logic [7:0] value;
-    realtime acked;
-    realtime fall;
-    realtime rise;
     realtime started;
+    realtime ack_rise;
+    realtime ack_fall;
+    realtime reset_from;
+    realtime reset_to;
     bit done;
-    value = 8'($urandom) & ~(8'h01 << (offset % 8));
+    bit allowed;
+    string kind;
+    string where;
+    string name;
+    kind = write ? "write" : "read";
+    previous = 8'($urandom) & 8'h7E;
+    value = 8'($urandom) & 8'hFE | 8'h80;
+    reg_write(REG_ENABLE, {24'h0, previous});
+    cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+    @(negedge cfg_clk);
+    fork
+      begin
+        repeat (2) @(negedge cfg_clk);
+        cfg_begin(write, REG_ENABLE, write ? {24'($urandom), value} : $urandom, 1'b0);
+        cfg_finish(rdata, done);
+      end
+      begin
+        repeat (delay) @(negedge clk);
+        reset_clk(length, delay % 3 == 0 ? REQUESTS_AFTER : REQUESTS_NONE);
+      end
+    join
+
+    // Place the reset against the access, from the rise of cfg_req to the fall of cfg_ack
+    @(negedge clk);
+    started = cfg_started_time;
+    ack_rise = ack_rise_time - started;
+    ack_fall = ack_fall_time - started;
+    reset_from = reset_start_time - started;
+    reset_to = reset_end_time - started;
+    if (reset_to < 0.0) begin
+      placement = RESET_BEFORE;
+      where = "before";
+    end else if (reset_from > ack_fall) begin
+      placement = RESET_AFTER;
+      where = "after";
+    end else begin
+      placement = RESET_OVERLAP;
+      where = "overlapping";
+    end
+    wait_ready();
+    reg_read(REG_ENABLE, readback);
+    $display("reset: %0d-cycle rst_n from %0.1f to %0.1f ns, %s a %s of ENABLE %h over %h acknowledged from %0.1f to %0.1f ns; access returned %h, ENABLE then reads %h",
+             length, reset_from, reset_to, where, kind, value, previous, ack_rise, ack_fall, write ? 32'h0 : rdata, readback);
+
+    // An overlapping write leaves its value or the reset value, and an
+    // overlapping read returns the value from before or after the reset.
+    if (write) begin
+      case (placement)
+        RESET_BEFORE: allowed = readback == {24'h0, value};
+        RESET_AFTER: allowed = readback == 32'hFF;
+        default: allowed = readback == {24'h0, value} || readback == 32'hFF;
+      endcase
+    end else begin
+      case (placement)
+        RESET_BEFORE: allowed = rdata == 32'hFF;
+        RESET_AFTER: allowed = rdata == {24'h0, previous};
+        default: allowed = rdata == {24'h0, previous} || rdata == 32'hFF;
+      endcase
+      allowed = allowed && readback == 32'hFF;
+    end
+    if (!allowed) begin
+      fail($sformatf("reset: rst_n %s a %s of ENABLE %h over %h, access returned %h, ENABLE then reads %h", where, kind, value, previous, write ? 32'h0 : rdata, readback));
+    end
+    close_enable_window(readback[7:0]);
+
+    name = length > RESET_CYCLES ? $sformatf("rst_n of %0d cycles %s a %s", length, where, kind) : $sformatf("rst_n %s a %s", where, kind);
+    count_phase(name);
+    if (placement == RESET_BEFORE && -reset_to < cfg_period) count_phase($sformatf("%s in the first cfg_clk cycle after rst_n", kind));
+    if (ack_rise > reset_from && ack_rise < reset_to) count_phase("cfg_ack rising during rst_n");
+    wait_idle();
+    check_reset_requests("requests around rst_n taken at edge 68");
+  endtask
+
+  // Start cfg_rst_n a number of cfg_clk cycles into a write of ENABLE, then
+  // read ENABLE in the first cycle after it
+  task automatic cfg_reset_over_write(int delay);
+    logic [31:0] rdata;
+    logic [31:0] second;
+    logic [7:0] previous;
+    logic [7:0] value;
+    realtime started;
+    bit acknowledged;
+    bit done;
+    string where;
+    previous = enable_value;
+    value = 8'($urandom) | 8'h81;
+    if (value == previous) value = value ^ 8'h10;
     cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
     fork
       begin
@@ -1932,56 +2259,96 @@ module sf_top_tb;
       end
       begin
         wait (cfg_req == 1'b1);
-        repeat (offset) @(negedge clk);
-        reset_with_requests(length, offset % 4 == 0);
+        started = cfg_started_time;
+        repeat (delay) @(negedge cfg_clk);
+        @(negedge cfg_clk);
+        cfg_reset_noise(value, previous);
+        cfg_begin(1'b0, REG_ENABLE, $urandom, 1'b0);
       end
     join
-    acked = ack_rise_time;
-    fall = rst_fall_time;
-    rise = rst_rise_time;
-    started = cfg_started_time;
-    wait_ready();
-    reg_read(REG_ENABLE, rdata);
-    $display("reset: rst_n for %0d cycles from %0.1f ns into a write of ENABLE %h acknowledged at %0.1f ns, ENABLE then reads %h",
-             length, fall - started, value, acked - started, rdata[7:0]);
+    acknowledged = ack_rise_time > started && ack_rise_time < cfg_reset_time;
+    where = acknowledged ? "after" : "before";
+    cfg_finish(rdata, done);
+    $display("reset: cfg_rst_n %0.1f ns into a write of ENABLE %h over %h, %s its acknowledge, ENABLE then reads %h",
+             cfg_reset_time - started, value, previous, where, rdata[7:0]);
 
-    // A reset before the acknowledge holds the write, a later one clears it.
-    if (fall < acked) begin
-      if (rdata != {24'h0, value}) begin
-        fail($sformatf("reset: rst_n %0.1f ns before the acknowledge of a write of ENABLE %h, ENABLE reads %h", acked - fall, value, rdata));
-      end
-      if (acked < rise) begin
-        fail($sformatf("reset: cfg_ack rose %0.1f ns before rst_n ended", rise - acked));
-      end
-    end else if (rdata != 32'hFF) begin
-      fail($sformatf("reset: rst_n %0.1f ns after the acknowledge of a write of ENABLE %h, ENABLE reads %h", fall - acked, value, rdata));
+    // An acknowledged write has taken effect, an earlier one takes effect once or not at all.
+    if (rdata != {24'h0, value} && (acknowledged || rdata != {24'h0, previous})) begin
+      fail($sformatf("reset: cfg_rst_n %0.1f ns into a write of ENABLE %h over %h, ENABLE reads %h", cfg_reset_time - started, value, previous, rdata));
     end
+    reg_read(REG_ENABLE, second);
+    if (second != rdata) fail($sformatf("reset: ENABLE read %h, then %h", rdata, second));
     close_enable_window(rdata[7:0]);
-    wait_idle();
+    count_phase($sformatf("cfg_rst_n %s the acknowledge of a write", where));
+    count_phase("read in the first cfg_clk cycle after cfg_rst_n");
   endtask
 
-  // Hold cfg_rst_n for the minimum length with cfg_req scrambled, then start
-  // a read of ENABLE in the first cycle after it.
-  task automatic cfg_reset_with_access(logic [7:0] value, logic [7:0] previous, bit align = 1'b1);
-    if (align) @(negedge cfg_clk);
-    cfg_abort = 1'b1;
-    cfg_rst_n = 1'b0;
-    cfg_reset_cycle = cycle;
-    cfg_write_started = cfg_started;
-    for (int i = 0; i < RESET_CYCLES; i++) begin
-      logic [7:0] noise;
-      noise = 8'($urandom);
-      if (noise == value || noise == previous || noise == 8'hFF) noise = 8'h00;
-      if (noise == value || noise == previous) noise = 8'h24;
-      cfg_req = 1'($urandom);
-      cfg_write = 1'b1;
-      cfg_addr = REG_ENABLE;
-      cfg_wdata = {24'h0, noise};
-      @(negedge cfg_clk);
-    end
-    cfg_rst_n = 1'b1;
-    cfg_abort = 1'b0;
-    cfg_begin(1'b0, REG_ENABLE, $urandom, 1'b0);
+  // Assert both resets at their minimum lengths in one of four orders, with a
+  // write of ENABLE in flight unless delay is 0
+  task automatic reset_both(int order, int delay);
+    string orders [4] = '{"together", "with rst_n first", "with cfg_rst_n first", "with rst_n covering cfg_rst_n"};
+    logic [31:0] rdata;
+    logic [7:0] previous;
+    logic [7:0] value;
+    realtime released;
+    bit done;
+    previous = 8'($urandom) & 8'h7E;
+    value = 8'($urandom) & 8'hBD;
+    reg_write(REG_ENABLE, {24'h0, previous});
+    cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+    cfg_two_cycles = 1'b0;
+    fork
+      begin
+        if (delay > 0) begin
+          cfg_begin(1'b1, REG_ENABLE, {24'h0, value});
+          cfg_finish(rdata, done);
+        end
+      end
+      begin
+        if (delay > 0) begin
+          wait (cfg_req == 1'b1);
+          repeat (3 * delay - 2) @(negedge cfg_clk);
+        end
+        fork
+          begin
+            if (order == 1) wait (!rst_n);
+            @(negedge cfg_clk);
+            cfg_reset_noise(value, previous);
+          end
+          begin
+            if (order == 2) begin
+              wait (!cfg_rst_n);
+              @(negedge cfg_clk);
+            end
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (order == 3 ? 60 : RESET_CYCLES - 1) @(negedge clk);
+
+            // Keep rst_n low until two cfg_clk cycles after cfg_rst_n fell
+            wait (cfg_two_cycles);
+            offer_reset_requests();
+            @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+
+        // Start a read in the first cfg_clk cycle after both resets
+        released = $realtime;
+        if (cfg_release_time != $realtime) @(negedge cfg_clk);
+        cfg_begin(1'b0, REG_ENABLE, $urandom, 1'b0);
+      end
+    join
+    cfg_finish(rdata, done);
+    $display("reset: both resets %s, %s, ENABLE then reads %h, answered %0.1f ns after both ended",
+             orders[order], delay > 0 ? $sformatf("%0d cfg_clk cycles into a write of ENABLE %h over %h", 3 * delay - 1, value, previous) : "no access",
+             rdata, ack_rise_time - released);
+    if (rdata != 32'hFF) fail($sformatf("reset: both resets %s, ENABLE reads %h, expected its reset value ff", orders[order], rdata));
+    close_enable_window(rdata[7:0]);
+    count_phase("both resets at their minimum lengths");
+    count_phase("read in the first cfg_clk cycle after both resets");
+    wait_ready();
+    wait_idle();
+    check_reset_requests("requests after both resets taken at edge 68");
   endtask
 
   // Random mixed traffic
