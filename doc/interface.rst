@@ -118,7 +118,7 @@ Result format
      - bit c set when core c may hold the line, never the requester's bit
    * - 3:1
      - `snoop`
-     - 0 NONE, 1 SNOOP_SHARED, 2 SNOOP_INVALIDATE, 3 SNOOP_ONCE
+     - one-hot: 0 NONE, 1 SNOOP_SHARED, 2 SNOOP_INVALIDATE, 4 SNOOP_ONCE
    * - 0
      - `error`
      - reserved opcode, or a parity failure in the set

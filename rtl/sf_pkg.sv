@@ -29,7 +29,7 @@ package sf_pkg;
   localparam logic [2:0] SNOOP_NONE = 3'd0;
   localparam logic [2:0] SNOOP_SHARED = 3'd1;
   localparam logic [2:0] SNOOP_INVALIDATE = 3'd2;
-  localparam logic [2:0] SNOOP_ONCE = 3'd3;
+  localparam logic [2:0] SNOOP_ONCE = 3'd4;
 
   // Entry after the clear: invalid with odd parity
   localparam logic [ENTRY_BITS-1:0] ENTRY_CLEAR = 16'h8000;

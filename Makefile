@@ -1,0 +1,34 @@
+# Gerfalcon-SF build
+
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+
+.PHONY: all test ci lint signoff-function signoff-early signoff clean-build
+
+all: test
+
+include model/check.mk
+include model/model.mk
+include tests/bench.mk
+include flow/flow.mk
+
+# Run the project's own tests
+test: model-check bench sim-reset4
+
+# Run what CI runs
+ci:
+	bash scripts/ci.sh
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sf_top rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv))) tb/macros/*.sv tb/cells/*.sv
+
+# Sign off the function of both levels
+signoff-function:
+	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-function/sf_slice
+	$(SIGNOFF) run signoff/sf_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-function/sf_top
+
+# Hold each level's constraints to its limits before routing
+signoff-early: slice-place top-synth
+	$(SIGNOFF) run signoff/sf_slice.toml --early $(call flow_results,sf_slice)/3_place.odb -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_synth.v -j $(NUM_CORES)

@@ -1,0 +1,4 @@
+# sf_top constraints, func mode
+
+set sdc_mode func
+source [file dirname [file normalize [info script]]]/sf_top.sdc

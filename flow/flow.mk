@@ -1,0 +1,118 @@
+# Implementation flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+PYTHON_EXE ?= python3
+
+# Cells kept out of synthesis and repair
+# The platform's list is replaced on the command line, where it also bars DFFHQx4, which has no scan twin,
+# and every RVT cell, so that logic stays LVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# Run ORFS on one level
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+flow_results = $(FLOW_WORK)/results/asap7/$(1)/base
+flow_logs = $(FLOW_WORK)/logs/asap7/$(1)/base
+flow_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
+
+# Draw a placed level
+FLOW_CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+flow_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py \
+	$(call flow_results,$(1))/3_place.def $(call flow_reports,$(1))/3_place.png $(FLOW_CELL_LEFS) $(2)
+
+# Inputs of each stage
+FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+SLICE_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_slice*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
+TOP_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_top*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
+FLOW_COMMON = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/stage_setup.tcl
+SLICE_SYNTH_INPUTS = $(FLOW_RTL) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk
+SLICE_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
+	$(addprefix $(FLOW_ROOT)/flow/sf_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl)
+SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
+	$(FLOW_ROOT)/flow/report_place.tcl $(FLOW_ROOT)/flow/layout_image.py
+SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
+TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
+TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
+	$(addprefix $(FLOW_ROOT)/flow/sf_top/,plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
+TOP_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
+	$(FLOW_ROOT)/flow/report_place.tcl $(FLOW_ROOT)/flow/layout_image.py
+
+# Hash a stage's inputs
+# A stage's hash file is rewritten only when the hash changes, so make redoes the stage on a change of
+# content and never on a new date alone.
+define flow_hash
+$(FLOW_STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@cd $(FLOW_ROOT) && sha256sum $$(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Flow: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call flow_hash,slice-synth,$(SLICE_SYNTH_INPUTS)))
+$(eval $(call flow_hash,slice-floorplan,$(SLICE_FLOORPLAN_INPUTS)))
+$(eval $(call flow_hash,slice-place,$(SLICE_PLACE_INPUTS)))
+$(eval $(call flow_hash,slice-abstract,$(SLICE_ABSTRACT_INPUTS)))
+$(eval $(call flow_hash,top-synth,$(TOP_SYNTH_INPUTS)))
+$(eval $(call flow_hash,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call flow_hash,top-place,$(TOP_PLACE_INPUTS)))
+
+# Slice stages
+$(FLOW_STAMPS)/slice-synth.done: $(FLOW_STAMPS)/slice-synth.hash
+	$(call flow_orfs,sf_slice) clean_synth
+	$(call flow_orfs,sf_slice) synth
+	@touch $@
+
+$(FLOW_STAMPS)/slice-floorplan.done: $(FLOW_STAMPS)/slice-floorplan.hash $(FLOW_STAMPS)/slice-synth.done
+	$(call flow_orfs,sf_slice) do-floorplan
+	@touch $@
+
+$(FLOW_STAMPS)/slice-place.done: $(FLOW_STAMPS)/slice-place.hash $(FLOW_STAMPS)/slice-floorplan.done
+	$(call flow_orfs,sf_slice) do-place
+	$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(call flow_image,sf_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-abstract.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_STAMPS)/slice-place.done
+	$(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
+	@touch $@
+
+# Top stages
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slice-abstract.done
+	$(call flow_orfs,sf_top) clean_synth
+	$(call flow_orfs,sf_top) synth
+	@touch $@
+
+$(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done
+	$(call flow_orfs,sf_top) do-floorplan
+	@touch $@
+
+$(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.hash $(FLOW_STAMPS)/top-floorplan.done
+	$(call flow_orfs,sf_top) do-place
+	$(call flow_orfs,sf_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(call flow_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)
+	@touch $@
+
+# Check a placed level against its floorplan and scan targets
+flow_check = CHECK_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	CHECK_FLOORPLAN=$(call flow_results,$(1))/2_floorplan.odb \
+	CHECK_PLACED=$(call flow_results,$(1))/3_place.odb \
+	openroad -exit -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: slice-check top-check
+slice-check: $(FLOW_STAMPS)/slice-place.done
+	$(call flow_check,sf_slice)
+
+top-check: $(FLOW_STAMPS)/top-place.done
+	$(call flow_check,sf_top)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place
+slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place: %: $(FLOW_STAMPS)/%.done
+
+.PHONY: FORCE
+FORCE:
