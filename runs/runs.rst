@@ -1,0 +1,140 @@
+Run records
+===========
+
+Each row is one run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with the grade's derates, 33 ps of setup uncertainty and the scan flip-flops in. Placement runs use ideal clocks and wires estimated from placement, and the macros' typical-only view, so their figures are estimates. Overflow and DRC counts need global and detailed routing, which these runs did not reach. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P-S1
+     - sf_slice
+     - detailed placement
+     - -155.0
+     - -5,574.5
+     - 2.1
+     - not reached
+     - not reached
+     - 16,055
+     - 2,234.6
+     - slice_placement.rst
+   * - P-S2
+     - sf_slice
+     - detailed placement
+     - -214.0
+     - -185,037.6
+     - 2.6
+     - not reached
+     - not reached
+     - 17,245
+     - 2,365.3
+     - slice_placement.rst
+   * - P-S3
+     - sf_slice
+     - detailed placement
+     - -265.8
+     - -234,648.4
+     - 2.5
+     - not reached
+     - not reached
+     - 17,819
+     - not kept
+     - slice_placement.rst
+   * - P-S4
+     - sf_slice
+     - detailed placement
+     - -178.6
+     - -7,314.1
+     - 3.6
+     - not reached
+     - not reached
+     - 20,249
+     - not kept
+     - slice_placement.rst
+   * - P-S5
+     - sf_slice
+     - detailed placement
+     - -15.1
+     - -78.2
+     - 0.9
+     - not reached
+     - not reached
+     - 18,628
+     - 2,563.6
+     - slice_placement.rst
+   * - P-T1
+     - sf_top
+     - detailed placement
+     - -717.7
+     - -538,634.5
+     - 9.4
+     - not reached
+     - not reached
+     - 19,249
+     - 2,587.5
+     - top_placement.rst
+   * - P-T2
+     - sf_top
+     - detailed placement
+     - -460.4
+     - -7,213.4
+     - 6.4
+     - not reached
+     - not reached
+     - 19,127
+     - 2,581.5
+     - top_placement.rst
+   * - P-T3
+     - sf_top
+     - detailed placement
+     - -384.2
+     - -2,874.8
+     - 7.6
+     - not reached
+     - not reached
+     - 19,253
+     - 2,581.1
+     - top_placement.rst
+   * - P-T4
+     - sf_top
+     - detailed placement
+     - -101.4
+     - -977.0
+     - 6.7
+     - not reached
+     - not reached
+     - 19,406
+     - not kept
+     - top_placement.rst
+   * - P-T5
+     - sf_top
+     - detailed placement
+     - -54.1
+     - -131.6
+     - 14.0
+     - not reached
+     - not reached
+     - 19,460
+     - 2,605
+     - top_placement.rst
+   * - S-D
+     - sf_slice
+     - synthesis at depths 4, 6 and 8
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - 15,759 / 19,505 / 27,338
+     - 8,161 / 8,623 / 9,549 with macros
+     - slice_placement.rst
