@@ -31,4 +31,4 @@ signoff-function:
 # Hold each level's constraints to its limits before routing
 signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(call flow_results,sf_slice)/3_place.odb -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_synth.v -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)

@@ -46,7 +46,7 @@ step slice-floorplan-check make --no-print-directory slice-check NUM_CORES="$NUM
 # Constraints before routing at every level
 step top-synth make --no-print-directory top-synth NUM_CORES="$NUM_CORES"
 step signoff-slice-early signoff run signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_place.odb -j "$NUM_CORES" --out build/ci/signoff-slice-early
-step signoff-top-early signoff run signoff/sf_top.toml --early build/flow/results/asap7/sf_top/base/1_synth.v -j "$NUM_CORES" --out build/ci/signoff-top-early
+step signoff-top-early signoff run signoff/sf_top.toml --early build/flow/results/asap7/sf_top/base/1_2_yosys.v -j "$NUM_CORES" --out build/ci/signoff-top-early
 
 if [ $failed -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -4,7 +4,7 @@ design = "designs/sf_slice.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/sf_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sf_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/sf_slice/base/6_final.gds"
 

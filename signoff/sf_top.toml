@@ -4,7 +4,7 @@ design = "designs/sf_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/sf_top/base/1_synth.v"
+synth = "build/flow/results/asap7/sf_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sf_top/base/6_final.odb"
 gds = "build/flow/results/asap7/sf_top/base/6_final.gds"
 
