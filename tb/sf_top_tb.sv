@@ -16,7 +16,7 @@ module sf_top_tb;
   localparam logic [2:0] SNOOP_NONE = 3'd0;
   localparam logic [2:0] SNOOP_SHARED = 3'd1;
   localparam logic [2:0] SNOOP_INVALIDATE = 3'd2;
-  localparam logic [2:0] SNOOP_ONCE = 3'd3;
+  localparam logic [2:0] SNOOP_ONCE = 3'd4;
 
   // Register indexes
   localparam logic [7:0] REG_ENABLE = 8'h00;
@@ -35,7 +35,7 @@ module sf_top_tb;
   localparam int READY_TRANSFER = READY_CYCLES + 1;
   localparam int RESET_CYCLES = 4;
   localparam int QUEUE_DEPTH = 4;
-  localparam int PUB_DEPTH = 4;
+  localparam int PUB_DEPTH = 6;
   localparam int COUNT_MAX = 65535;
 
   // req_ready and cfg_ack fall after the first edge of their reset and
@@ -319,7 +319,7 @@ module sf_top_tb;
   function automatic logic [32:0] alias_tag(logic [32:0] tag, int variant);
     case (variant % 3)
       0: return tag ^ 33'h0_0000_4001;
-      1: return tag ^ 33'h1_0000_0001;
+      1: return tag ^ 33'h1_0000_0010;
       default: return tag ^ 33'h0_1000_4000;
     endcase
   endfunction
@@ -1233,16 +1233,16 @@ module sf_top_tb;
     c = make_line(3, set, 33'h0_0000_0002);
   endfunction
 
-  function automatic logic [59:0] case_result(int core, logic [47:0] request, logic [7:0] presence);
-    return {request[47:6], 3'(core), request[5:3], presence, presence != 8'h00 ? snoop_for(request[5:3]) : SNOOP_NONE, 1'b0};
+  function automatic logic [59:0] case_result(int core, logic [47:0] request, logic [7:0] presence, logic error = 1'b0);
+    return {request[47:6], 3'(core), request[5:3], presence, presence != 8'h00 ? snoop_for(request[5:3]) : SNOOP_NONE, error};
   endfunction
 
   // Send one request of a case after the one before has its result
-  task automatic case_step(string name, int core, logic [47:0] request, logic [7:0] presence);
+  task automatic case_step(string name, int core, logic [47:0] request, logic [7:0] presence, logic error = 1'b0);
     logic [59:0] expected;
     int slice;
     slice = slice_of(request);
-    expected = case_result(core, request, presence);
+    expected = case_result(core, request, presence, error);
     record_start();
     step(core, request);
     record_results = 1'b0;
@@ -1500,9 +1500,59 @@ module sf_top_tb;
     check_registers();
   endtask
 
+  // Flip one tag bit in each fold group, so that the partial tag stays the same
+  function automatic logic [32:0] tag_alias(logic [32:0] tag, int position);
+    int low;
+    low = position % 19;
+    if (low < 14) return tag ^ (33'h1 << low) ^ (33'h1 << (low + 14));
+    return tag ^ (33'h1 << (low - 14)) ^ (33'h1 << (low + 14));
+  endfunction
+
+  // Fill each way of each core alone, so that one entry is the only reason for its core's presence
+  task automatic presence_sweep(int slice);
+    int set;
+    logic [32:0] tag;
+    logic [41:0] line;
+    set = $urandom_range(63);
+    tag = random_tag();
+    line = make_line(slice, set, tag);
+    $display("presence: slice %0d set %0d, every core fills every way alone", slice, set);
+    for (int c = 0; c < 8; c++) begin
+      for (int w = 0; w < 8; w++) begin
+        int reader;
+        logic [7:0] present;
+        logic [41:0] alias_line;
+        logic [41:0] other_line;
+        reader = (c + 1 + (w + slice) % 7) % 8;
+        present = 8'h01 << c;
+        alias_line = make_line(slice, set, tag_alias(tag, 8 * c + w + slice));
+        other_line = make_line(slice, set, tag ^ (33'h1 << ((8 * c + w + slice) % 33)));
+        if (partial_tag(alias_line) != partial_tag(line) || partial_tag(other_line) == partial_tag(line)) begin
+          fail($sformatf("presence: lines %h and %h are not an alias and a non-alias of %h", alias_line, other_line, line));
+          return;
+        end
+
+        // Fill, then look up the line, an alias and another tag
+        case_step("presence fill", c, make_request(line, 3'((c + w + slice) % 3), 3'(w)), 8'h00);
+        case_step("presence of the line", reader, make_request(line, READ_ONCE, 3'(w)), present);
+        case_step("presence of an alias", reader, make_request(alias_line, WRITE_UNIQUE, 3'(w + 3)), present);
+        case_step("presence of another tag", reader, make_request(other_line, READ_ONCE, 3'(w)), 8'h00);
+        case_step("own entry", c, make_request(alias_line, READ_ONCE, 3'(w)), 8'h00);
+
+        // Evict another way, then the filled one
+        case_step("EVICT of another way", c, make_request(line, EVICT, 3'(w + 1)), 8'h00);
+        case_step("presence after EVICT of another way", reader, make_request(line, READ_ONCE, 3'(w)), present);
+        case_step("EVICT of another tag", c, make_request(other_line, EVICT, 3'(w)), 8'h00);
+        case_step("EVICT of the line", c, make_request(line, EVICT, 3'(w)), 8'h00);
+        case_step("presence after EVICT", reader, make_request(alias_line, READ_ONCE, 3'(w)), 8'h00);
+      end
+    end
+  endtask
+
   // EVICT tags and aliases
   task automatic test_evict();
     set_ready(100);
+    for (int s = 0; s < 8; s++) presence_sweep(s);
     message_cases();
     for (int s = 0; s < 8; s++) begin
       int set;
@@ -1610,7 +1660,7 @@ module sf_top_tb;
       record_results = 1'b0;
     end
 
-    for (int s = 0; s < 8; s += 3) begin
+    for (int s = 0; s < 8; s++) begin
       int set;
       set = $urandom_range(63);
 
@@ -1675,8 +1725,114 @@ module sf_top_tb;
       report_stalls("one every two cycles", s, 20);
       check_gaps("one every two cycles", s, 20, 19, 2, 2);
       record_results = 1'b0;
+      stall_patterns(s);
     end
     check_registers();
+  endtask
+
+  // Offer requests to one slice from the cores in turn, one every spacing cycles
+  task automatic paced_burst(int slice, int spacing, logic [47:0] requests [$]);
+    quiet(8);
+    record_start();
+    foreach (requests[i]) begin
+      @(negedge clk);
+      offer((slice + i) % 8, requests[i]);
+      repeat (spacing - 1) @(negedge clk);
+    end
+    wait_idle();
+    record_results = 1'b0;
+  endtask
+
+  // Compare the gaps between a burst's results with a stated pattern
+  function automatic void check_pattern(string what, int slice, int gaps [$], int unstalled);
+    string seen;
+    bit bad;
+    if (result_cycles[slice].size() != gaps.size() + 1) begin
+      fail($sformatf("%s: %0d results on slice %0d, expected %0d", what, result_cycles[slice].size(), slice, gaps.size() + 1));
+      return;
+    end
+    seen = "";
+    bad = 1'b0;
+    foreach (gaps[i]) begin
+      int gap;
+      gap = int'(result_cycles[slice][i + 1] - result_cycles[slice][i]);
+      seen = {seen, $sformatf(" %0d", gap)};
+      if (gap != gaps[i]) bad = 1'b1;
+    end
+    if (bad) fail($sformatf("%s: result gaps on slice %0d were%s", what, slice, seen));
+
+    // Requests ahead of the first stall meet an idle slice
+    for (int i = 0; i < unstalled; i++) begin
+      if (result_latencies[slice][i] != LATENCY_CYCLES) begin
+        fail($sformatf("%s: result %0d on slice %0d took %0d cycles, expected %0d without a stall", what, i, slice, result_latencies[slice][i], LATENCY_CYCLES));
+      end
+    end
+    $display("burst: %s, slice %0d, gaps%s", what, slice, seen);
+  endfunction
+
+  // Stall patterns that the interface states, measured at the result channel
+  task automatic stall_patterns(int slice);
+    int set;
+    logic [47:0] requests [$];
+    int gaps [$];
+    set = $urandom_range(63);
+
+    // EVICTs that match nothing still take a write cycle each
+    requests.delete();
+    gaps.delete();
+    for (int i = 0; i < 12; i++) begin
+      requests.push_back(make_request(make_line(slice, (set + i % 2) % 64, random_tag()), EVICT, 3'(i)));
+      if (i > 0) gaps.push_back(i < PUB_DEPTH ? 1 : 2);
+    end
+    paced_burst(slice, 1, requests);
+    check_pattern("EVICTs that match nothing, one a cycle", slice, gaps, PUB_DEPTH);
+
+    // Lookups that update nothing never wait for the buffer
+    requests.delete();
+    gaps.delete();
+    for (int i = 0; i < PUB_DEPTH; i++) requests.push_back(make_request(make_line(slice, set, random_tag()), 3'(i % 3), 3'(i)));
+    for (int i = 0; i < 8; i++) requests.push_back(make_request(make_line(slice, (set + i) % 64, random_tag()), i % 3 == 0 ? 3'(6 + i % 2) : (i % 2 == 0 ? READ_ONCE : WRITE_UNIQUE), 3'(i)));
+    for (int i = 0; i < 4; i++) requests.push_back(make_request(make_line(slice, set, random_tag()), i == 2 ? EVICT : 3'(i % 3), 3'(i + 4)));
+    for (int i = 1; i < PUB_DEPTH + 12; i++) gaps.push_back(i < PUB_DEPTH + 8 ? 1 : 2);
+    paced_burst(slice, 1, requests);
+    check_pattern($sformatf("%0d updates, eight lookups that update nothing, four updates", PUB_DEPTH), slice, gaps, PUB_DEPTH + 8);
+
+    // Each update beyond the buffer's depth waits for one write cycle
+    requests.delete();
+    gaps.delete();
+    for (int i = 0; i < 2 * PUB_DEPTH + 8; i++) begin
+      if (i % 2 == 0) begin
+        requests.push_back(make_request(make_line(slice, (set + i / 2) % 64, random_tag()), i % 8 == 6 ? EVICT : 3'(i % 3), 3'(i / 2)));
+      end else begin
+        requests.push_back(make_request(make_line(slice, set, random_tag()), i % 4 == 1 ? READ_ONCE : WRITE_UNIQUE, 3'(i / 2)));
+      end
+      if (i > 0) gaps.push_back(i < 2 * PUB_DEPTH ? 1 : (i % 2 == 0 ? 2 : 1));
+    end
+    paced_burst(slice, 1, requests);
+    check_pattern("updates alternating with lookups, one a cycle", slice, gaps, 2 * PUB_DEPTH);
+
+    // One request every two cycles never stalls, whatever its opcode
+    requests.delete();
+    gaps.delete();
+    for (int i = 0; i < 24; i++) begin
+      logic [2:0] opcode;
+      opcode = i % 4 == 3 ? EVICT : 3'(i % 3);
+      if (i >= 16) opcode = 3'(i % 8);
+      requests.push_back(make_request(make_line(slice, (set + i % 3) % 64, tag_pool[i % 8]), opcode, 3'(i % 8)));
+      if (i > 0) gaps.push_back(2);
+    end
+    paced_burst(slice, 2, requests);
+    check_pattern("one request every two cycles", slice, gaps, 24);
+
+    // Lookups that update nothing run at one a cycle
+    requests.delete();
+    gaps.delete();
+    for (int i = 0; i < 24; i++) begin
+      requests.push_back(make_request(make_line(slice, (set + i) % 64, tag_pool[i % 8]), i % 3 == 2 ? 3'(6 + i % 2) : (i % 2 == 0 ? READ_ONCE : WRITE_UNIQUE), 3'(i % 8)));
+      if (i > 0) gaps.push_back(1);
+    end
+    paced_burst(slice, 1, requests);
+    check_pattern("lookups that update nothing, one a cycle", slice, gaps, 24);
   endtask
 
   // Every core waits from the start, so the first eight grants go to eight different cores.
@@ -1733,6 +1889,21 @@ module sf_top_tb;
     end
     valid_percent = 100;
 
+    // Release a held backlog of lookups that update nothing
+    $display("backpressure: a held backlog drains at one result a cycle");
+    for (int s = 0; s < 8; s++) begin
+      quiet(8);
+      ready_percent[s] = 0;
+      record_start();
+      @(negedge clk);
+      for (int i = 0; i < 24; i++) offer(i % 8, make_request(make_line(s, $urandom_range(63), random_tag()), i % 2 == 0 ? READ_ONCE : WRITE_UNIQUE, 3'(i)));
+      repeat (80) @(negedge clk);
+      ready_percent[s] = 100;
+      wait_idle();
+      record_results = 1'b0;
+      check_gaps("held backlog", s, 24, 23, 1, 1);
+    end
+
     $display("backpressure: one slice held while the others run");
     for (int s = 0; s < 8; s += 5) begin
       set_ready(100);
@@ -1781,11 +1952,92 @@ module sf_top_tb;
     step(reader, make_request(line, READ_ONCE, 3'd2));
   endtask
 
+  // Read a register and compare it with a value worked out by the caller
+  task automatic expect_register(string what, logic [7:0] index, logic [31:0] expected);
+    logic [31:0] rdata;
+    reg_read(index, rdata);
+    if (rdata != expected) fail($sformatf("%s: register %h reads %h, expected %h", what, index, rdata, expected));
+  endtask
+
+  function automatic logic [31:0] log_value(bit overflow, int set, int core, int way);
+    return {18'b0, overflow, 1'b1, 3'(way), 3'(core), 6'(set)};
+  endfunction
+
+  // Inject a parity failure into each core's each way alone, then check
+  // presence, error, LOG and COUNT
+  task automatic parity_sweep(int slice);
+    int set;
+    int count;
+    logic [41:0] line;
+    logic [41:0] other;
+    set = $urandom_range(63);
+    line = make_line(slice, set, random_tag());
+    other = make_line(slice, set, random_tag());
+    $display("registers: parity failure of each core and way alone, slice %0d set %0d", slice, set);
+    reg_write(REG_LOG + 8'(slice), 32'h0000_1000);
+    reg_write(REG_COUNT + 8'(slice), 32'h0);
+    count = 0;
+    for (int c = 0; c < 8; c++) begin
+      for (int w = 0; w < 8; w++) begin
+        int reader;
+        logic [7:0] present;
+        bit evict_clear;
+        reader = (c + 1 + (w + slice) % 7) % 8;
+        present = 8'h01 << c;
+        evict_clear = (c + w) % 2 == 1;
+
+        // Write the entry with inverted parity, by a fill or by a clearing EVICT
+        if (evict_clear) case_step("parity fill", c, make_request(line, READ_SHARED, 3'(w)), 8'h00);
+        reg_write(REG_INJECT, {24'($urandom), 5'($urandom), 3'(slice)});
+        case_step("parity inject", c, make_request(line, evict_clear ? EVICT : 3'((c + w) % 3), 3'(w)), 8'h00);
+
+        // Look up from another core, then from the owner
+        case_step("parity failure, other tag", reader, make_request(other, READ_ONCE, 3'(w)), present, 1'b1);
+        case_step("parity failure, same tag", reader, make_request(line, WRITE_UNIQUE, 3'(w)), present, 1'b1);
+        case_step("parity failure, own entry", c, make_request(other, READ_ONCE, 3'(w)), 8'h00, 1'b1);
+        count += 2;
+
+        // A matching entry in the next way makes the owner's presence no extra snoop
+        case_step("fill beside a failing entry", c, make_request(line, READ_SHARED, 3'(w + 1)), 8'h00, 1'b1);
+        case_step("parity failure and a match", reader, make_request(line, READ_ONCE, 3'(w)), present, 1'b1);
+        expect_register($sformatf("LOG after core %0d way %0d failed", c, w), REG_LOG + 8'(slice), log_value(1'b1, set, c, w));
+        expect_register($sformatf("COUNT after core %0d way %0d failed", c, w), REG_COUNT + 8'(slice), 32'(count));
+
+        // Clear the entry with an EVICT of any tag, then the match and the log
+        case_step("EVICT of a failing entry", c, make_request(other, EVICT, 3'(w)), 8'h00, 1'b1);
+        case_step("EVICT beside a cleared entry", c, make_request(line, EVICT, 3'(w + 1)), 8'h00);
+        case_step("parity cleared", reader, make_request(line, READ_ONCE, 3'(w)), 8'h00);
+        reg_write(REG_LOG + 8'(slice), 32'h0000_1000);
+      end
+    end
+    check_registers();
+
+    // Add failing entries from the highest index down, so that each new one is the lowest
+    $display("registers: failing entries added from core 7 way 7 down to core 0 way 0, slice %0d set %0d", slice, set);
+    for (int index = 63; index >= 0; index--) begin
+      int c;
+      int w;
+      c = index / 8;
+      w = index % 8;
+      reg_write(REG_INJECT, 32'(slice));
+      step(c, make_request(line, 3'(index % 3), 3'(w)));
+      reg_write(REG_LOG + 8'(slice), 32'h0000_1000);
+      step((c + 3) % 8, make_request(other, READ_ONCE, 3'(w)));
+      expect_register($sformatf("LOG with entries %0d to 63 failing", index), REG_LOG + 8'(slice), log_value(1'b0, set, c, w));
+    end
+    for (int index = 0; index < 64; index++) step(index / 8, make_request(other, EVICT, 3'(index % 8)));
+    case_step("every failing entry cleared", 0, make_request(line, READ_ONCE, 3'd0), 8'h00);
+    reg_write(REG_LOG + 8'(slice), 32'h0000_1000);
+    reg_write(REG_COUNT + 8'(slice), 32'h0);
+    check_registers();
+  endtask
+
   task automatic test_registers();
     logic [31:0] rdata;
     logic [7:0] unused [21] = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h18, 8'h1F, 8'h20, 8'h28, 8'h30, 8'h40, 8'h41,
                               8'h48, 8'h50, 8'h80, 8'h81, 8'h82, 8'h88, 8'h90, 8'hC8, 8'hFF};
     set_ready(100);
+    watchdog_cycles = 1000000;
     traffic_profile = TRAFFIC_RANDOM;
     traffic_backlog = 2;
 
@@ -1835,6 +2087,8 @@ module sf_top_tb;
       inject_case(s, (s + 2) % 8, $urandom_range(7), 1'b0);
     end
     check_registers();
+
+    for (int s = 0; s < 8; s++) parity_sweep(s);
 
     $display("registers: injected EVICT that clears writes an all-zero entry");
     for (int s = 0; s < 8; s++) begin
@@ -2025,6 +2279,40 @@ module sf_top_tb;
     if (cfg_started_time - reset_end_time < cfg_period) count_phase(name);
   endfunction
 
+  // Fill one entry of every macro word of every slice with one tag, reset
+  // during a wave of updates, then look the tag up in every set
+  task automatic reset_clears_every_word(int delay);
+    logic [32:0] tag;
+    tag = random_tag();
+    set_ready(100);
+    quiet(8);
+    for (int set = 0; set < 64; set++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int m = 0; m < 4; m++) offer(2 * m + (set + s) % 2, make_request(make_line(s, set, tag), 3'(m % 3), 3'(set + m)));
+      end
+    end
+    wait_idle();
+
+    // Reset with every slice busy, or in later rounds with every slice's input full behind a held result channel
+    if (delay >= 3) set_ready(0);
+    for (int q = 0; q < 8; q++) begin
+      for (int i = 0; i < 24; i++) offer(q, make_request(make_line((q + i) % 8, $urandom_range(63), random_tag()), 3'(i % 3), 3'(i)));
+    end
+    repeat (delay >= 3 ? 60 + delay : 24 + delay) @(negedge clk);
+    reset_clk(RESET_CYCLES, REQUESTS_NONE);
+    set_ready(100);
+    $display("reset: rst_n in a wave of updates after filling every word, %0d requests in flight", lost_at_reset);
+    if (lost_at_reset == 0) fail("reset: rst_n met no update in flight");
+    wait_ready();
+
+    // Look up the tag in every set
+    for (int set = 0; set < 64; set++) begin
+      for (int s = 0; s < 8; s++) offer((s + set) % 8, make_request(make_line(s, set, tag), READ_ONCE, 3'(set)));
+    end
+    wait_idle();
+    count_phase("every word cleared after rst_n in a wave of updates");
+  endtask
+
   // Resets in traffic and in register accesses
   task automatic test_reset();
     logic [31:0] rdata;
@@ -2067,6 +2355,11 @@ module sf_top_tb;
     phase_counts["request taken at the first edge of rst_n and lost"] = first_edge_takes;
     check_registers();
 
+    // Every word cleared, with the reset at several points of the update wave
+    $display("reset: rst_n in a wave of updates, then every set looked up");
+    for (int delay = 0; delay < 6; delay++) reset_clears_every_word(delay);
+    check_registers();
+
     // Sweep the start of rst_n over every clk cycle of an access
     $display("reset: rst_n swept over a write of ENABLE");
     sweep_reset(1'b1, RESET_CYCLES, 2, 1);
@@ -2106,6 +2399,7 @@ module sf_top_tb;
     require_phase("request taken at the first edge of rst_n and lost", 1);
     require_phase("READY read in the first cfg_clk cycle after rst_n", 4);
     require_phase("requests around rst_n taken at edge 68", 10);
+    require_phase("every word cleared after rst_n in a wave of updates", 6);
     require_phase("rst_n before a write", 1);
     require_phase("write in the first cfg_clk cycle after rst_n", 1);
     require_phase("rst_n overlapping a write", 40);
