@@ -34,7 +34,7 @@ step model-check make --no-print-directory model-check
 # Locked limits and function
 step signoff-lock signoff lock
 step signoff-slice-function signoff run signoff/sf_slice.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out build/ci/signoff-slice-function
-step signoff-top-function signoff run signoff/sf_top.toml --only lock,design,bench -j "$NUM_CORES" --out build/ci/signoff-top-function
+step signoff-top-function signoff run signoff/sf_top.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out build/ci/signoff-top-function
 
 # Four-state reset simulation
 step sim-reset4 make --no-print-directory sim-reset4

@@ -54,7 +54,7 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs the reference model's checks, `signoff` on lock, design, bench and mutants of the slice and on lock, design and bench of the top, the four-state reset simulation, the slice flow through placement with the floorplan and scan check, the top's synthesis and the early constraint checks of both levels. Other targets:
+It runs the reference model's checks, `signoff` on lock, design, bench and mutants of both levels, the four-state reset simulation, the slice flow through placement with the floorplan and scan check, the top's synthesis and the early constraint checks of both levels. Other targets:
 
 | Target | Does |
 |---|---|
