@@ -215,7 +215,7 @@ A request is without contention when its core's queue is empty, no other request
 
 A slice stalls its input (the crossbar holds the request) in two cases:
 
-- The pending-update buffer has no free slot for another updating lookup. It holds 6 updates. A burst of updating requests to one slice runs at one lookup a cycle for six lookups, then at one every two cycles. This happens for different sets of one slice as well as for one set. At one request every two cycles the input never stalls.
+- The pending-update buffer has no free slot for another updating lookup. It holds 4 updates. A burst of updating requests to one slice runs at one lookup a cycle for four lookups, then at one every two cycles. This happens for different sets of one slice as well as for one set. At one request every two cycles the input never stalls.
 - The result channel is not ready and the slice's result queue has no room for another lookup.
 
 Register port

@@ -298,7 +298,7 @@ When one core may have two lookups in consecutive cycles, the shortest trace (al
 The model leaves these out:
 
 - Three requesting cores with two tag values. That run passed 21 million states in 7 minutes without finishing and was stopped. Three cores run with one tag value, and two cores with two tag values, in the same macro and in different macros.
-- PUB depths other than 2. The RTL's PUB holds 6 updates, and a deeper PUB only stalls less often.
+- PUB depths other than 2. The RTL's PUB holds 4 updates, and a deeper PUB only stalls less often.
 - Eight ways and eight cores, parity, disabled slices and the clear sequencer.
 - The result queue and ``res_ready``. A full result queue stops reads like an empty input does, which the model covers with cycles in which no request arrives.
 - The top level, that is the queues, the crossbar and the arbiters.

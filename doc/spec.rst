@@ -156,12 +156,12 @@ Each cycle the macros of a slice do either one read or one write. The port contr
 
 A lookup merges every PUB entry of its set into the row it read, youngest first, before it compares. The merged word of the requester's macro, with the new entry put in, becomes the lookup's PUB entry. A slot keeps the merged word and the new entry apart and puts the entry in at its output, because the compare that decides an EVICT comes late in the cycle (case P2 of the design review). Every EVICT takes a slot and a write cycle, and one whose entry does not match writes its word back unchanged, so that the forward selects never wait for a compare (case P1). A younger PUB word for a set therefore already contains every older update of that set, and a write never loses one. The forward selects are prepared during the read cycle, when the lookup one cycle ahead has not yet loaded its PUB entry. The selects therefore also compare against that lookup and pick the slot that its entry takes at the same edge. Without this, two lookups of one set in consecutive cycles would lose the first update (case R1).
 
-``PUB_DEPTH`` is a parameter from 2 to 8. It was planned at 4 and is set to 6, the depth whose slice comes nearest the planned 22,000 cells (table below). It sets how long a burst runs without a stall:
+``PUB_DEPTH`` is a parameter from 2 to 8. It is set to 4, as planned. Depth 6 comes nearer the planned 22,000 cells, but its placed slice missed setup by 183 ps against 15 ps at depth 4, so timing decides (table below). It sets how long a burst runs without a stall:
 
 - A burst of updating requests to one slice runs at one lookup per cycle for ``PUB_DEPTH`` lookups, then at one every two cycles. Different sets of one slice stall the same way as one set.
 - At one updating request every two cycles, the cycle between two lookups is free for a write, so each update leaves the PUB before the next but one arrives and no depth from 2 to 8 stalls.
 
-Each PUB entry holds the set (6 bits), macro (2), entry position (16, one-hot for core and way), new entry (16), insert bit (1), merged word (256) and a valid bit, 298 bits in all. At depth 6 the PUB is about 1,790 flops, which is most of a slice's flops and the reason why the depth moves the slice's size most. The depth is chosen after the first synthesis and set as the parameter's default, because the top instantiates the slice without an override.
+Each PUB entry holds the set (6 bits), macro (2), entry position (16, one-hot for core and way), new entry (16), insert bit (1), merged word (256) and a valid bit, 298 bits in all. At depth 4 the PUB is about 1,190 flops, which is most of a slice's flops and the reason why the depth moves the slice's size most. The depth is chosen after the first synthesis and set as the parameter's default, because the top instantiates the slice without an override.
 
 .. list-table:: PUB depth against slice size after synthesis (run S-D of the run records)
    :header-rows: 1
@@ -169,17 +169,17 @@ Each PUB entry holds the set (6 bits), macro (2), entry position (16, one-hot fo
    * - ``PUB_DEPTH``
      - Cells after synthesis
      - Cell area (um2)
-   * - 4
+   * - 4 (chosen)
      - 15,759
      - 8,161
-   * - 6 (chosen)
+   * - 6
      - 19,505
      - 8,623
    * - 8
      - 27,338
      - 9,549
 
-The cell areas include the four macros (6,224 um2). Depth 6 is 2,500 cells under the estimate and depth 8 is 5,300 over it.
+The cell areas include the four macros (6,224 um2). Depth 4 is 6,200 cells under the estimate after synthesis, depth 6 is 2,500 under and depth 8 is 5,300 over.
 
 Memories
 --------

@@ -3,7 +3,7 @@
 module sf_slice
   import sf_pkg::*;
 #(
-  parameter int PUB_DEPTH = 6
+  parameter int PUB_DEPTH = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

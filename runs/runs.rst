@@ -138,3 +138,14 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 15,759 / 19,505 / 27,338
      - 8,161 / 8,623 / 9,549 with macros
      - slice_placement.rst
+   * - P-S6
+     - sf_slice
+     - detailed placement at depth 6
+     - -183.4
+     - -6,125.3
+     - 0.5
+     - not reached
+     - not reached
+     - 23,408
+     - 3,239.3
+     - slice_placement.rst

@@ -33,8 +33,8 @@ The slot insert cut TNS to -7.3 ns::
 
 Most gates and buffers on that path were RVT cells (``BUFx6f_ASAP7_75t_R``, ``OR5x2_ASAP7_75t_R`` at 97 ps), which repair had chosen with both flavours offered. The plan's budget closes the compare cycle only in LVT, so the flow now bars every RVT cell from synthesis and repair. The RVT library stays loaded, because the port driver of the specification is an RVT buffer.
 
-P-S5: result
-------------
+P-S5: result at depth 4
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,15 @@ At the planned depth of 4 the slice came to 15,759 cells after synthesis and 18,
      - 27,338
      - 9,549
 
-Depth 6 comes nearest, 2,500 cells under the estimate after synthesis, and is now the parameter's default. Depth 8 would be 5,300 over. The slice's other units came out smaller than the plan estimated, chiefly the lookups. No function was cut or added for size. The placement figures above were taken at depth 4. Depth 6 adds two inputs to the youngest-match logic of the read cycle and to the forward multiplexer of the compare cycle, so the next placement has to show what that costs.
+Depth 6 comes nearest, 2,500 cells under the estimate after synthesis, and depth 8 would be 5,300 over. Depth 6 was therefore placed (P-S6), on the RTL and flow of that moment:
+
+::
+
+   Cells 23408, without buffers 17718, taps 1604, fill 0
+   Setup at slow: WNS -183.4 ps, TNS -6125.3 ps
+       -183.4 ps  u_compare_stage.stage_forward_read[1]$_DFF_P_/QN -> u_result_queue.g_entry[1].entry_data[1]$_DFF_P_/D
+
+The select of the read word now reached its 256 multiplexers of the compare cycle only after 577 ps of buffers and wire, because the six slots spread the merge logic over more of the strip. That misses the placement goal of -55 ps by 128 ps, where depth 4 met it with 15 ps to spare. The specification's size is an estimate and its setup target is binding, so the depth stays at 4, as planned. The slice is 6,200 cells (28%) under the estimate after synthesis and about 3,400 (15%) after placement, because the lookups and the result build came out smaller than the plan estimated. No function was cut or added for size.
 
 Not checked in these runs
 -------------------------

@@ -35,7 +35,7 @@ module sf_top_tb;
   localparam int READY_TRANSFER = READY_CYCLES + 1;
   localparam int RESET_CYCLES = 4;
   localparam int QUEUE_DEPTH = 4;
-  localparam int PUB_DEPTH = 6;
+  localparam int PUB_DEPTH = 4;
   localparam int COUNT_MAX = 65535;
 
   // req_ready and cfg_ack fall after the first edge of their reset and
