@@ -36,6 +36,9 @@ module sf_regfile
   logic [7:0] held_addr;
   logic [31:0] held_wdata;
   logic request_decoded;
+  logic request_gathered;
+  logic [SLICES-1:0] local_value;
+  logic [SLICES-1:0][COUNT_BITS-1:0] slice_value;
   logic select_enable;
   logic select_inject;
   logic select_ready;
@@ -73,7 +76,7 @@ module sf_regfile
 
   // Decode the copied index into registered selects
   // The selects fan out to the status of all eight slices over the height of the stack, so they start
-  // from flops and the access waits a further cycle for them.
+  // from flops.
   always_ff @(posedge clk) begin
     select_enable <= held_addr == ADDR_ENABLE;
     select_inject <= held_addr == ADDR_INJECT;
@@ -87,30 +90,41 @@ module sf_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_decoded <= 1'b0;
+      request_gathered <= 1'b0;
     end else begin
       request_decoded <= request_seen;
+      request_gathered <= request_decoded;
     end
   end
 
-  // Do each access once, two cycles after the copy
-  assign access = request_decoded & ~port_ack & rst_n;
+  // Take each slice's selected status into a register of its own
+  // The selects reach down the stack in one cycle and the selected values come back in the next, because
+  // both ways together missed the clk period at placement.
+  always_ff @(posedge clk) begin
+    local_value <= ({SLICES{select_enable}} & ctl_enable) | ({SLICES{select_ready}} & stat_ready);
+    for (int s = 0; s < SLICES; s++) begin
+      slice_value[s] <= ({COUNT_BITS{select_log[s]}} & COUNT_BITS'(stat_log[s])) | ({COUNT_BITS{select_count[s]}} & stat_count[s]);
+    end
+  end
+
+  // Do each access once, three cycles after the copy
+  assign access = request_gathered & ~port_ack & rst_n;
   assign write = access & held_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_ack <= 1'b0;
     end else begin
-      port_ack <= request_decoded;
+      port_ack <= request_gathered;
     end
   end
 
-  // Select the read data
+  // Combine the read data
   always_comb begin
     read_value = '0;
-    read_value[SLICES-1:0] = ({SLICES{select_enable}} & ctl_enable) | ({SLICES{select_ready}} & stat_ready);
+    read_value[SLICES-1:0] = local_value;
     for (int s = 0; s < SLICES; s++) begin
-      read_value[LOG_BITS-1:0] = read_value[LOG_BITS-1:0] | ({LOG_BITS{select_log[s]}} & stat_log[s]);
-      read_value[COUNT_BITS-1:0] = read_value[COUNT_BITS-1:0] | ({COUNT_BITS{select_count[s]}} & stat_count[s]);
+      read_value[COUNT_BITS-1:0] = read_value[COUNT_BITS-1:0] | slice_value[s];
     end
   end
 

@@ -27,6 +27,7 @@ module sf_top
 );
 
   logic reset_n;
+  logic [15:0] slice_scan_out;
   logic slices_ready;
   logic [CORES-1:0][SLICES-1:0] head_target;
   logic [CORES-1:0][REQ_BITS-1:0] head_data;
@@ -107,7 +108,7 @@ module sf_top
       .stat_count      (stat_count[s]),
       .scan_en         (scan_en),
       .scan_in         (scan_in[2*s +: 2]),
-      .scan_out        (scan_out[2*s +: 2])
+      .scan_out        (slice_scan_out[2*s +: 2])
     );
   end
 
@@ -149,6 +150,10 @@ module sf_top
   );
 
   // The flow stitches the top's own chains 16 to 19, so their outputs are tied low here.
+  // Gate the slices' chain outputs with scan_en
+  // The pins then stay low in functional operation, where they would otherwise follow the last register of
+  // each chain across the stack to the south edge.
+  assign scan_out[15:0] = slice_scan_out & {16{scan_en}};
   assign scan_out[19:16] = '0;
 
 endmodule
