@@ -7,10 +7,7 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 PYTHON_EXE ?= python3
 
-# Cells kept out of synthesis and repair
-# The platform's list is replaced on the command line, where it also bars DFFHQx4, which has no scan twin,
-# and every RVT cell, so that logic stays LVT.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+include $(FLOW_ROOT)/flow/cells.mk
 
 # Run ORFS on one level
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -26,22 +23,45 @@ FLOW_CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_
 flow_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py \
 	$(call flow_results,$(1))/3_place.def $(call flow_reports,$(1))/3_place.png $(FLOW_CELL_LEFS) $(2)
 
+# Report a level after a stage
+flow_report = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_stage.tcl \
+	RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)
+
+# Draw a routed level
+flow_routed_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_ROUTING=1 $(PYTHON_EXE) \
+	$(FLOW_ROOT)/flow/layout_image.py $(call flow_results,$(1))/6_final.def $(call flow_reports,$(1))/6_final.png \
+	$(FLOW_CELL_LEFS) $(2)
+
 # Inputs of each stage
 FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 SLICE_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_slice*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
 TOP_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_top*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
-FLOW_COMMON = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/stage_setup.tcl
+# The recipes here are left out of the hashes, so that a new target rebuilds nothing. The settings that
+# shape every stage's result stand in cells.mk.
+FLOW_COMMON = $(FLOW_ROOT)/flow/cells.mk $(FLOW_ROOT)/flow/stage_setup.tcl
 SLICE_SYNTH_INPUTS = $(FLOW_RTL) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk
 SLICE_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
-	$(FLOW_ROOT)/flow/report_place.tcl $(FLOW_ROOT)/flow/layout_image.py
+	$(FLOW_ROOT)/flow/report_stage.tcl $(FLOW_ROOT)/flow/layout_image.py
+SLICE_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/sf_slice/clock.tcl \
+	$(FLOW_ROOT)/flow/clock_repair.tcl $(FLOW_ROOT)/flow/report_stage.tcl
+SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
+	$(FLOW_ROOT)/flow/report_stage.tcl
+SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/report_stage.tcl \
+	$(FLOW_ROOT)/flow/layout_image.py
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
+TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
+	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl $(FLOW_ROOT)/flow/report_stage.tcl
+TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
+	$(FLOW_ROOT)/flow/report_stage.tcl
+TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/report_stage.tcl \
+	$(FLOW_ROOT)/flow/layout_image.py
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_top/,plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 TOP_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
-	$(FLOW_ROOT)/flow/report_place.tcl $(FLOW_ROOT)/flow/layout_image.py
+	$(FLOW_ROOT)/flow/report_stage.tcl $(FLOW_ROOT)/flow/layout_image.py
 
 # Hash a stage's inputs
 # A stage's hash file is rewritten only when the hash changes, so make redoes the stage on a change of
@@ -56,10 +76,16 @@ endef
 $(eval $(call flow_hash,slice-synth,$(SLICE_SYNTH_INPUTS)))
 $(eval $(call flow_hash,slice-floorplan,$(SLICE_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,slice-place,$(SLICE_PLACE_INPUTS)))
+$(eval $(call flow_hash,slice-cts,$(SLICE_CTS_INPUTS)))
+$(eval $(call flow_hash,slice-route,$(SLICE_ROUTE_INPUTS)))
+$(eval $(call flow_hash,slice-final,$(SLICE_FINAL_INPUTS)))
 $(eval $(call flow_hash,slice-abstract,$(SLICE_ABSTRACT_INPUTS)))
 $(eval $(call flow_hash,top-synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call flow_hash,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,top-place,$(TOP_PLACE_INPUTS)))
+$(eval $(call flow_hash,top-cts,$(TOP_CTS_INPUTS)))
+$(eval $(call flow_hash,top-route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 
 # Slice stages
 $(FLOW_STAMPS)/slice-synth.done: $(FLOW_STAMPS)/slice-synth.hash
@@ -73,11 +99,28 @@ $(FLOW_STAMPS)/slice-floorplan.done: $(FLOW_STAMPS)/slice-floorplan.hash $(FLOW_
 
 $(FLOW_STAMPS)/slice-place.done: $(FLOW_STAMPS)/slice-place.hash $(FLOW_STAMPS)/slice-floorplan.done
 	$(call flow_orfs,sf_slice) do-place
-	$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(call flow_report,sf_slice,3_place)
 	$(call flow_image,sf_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef)
 	@touch $@
 
-$(FLOW_STAMPS)/slice-abstract.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_STAMPS)/slice-place.done
+$(FLOW_STAMPS)/slice-cts.done: $(FLOW_STAMPS)/slice-cts.hash $(FLOW_STAMPS)/slice-place.done
+	$(call flow_orfs,sf_slice) do-cts
+	$(call flow_report,sf_slice,4_cts)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.hash $(FLOW_STAMPS)/slice-cts.done
+	$(call flow_orfs,sf_slice) do-route
+	$(call flow_report,sf_slice,5_route)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-route.done
+	$(call flow_orfs,sf_slice) do-finish
+	$(call flow_orfs,sf_slice) do-gds
+	$(call flow_report,sf_slice,6_final)
+	$(call flow_routed_image,sf_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-abstract.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_STAMPS)/slice-final.done
 	$(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
 	@touch $@
@@ -94,9 +137,31 @@ $(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAM
 
 $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.hash $(FLOW_STAMPS)/top-floorplan.done
 	$(call flow_orfs,sf_top) do-place
-	$(call flow_orfs,sf_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(call flow_report,sf_top,3_place)
 	$(call flow_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)
 	@touch $@
+
+$(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-cts.hash $(FLOW_STAMPS)/top-place.done
+	$(call flow_orfs,sf_top) do-cts
+	$(call flow_report,sf_top,4_cts)
+	@touch $@
+
+$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-route.hash $(FLOW_STAMPS)/top-cts.done
+	$(call flow_orfs,sf_top) do-route
+	$(call flow_report,sf_top,5_route)
+	@touch $@
+
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-route.done
+	$(call flow_orfs,sf_top) do-finish
+	$(call flow_orfs,sf_top) do-gds
+	$(call flow_report,sf_top,6_final)
+	$(call flow_routed_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)
+	@touch $@
+
+# Build every level to GDS
+# The slice's routed views come first, since the top is synthesized, placed and timed against them.
+.PHONY: flow-all
+flow-all: slice-abstract top-final
 
 # Check a placed level against its floorplan and scan targets
 flow_check = CHECK_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
@@ -111,8 +176,10 @@ slice-check: $(FLOW_STAMPS)/slice-place.done
 top-check: $(FLOW_STAMPS)/top-place.done
 	$(call flow_check,sf_top)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place
-slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place: %: $(FLOW_STAMPS)/%.done
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract: %: $(FLOW_STAMPS)/%.done
+top-synth top-floorplan top-place top-cts top-route top-final: %: $(FLOW_STAMPS)/%.done
 
 .PHONY: FORCE
 FORCE:

@@ -18,8 +18,9 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (1000/0)"
+routed = os.environ.get("LAYOUT_ROUTING") == "1"
 config.produce_special_routing = False
-config.produce_routing = False
+config.produce_routing = routed
 config.produce_obstructions = False
 config.produce_blockages = False
 config.produce_lef_pins = False
@@ -39,6 +40,10 @@ top.shapes(outline).clear()
 frame = layout.layer(1001, 0)
 top.shapes(frame).insert(die)
 
+# Colour signal wires by layer
+# Only a routed picture draws them.
+wire_colours = {"M2": 0x60b060, "M3": 0xd0a040, "M4": 0x40a0c0, "M5": 0xc050c0, "M6": 0xe06030, "M7": 0x3050e0}
+
 # Colour instances and signal pins
 # Supply pins on M6 and above are left out, since they cover the whole block.
 for index in layout.layer_indexes():
@@ -52,6 +57,10 @@ for index in layout.layer_indexes():
     elif info.layer == 1001:
         properties.frame_color = 0x000000
         properties.dither_pattern = 1
+    elif routed and info.name.upper() in wire_colours:
+        properties.fill_color = wire_colours[info.name.upper()]
+        properties.frame_color = wire_colours[info.name.upper()]
+        properties.dither_pattern = 2
     elif "PIN" in info.name.upper() and info.name.upper()[:2] in ("M1", "M2", "M3", "M4", "M5"):
         properties.fill_color = 0xd02020
         properties.frame_color = 0xd02020

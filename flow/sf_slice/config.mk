@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # ABC pass of synth are left out, since both gave slower logic at this clock.
 export CORNER = WC
 # Logic stays LVT like the flops, since the compare and crossbar paths close only in LVT at SS. The RVT
-# library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and flow.mk bars
+# library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and cells.mk bars
 # its cells from synthesis and repair.
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
@@ -55,3 +55,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = {clk 0} {clk 1}
+
+# Clock tree, routing and finishing
+include $(SLICE_FLOW)/layout.mk

@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sf_slice_slow.lib
 # Synthesis
 export CORNER = WC
 # Logic stays LVT like the flops, since the compare and crossbar paths close only in LVT at SS. The RVT
-# library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and flow.mk bars
+# library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and cells.mk bars
 # its cells from synthesis and repair.
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
@@ -54,3 +54,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = {clk 16} {clk 17} {clk 18} {cfg_clk 19}
+
+# Clock tree, routing and finishing
+include $(TOP_FLOW)/layout.mk

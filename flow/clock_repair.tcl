@@ -1,0 +1,260 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_slew_limit 60.0
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_near {inst x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Time the built tree
+set_propagated_clock [all_clocks]
+
+# Buffer each clock port at its pin
+# The tree's root buffer sits at the centre of its sinks, and the wire to it from the pin would exceed the
+# clock slew limit behind the port's driver.
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set port_net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $root_master "[$bterm getName]_pin_buffer"]
+        set net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+        $net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        place_near $buffer {*}[center [$bterm getBBox]]
+        puts "Clock repair: [$bterm getName] buffered at its pin"
+    }
+}
+estimate_parasitics -placement
+
+# Collect the registers below a clock pin
+proc registers_below {iterm} {
+    set found {}
+    set pending [list [[[$iterm getInst] findITerm [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                lappend found "[[$load getInst] getName]/CLK"
+            } elseif {[string match BUFx* [$master getName]]} {
+                lappend pending [[[$load getInst] findITerm Y] getNet]
+            } elseif {[string match ICG* [$master getName]]} {
+                lappend pending [[[$load getInst] findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    if {![llength $pins]} {
+        return 0.0
+    }
+    set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Trim the balancing buffers
+# The tree builder pads the free registers and the shallower gates with delay buffers to meet the deepest
+# gate, and overshoots by up to three buffers. A delay buffer whose registers arrive more than half a
+# buffer after the mean of all registers is taken out, one at a time, until none is.
+set all_registers [lmap inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    format "%s/CLK" [$inst getName]
+}]
+set trimmed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    set mean [mean_arrival $all_registers]
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set registers [registers_below [$inst findITerm A]]
+        if {![llength $registers] || [mean_arrival $registers] < $mean + 10.0} continue
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach load [$output_net getITerms] {
+            if {[$load getInst] eq $inst} continue
+            $load disconnect
+            $load connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        estimate_parasitics -placement
+        incr trimmed
+        set changed 1
+        break
+    }
+}
+puts [format "Clock repair: %d delay buffers taken out, registers at %.1f ps mean" $trimmed [mean_arrival $all_registers]]
+
+# Collect the free tree
+# The free tree is every clock net reached from a port through buffers alone. A macro hung on it is never
+# behind a clock gate.
+proc free_tree_drivers {} {
+    set drivers {}
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            lappend pending [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUFx* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend drivers $output
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $drivers
+}
+
+# Hang the held SRAM clock pins on the register tree
+# Each macro gets a buffer of its own beside its pin. The buffer's input joins the free tree where the
+# arrival plus one buffer comes nearest the flops' mean arrival, with each micron of wire counted as
+# one picosecond.
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
+    set flop_arrivals [lmap inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set buffer_delay 40.0
+    set drivers [free_tree_drivers]
+    set index 0
+    foreach record $::sram_clock_pins {
+        lassign $record inst_name
+        set inst [$block findInst $inst_name]
+        set pin [$inst findITerm clk]
+        lassign [center [$pin getBBox]] pin_x pin_y
+        set best ""
+        foreach driver $drivers {
+            set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
+            lassign [center [[$driver getInst] getBBox]] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set cost [expr {abs($arrival + $buffer_delay - $mean) + $distance}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $driver
+                set best_cost $cost
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "clock repair: no free clock net found for $inst_name"
+        }
+        set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+        set net [odb::dbNet_create $block "sram_clock_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$best getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+
+        # Put the buffer in the channel beside the pin
+        set box [$inst getBBox]
+        if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+            set x [expr {[$box xMin] - 2 * $dbu - [$sram_master getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + 2 * $dbu}]
+        }
+        place_near $buffer $x $pin_y
+        puts [format "Clock repair: %s clk from %s, %.1f um away" $inst_name [[$best getNet] getName] $best_distance]
+        incr index
+    }
+    unset ::sram_clock_pins
+}
+
+# Read the constraints against the finished tree
+# Port budgets count from the mean arrival at the registers, which only the built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# Size the clock gates
+# A gate whose output slew at the slow corner is over the limit less a margin for routing moves up a size.
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sized 0
+foreach inst [$block getInsts] {
+    set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+    if {$size < 0} continue
+    set pin [get_pins "[$inst getName]/GCLK"]
+    while {[get_property $pin slew_max] > 0.8 * $::clock_slew_limit && $size < [llength $gate_sizes] - 1} {
+        incr size
+        replace_cell [get_cells [$inst getName]] [lindex $gate_sizes $size]
+        estimate_parasitics -placement
+        incr sized
+    }
+}
+puts "Clock repair: $sized clock gate sizes changed"
+
+# Report the tree before repair
+proc report_tree {} {
+    set flops {}
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend macros [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+        }
+    }
+    puts [format "Clock repair: flops from %.1f to %.1f ps, mean %.1f ps, macros from %.1f to %.1f ps" \
+        [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
+        [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] \
+        [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+}
+report_tree
+
+# Repair setup and hold at both corners
+# Setup repair stops after a bounded number of passes, since it stalls on paths that only a logic change
+# can close, and hold repair must still follow it.
+repair_timing_helper -max_passes $::env(CTS_REPAIR_PASSES)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the result
+report_tree
+foreach scene {slow fast} {
+    puts [format "Clock repair at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
+}

@@ -1,0 +1,27 @@
+# sf_top layout settings
+
+# Clock tree
+# The trunk to the slices is built by its own script. The tree builder fans out only the top's own
+# register branch and cfg_clk, from the nets that the script names in CTS_ARGS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+	-sink_clustering_max_diameter 25 -root_buf BUFx12_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+
+# Repair after the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+# The top's register branch is first lengthened to meet the slices' registers, then the shared repair runs.
+export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
+export SLICE_CLOCK_INSERTION_FILE = $(SLICE_VIEWS)/6_final_clock_insertion.txt
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+export CTS_REPAIR_PASSES = 150
+export TNS_END_PERCENT = 10
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+
+# Final layout
+# The slices' own GDS is merged into the top's, so that the decks see every shape.
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
