@@ -149,3 +149,91 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 23,408
      - 3,239.3
      - slice_placement.rst
+   * - P-S7
+     - sf_slice
+     - detailed placement, commit 629b0f7
+     - -51.8
+     - -595.1
+     - 1.3
+     - not reached
+     - not reached
+     - 18,477
+     - 2,554.7
+     - slice_placement.rst
+   * - P-T6
+     - sf_top
+     - detailed placement, commit 629b0f7
+     - -110.2 (registers +41.6)
+     - -432.9
+     - 3.1
+     - not reached
+     - not reached
+     - 18,901
+     - 2,605.8
+     - top_placement.rst
+   * - C-S1
+     - sf_slice
+     - clock tree and repair
+     - -51.2
+     - -746.3
+     - -17.8
+     - not reached
+     - not reached
+     - 19,747
+     - 2,694.8
+     - first_pass.rst
+   * - G-S1
+     - sf_slice
+     - global route, layer adjustment 0.25
+     - not reached
+     - not reached
+     - not reached
+     - about 1,820 channel cells one track over after 15 passes
+     - not reached
+     - not kept
+     - not kept
+     - first_pass.rst
+   * - G-S2
+     - sf_slice
+     - global route and repair, adjustment 0.10
+     - -401.9
+     - -14,838
+     - 5.0
+     - 0
+     - not reached
+     - not kept
+     - not kept
+     - first_pass.rst
+   * - D-S1
+     - sf_slice
+     - detailed route, running at landing
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 27,306 after the first pass, 13,912 after the second
+     - not kept
+     - not kept
+     - first_pass.rst
+   * - C-T1
+     - sf_top
+     - clock tree and repair on the slice's global-route view
+     - -279.7
+     - -12,066
+     - -27.8
+     - not reached
+     - not reached
+     - 21,292
+     - 2,786.3
+     - first_pass.rst
+   * - D-T1
+     - sf_top
+     - detailed route, running at landing
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 10,358 after the first pass
+     - not kept
+     - not kept
+     - first_pass.rst

@@ -91,6 +91,11 @@ Depth 6 comes nearest, 2,500 cells under the estimate after synthesis, and depth
 
 The select of the read word now reached its 256 multiplexers of the compare cycle only after 577 ps of buffers and wire, because the six slots spread the merge logic over more of the strip. That misses the placement goal of -55 ps by 128 ps, where depth 4 met it with 15 ps to spare. The specification's size is an estimate and its setup target is binding, so the depth stays at 4, as planned. The slice is 6,200 cells (28%) under the estimate after synthesis and about 3,400 (15%) after placement, because the lookups and the result build came out smaller than the plan estimated. No function was cut or added for size.
 
+P-S7: committed RTL
+-------------------
+
+Depth 4 placed again on the RTL of commit 629b0f7 read -51.8 ps (TNS -595.1 ps) with 18,477 cells, inside the goal but 37 ps worse than P-S5. The netlist is the same size, and the difference comes from the placement of the compare cycle between the channels and the strip, which the routed runs in the first-pass record show to be the slice's main problem.
+
 Not checked in these runs
 -------------------------
 

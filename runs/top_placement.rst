@@ -68,6 +68,17 @@ The decode of the copied index fanned out to the status of all eight slices. The
 
 The top's own logic came to 13,616 cells after synthesis, against a plan of about 15,000. Its scan chains 16 to 18 hold 749, 749 and 750 ``clk`` flip-flops, and chain 19 holds the 38 ``cfg_clk`` flip-flops.
 
+P-T6: committed RTL
+-------------------
+
+After the register read was split over two cycles, the placement of commit 629b0f7 (same settings) read::
+
+   Setup at slow: WNS -110.2 ps, TNS -432.9 ps
+       -110.2 ps  g_slice[7].u_slice/scan_out[0] -> scan_out[14]
+       -109.2 ps  g_core[0].u_queue.head_data[11]$_DFFE_PP_/QN -> scan_out[17]
+
+A report to register data pins alone, in the same session, gave a worst slack of +41.6 ps (``u_regfile.port_rdata[6]``), and the crossbar registers +148.7 ps. Every register-to-register path therefore meets, and the crossbar has 149 ps to spare. The misses are the scan outputs: the flow's SDC leaves ``scan_en`` free, so the gate on the slices' chain outputs does not hold them, and the top's own chains 16 and 17 end at queue flops far from their south-edge pins. In the sign-off ``func`` mode the slices' chain outputs are held low by ``scan_en``, but chains 16 to 18 are not. The stitch order has to end those chains near the south edge, which is open.
+
 Not checked in these runs
 -------------------------
 

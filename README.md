@@ -4,28 +4,32 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Placed slice: four macros on the south edge, lookups in the two channels, the strip above](runs/sf_slice_place.png)
 
-The design is **not signed off**. Both levels are placed at the real clock with the grade on; clock trees, routing, GDS and the whole sign-off run are not done yet. The figures below come from the runs named in `runs/runs.rst`.
+The design is **not signed off**. Both levels are placed at the real clock with the grade on, and both have been through a first clock tree and global route; detailed routing, GDS and the whole sign-off run are not done. The figures below come from the runs named in `runs/runs.rst`, on commit 629b0f7 unless the run says otherwise.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice -15.1 ps, top -54.1 ps, after placement with ideal clocks (estimate) | P-S5, P-T5 |
-| Hold at FF | slack >= 0 in every mode | slice +0.9 ps, top +14.0 ps, after placement (estimate) | P-S5, P-T5 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice -51.8 ps after placement; top +41.6 ps at registers, -110.2 ps at scan outputs, after placement (estimates, ideal clocks); slice -401.9 ps at global route | P-S7, P-T6, G-S2 |
+| Hold at FF | slack >= 0 in every mode | slice +5.0 ps at global route; top -27.8 ps after its clock tree | G-S2, C-T1 |
 | Shift mode timing | slack >= 0 | not measured | |
-| Maximum transition | 60 ps clock, 120 ps data | not measured | |
-| SLVT share | at most 32% of cells at each level | 0%: the flow offers no SLVT cell (not measured by a script yet) | |
-| Clock skew | at most 100 ps | not measured (no clock tree yet) | |
-| Insertion delay | at most 595 ps from the top `clk` port | not measured | |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | not measured | |
+| Maximum transition | 60 ps clock, 120 ps data | clock: 8 slice pins at 60 to 62 ps, 90 top pins over 60 ps (worst 119 ps), after the clock tree | C-S1, C-T1 |
+| SLVT share | at most 32% of cells at each level | 0% by construction: the flow offers no SLVT cell (not measured by a script) | |
+| Clock skew | at most 100 ps | slice flops about 37 ps; flat not measured | C-S1 |
+| Insertion delay | at most 595 ps from the top `clk` port | over: slice 258 to 295 ps (budget 280), top slice pins 323 ps (budget 280), top registers up to 704 ps | C-S1, C-T1 |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice trunk on M5-M6; top trunk ends on M2-M5 (not measured by a script) | C-T1 |
 | Slice starting utilization | 54% | 53.8% at floorplan | P-S5 |
 | Static IR drop | 0.4% slice, 1.6% top, 2% in all | not measured | |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 18,628 placed, 15,759 after synthesis | P-S5 |
-| Top size | about 15,000 cells | 13,616 after synthesis | P-T5 |
+| Slice size | about 22,000 cells | 18,477 placed, 15,759 after synthesis, at `PUB_DEPTH` 4 | P-S7, S-D |
+| Top size | about 15,000 cells | 18,901 placed, 12,579 without buffers | P-T6 |
 
-The placement figures were taken on the RTL and flow of commit 099bfcd. Later commits changed the snoop encoding and one scan exception, which the next run of the flow will measure.
+The testbench figures come from `make bench` on commit 629b0f7. Mutants: the slice's bench catches 28 of 30 and 18 of 20 in control logic, the top's 30 of 30 and 17 of 20 (sign-off's mutant check on commit 2634dd8). Coverage passed at the top on commit 76c6f99.
+
+## Open
+
+The open items stand in `signoff/pending`. The main ones: the slice's compare cycle loses about 400 ps at global route to nets that detour round the macro row between its two channels, insertion is over budget at both levels, the top's trunk ends are below M6, the top's own scan chains end far from their pins, and nothing is routed to GDS yet. The project's own check scripts for clock slew, trunk layers, flat skew and insertion, flat timing and scan shift are being written and have not run on a routed layout.
 
 ## What is where
 
