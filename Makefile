@@ -3,7 +3,7 @@
 NUM_CORES ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all test ci lint signoff-function signoff-early signoff clean-build
+.PHONY: all test ci lint signoff-function signoff-early signoff
 
 all: test
 
@@ -11,6 +11,7 @@ include model/check.mk
 include model/model.mk
 include tests/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Run the project's own tests
 test: model-check bench sim-reset4
@@ -32,3 +33,10 @@ signoff-function:
 signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(call flow_results,sf_slice)/3_place.odb -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)
+
+# Rebuild every level to GDS and sign it off
+# The project's own checks run after both sign-off runs, and every one of them runs even when one fails.
+signoff: flow-all
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES)
+	$(MAKE) -k own-checks sim-reset4

@@ -14,11 +14,11 @@ The design is **not signed off**. Both levels are placed at the real clock with 
 | Hold at FF | slack >= 0 in every mode | slice +5.0 ps at global route; top -27.8 ps after its clock tree | G-S2, C-T1 |
 | Shift mode timing | slack >= 0 | not measured | |
 | Maximum transition | 60 ps clock, 120 ps data | clock: 8 slice pins at 60 to 62 ps, 90 top pins over 60 ps (worst 119 ps), after the clock tree | C-S1, C-T1 |
-| SLVT share | at most 32% of cells at each level | 0% by construction: the flow offers no SLVT cell (not measured by a script) | |
-| Clock skew | at most 100 ps | slice flops about 37 ps; flat not measured | C-S1 |
+| SLVT share | at most 32% of cells at each level | 0.00% at both levels | `make check-utilization` at the clock-tree stage |
+| Clock skew | at most 100 ps | 151.9 ps flat at SS (slice flops alone about 37 ps) | `make check-clock-tree` at the clock-tree stage, C-S1 |
 | Insertion delay | at most 595 ps from the top `clk` port | over: slice 258 to 295 ps (budget 280), top slice pins 323 ps (budget 280), top registers up to 704 ps | C-S1, C-T1 |
 | Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice trunk on M5-M6; top trunk ends on M2-M5 (not measured by a script) | C-T1 |
-| Slice starting utilization | 54% | 53.8% at floorplan | P-S5 |
+| Slice starting utilization | 54% | 53.82% at floorplan | `make check-utilization` |
 | Static IR drop | 0.4% slice, 1.6% top, 2% in all | not measured | |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
@@ -29,7 +29,7 @@ The testbench figures come from `make bench` on commit 629b0f7. Mutants: the sli
 
 ## Open
 
-The open items stand in `signoff/pending`. The main ones: the slice's compare cycle loses about 400 ps at global route to nets that detour round the macro row between its two channels, insertion is over budget at both levels, the top's trunk ends are below M6, the top's own scan chains end far from their pins, and nothing is routed to GDS yet. The project's own check scripts for clock slew, trunk layers, flat skew and insertion, flat timing and scan shift are being written and have not run on a routed layout.
+The open items stand in `signoff/pending`. The main ones: the slice's compare cycle loses about 400 ps at global route to nets that detour round the macro row between its two channels, insertion is over budget at both levels, the top's trunk ends are below M6, the top's own scan chains end far from their pins, and nothing is routed to GDS yet. The project's own checks (`make own-checks`) ran on the clock-tree databases with estimated loads: utilization and SLVT share pass (53.82%, 0%), the scan shift simulation passes through all 20 chains, and clock slew, flat insertion and skew (703.6 ps, 151.9 ps) and flat timing fail. The trunk layer check needs routed clock nets and has not run on the design. `make signoff` is written but has not been run.
 
 ## What is where
 
