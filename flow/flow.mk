@@ -126,12 +126,19 @@ $(FLOW_STAMPS)/slice-abstract.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_ST
 	@touch $@
 
 # Top stages
-$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slice-abstract.done
+# Synthesis needs only the slice's pins and arcs, so where no views exist yet it writes them from the placed
+# slice, and CI synthesizes the top without routing the slice. The top's floorplan waits for the routed views.
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slice-place.done
+	@if [ ! -f $(call flow_results,sf_slice)/sf_slice_slow.lib ]; then \
+	  echo "Flow: no slice views yet, writing them from the placed slice"; \
+	  $(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_placed_$(corner) ABSTRACT_STAGE=3_place ABSTRACT_CORNER=$(corner) &&) true; \
+	fi
 	$(call flow_orfs,sf_top) clean_synth
 	$(call flow_orfs,sf_top) synth
 	@touch $@
 
-$(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done
+$(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done $(FLOW_STAMPS)/slice-abstract.done
 	$(call flow_orfs,sf_top) do-floorplan
 	@touch $@
 
