@@ -5,6 +5,7 @@
     "rtl/sf_clock_gate.sv",
     "rtl/sf_sram_64x256.sv",
     "rtl/sf_slice_input.sv",
+    "rtl/sf_entry_check.sv",
     "rtl/sf_lookup.sv",
     "rtl/sf_compare_stage.sv",
     "rtl/sf_pub.sv",

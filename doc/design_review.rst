@@ -139,5 +139,23 @@ The plan was reviewed against the requirements before any RTL was written, and i
      - The ``clk`` side copies the held access into its own registers when the synchronized request rises and does the access a cycle later. Only one register stage lies inside the bound.
      - Placed top timing at SS. Testbench runs ``registers`` and ``reset``.
      - fixed in the design
+   * - P5
+     - high
+     - Slice global route, first trial. Every lookup merged all four 256-bit PUB words into its macro's word, so 1,024 PUB nets ran from the centre of the strip to both channels, and the merged words ran back. The only horizontal layer over the macro row is M6, and the router detoured nets round the row by up to 300 um. Setup at global route was -402 ps after 636 long-wire buffers.
+     - The entries of each macro's read word are checked in its channel, and those of each PUB word beside the PUB. A macro's forward selects then pick the results of one PUB word, or its read select the read's. Each channel sends only the requester's read word to the PUB.
+     - Slice global-route timing at SS. All testbench runs.
+     - fixed in the design
+   * - P6
+     - medium
+     - Top clock tree, first trial. With M7 as the top's highest layer, the global router gave M7 no capacity over the slices, and the net from the last trunk buffer into each slice's clock pin, a register clock pin in the slice's Liberty, was routed as a leaf on M2 to M5. The slice pins arrived at 323 ps against the 280 ps budget, and at up to 894 ps at global route.
+     - The top names M8 as its highest layer with no capacity, which leaves M7 open over the slices. Two roots stand at the column's west edge halfway up the stack, and the last buffer of each path sits on its slice's clock pin, so every longer trunk net stays on M6 and M7.
+     - Top clock-tree and global-route reports. The project's clock trunk layer check.
+     - fixed in the design
+   * - P7
+     - medium
+     - Placed top, second trial. With ``scan_en`` free in the flow's constraints, the chain outputs of the slices were timed in one ``clk`` period from slice 7 to the south edge (-346 ps), and the top's own chains ended at a queue flop far from their pins (-194 ps).
+     - The flow ANDs the top's own ``clk`` chain outputs with ``scan_en`` at their ports, as the RTL does for the slices' outputs, so every ``clk`` chain output is held at 0 outside shift. The flow's constraints give paths to ``scan_out`` the shift period, which sign-off's func mode holds at 0 by case analysis.
+     - Top placement timing at SS. Sign-off's timing in both modes. The project's scan shift simulation.
+     - fixed in the design
 
 Whether each covering test or run passes is shown in the testbench's report and the run records, not in this table.

@@ -71,8 +71,10 @@ Units
      - two-entry skid buffer, registered ``req_ready``, set index and partial tag
    * - ``sf_sram_64x256`` x4
      - the entry array, one macro for each pair of cores
-   * - ``sf_lookup`` x4
-     - at each macro's pins, forward merge, 16 tag compares and 16 parity checks
+   * - ``sf_entry_check`` x8
+     - 16 tag compares and 16 parity checks of one word, four at the macros' pins and one beside each PUB slot
+   * - ``sf_lookup`` x8
+     - per-core presence, extra snoop, parity failure and requester hit from the checks of one word, for each macro's read and for its forwarded PUB word
    * - ``sf_result``
      - per-core OR of the matches, opcode decode, result build
    * - ``sf_pub``
@@ -154,7 +156,7 @@ Pending-update buffer
 
 Each cycle the macros of a slice do either one read or one write. The port control lets a read go ahead while the PUB has a free slot for the update of every lookup in flight. Otherwise it stalls the input and writes the oldest PUB entry. Entries leave the PUB in order, at the edge at which their word is written, so every lookup that read before that edge still finds the update in the PUB.
 
-A lookup merges every PUB entry of its set into the row it read, youngest first, before it compares. The merged word of the requester's macro, with the new entry put in, becomes the lookup's PUB entry. A slot keeps the merged word and the new entry apart and puts the entry in at its output, because the compare that decides an EVICT comes late in the cycle (case P2 of the design review). Every EVICT takes a slot and a write cycle, and one whose entry does not match writes its word back unchanged, so that the forward selects never wait for a compare (case P1). A younger PUB word for a set therefore already contains every older update of that set, and a write never loses one. The forward selects are prepared during the read cycle, when the lookup one cycle ahead has not yet loaded its PUB entry. The selects therefore also compare against that lookup and pick the slot that its entry takes at the same edge. Without this, two lookups of one set in consecutive cycles would lose the first update (case R1).
+A lookup merges every PUB entry of its set into the row it read, youngest first, before it compares. Since the youngest entry of a set already holds every older update of that set, the merge takes either the macro's word or the youngest PUB word whole. The slice therefore checks each macro's read word in its channel and each PUB word beside the PUB, and for each macro takes the results of one or the other (case P5). Only the checks' results cross the macro row, not the 256-bit PUB words. The merged word of the requester's macro, with the new entry put in, becomes the lookup's PUB entry. Each channel first selects its own macros' read words, so that one word leaves each channel for the PUB. A slot keeps the merged word and the new entry apart and puts the entry in at its output, because the compare that decides an EVICT comes late in the cycle (case P2 of the design review). Every EVICT takes a slot and a write cycle, and one whose entry does not match writes its word back unchanged, so that the forward selects never wait for a compare (case P1). A younger PUB word for a set therefore already contains every older update of that set, and a write never loses one. The forward selects are prepared during the read cycle, when the lookup one cycle ahead has not yet loaded its PUB entry. The selects therefore also compare against that lookup and pick the slot that its entry takes at the same edge. Without this, two lookups of one set in consecutive cycles would lose the first update (case R1).
 
 ``PUB_DEPTH`` is a parameter from 2 to 8. It is set to 4, as planned. Depth 6 comes nearer the planned 22,000 cells, but its placed slice missed setup by 183 ps against 15 ps at depth 4, so timing decides (table below). It sets how long a burst runs without a stall:
 
@@ -324,7 +326,7 @@ The top stacks the eight slices in slice order, slice 0 at the south, with chann
 Clocking
 --------
 
-The top's clock trunk is a balanced binary tree on M6 and M7. From ``clk`` at the west edge it runs along the channel at mid-height to a root over the stack's centre line, then north and south over that line to each slice's clock pin. The slices leave no rows for the top's cells over them, so the trunk's buffers sit in the channels. The longest run is from the mid-height channel to slice 7's pin, about four slice pitches (about 380 um), and every other branch is wired to that length, so every slice sees the same trunk delay. The top's own flops hang on a branch of the same length. Inside the slice the trunk runs on M5 and M6 from the north pin into the strip and down to the macros' clock pins in the channels.
+The top's clock trunk is a balanced binary tree on M6 and M7. Two roots, one for the even and one for the odd slices, stand at the west edge of the column halfway up the stack of slice clock pins, beside ``clk``. Their first buffers stand in the two middle channels, and from there each level goes one slice pitch north and one south through the channels, so every path from ``clk`` to a slice's clock pin runs three and a half pitches up or down the stack and about one pitch east, about 500 um. The slices leave no rows for the top's cells over them, so the trunk's buffers sit in the channels. No wire is longer than about 1.4 pitches, which the 60 ps clock slew limit allows at SS, and the last buffer of each path sits on its slice's clock pin, so that the net into the slice is only a pin-access stub and the router keeps every longer trunk net on M6 and M7. The top's own registers hang on a balanced spine of eight taps along the column's west edge, from the same port, and the spine is lengthened after the tree is built until their mean arrival meets the slice pins' arrival plus the slice's own mean insertion. Inside the slice the trunk runs on M5 and M6 from the north pin into the strip and down to the macros' clock pins in the channels.
 
 Both trunks use LVT clock buffers. With RVT buffers the top trunk takes about 340 ps and the slice about 300 ps at SS, about 640 ps in total, which misses the 595 ps limit (case R9).
 

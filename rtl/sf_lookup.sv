@@ -1,53 +1,31 @@
-// Macro lookup
+// Presence of one macro's cores
 
 module sf_lookup
   import sf_pkg::*;
-#(
-  parameter int PUB_DEPTH = 4
-) (
-  input  logic [WORD_BITS-1:0]                read_word,
-  input  logic [PUB_DEPTH-1:0][WORD_BITS-1:0] pub_word,
-  input  logic [PUB_DEPTH-1:0]                forward,
-  input  logic                                forward_read,
-  input  logic [PTAG_BITS-1:0]                ptag,
-  input  logic [1:0]                          others,
-  input  logic                                disabled,
-  input  logic                                requester,
-  input  logic [2*WAYS-1:0]                   entry_select,
-  output logic [WORD_BITS-1:0]                merged_word,
-  output logic [1:0]                          present,
-  output logic                                extra,
-  output logic                                fail_any,
-  output logic [3:0]                          fail_first,
-  output logic                                requester_hit
+(
+  input  logic [2*WAYS-1:0] fail,
+  input  logic [2*WAYS-1:0] tag_hit,
+  input  logic [1:0]        others,
+  input  logic              disabled,
+  input  logic              requester,
+  input  logic [2*WAYS-1:0] entry_select,
+  output logic [1:0]        present,
+  output logic              extra,
+  output logic              fail_any,
+  output logic [3:0]        fail_first,
+  output logic              requester_hit
 );
 
-  logic [2*WAYS-1:0]       fail;
-  logic [2*WAYS-1:0]       tag_hit;
-  logic [2*WAYS-1:0]       match;
-  logic [2*WAYS-1:0]       hit;
-  logic [1:0]              core_fail;
-  logic [1:0]              core_match;
-  logic [1:0]              core_hit;
-  logic [1:0]              core_extra;
+  logic [2*WAYS-1:0] match;
+  logic [2*WAYS-1:0] hit;
+  logic [1:0]        core_fail;
+  logic [1:0]        core_match;
+  logic [1:0]        core_hit;
+  logic [1:0]        core_extra;
 
-  // Take the youngest pending word of the set, or the macro's
-  always_comb begin
-    merged_word = {WORD_BITS{forward_read}} & read_word;
-    for (int k = 0; k < PUB_DEPTH; k++) begin
-      merged_word = merged_word | ({WORD_BITS{forward[k]}} & pub_word[k]);
-    end
-  end
-
-  // Check and compare every entry
-  always_comb begin
-    for (int e = 0; e < 2 * WAYS; e++) begin
-      fail[e] = ~^merged_word[ENTRY_BITS*e +: ENTRY_BITS];
-      tag_hit[e] = merged_word[ENTRY_BITS*e + PTAG_BITS] & (merged_word[ENTRY_BITS*e +: PTAG_BITS] == ptag);
-      match[e] = tag_hit[e] & ~fail[e];
-      hit[e] = tag_hit[e] | fail[e];
-    end
-  end
+  // A failing entry counts as a hit, and only a correct one as a match
+  assign match = tag_hit & ~fail;
+  assign hit = tag_hit | fail;
 
   // Combine the entries of each core
   always_comb begin

@@ -19,7 +19,7 @@ module sf_pub
   input  logic [PTAG_BITS-1:0]                 stage_ptag,
   input  logic [MACROS-1:0]                    stage_macro,
   input  logic [2*WAYS-1:0]                    stage_entry,
-  input  logic [MACROS-1:0][WORD_BITS-1:0]     merged_word,
+  input  logic [WORD_BITS-1:0]                 requester_word,
   input  logic [MACROS-1:0]                    requester_hit,
   input  logic                                 pub_write,
   output logic [MACROS-1:0][PUB_DEPTH-1:0]     forward,
@@ -48,7 +48,6 @@ module sf_pub
   logic [PUB_DEPTH-1:0]               load_slot;
   logic [ENTRY_BITS-1:0]              base_entry;
   logic [ENTRY_BITS-1:0]              new_entry;
-  logic [WORD_BITS-1:0]               requester_word;
   logic [PUB_DEPTH-1:0]               slot_clk;
 
   // Step a pointer around the ring
@@ -122,14 +121,6 @@ module sf_pub
 
   assign base_entry = stage_fill ? valid_entry(stage_ptag) : ENTRY_CLEAR;
   assign new_entry = base_entry ^ {inject_armed, {(ENTRY_BITS - 1){1'b0}}};
-
-  // Take the requester's merged word
-  always_comb begin
-    requester_word = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      requester_word = requester_word | ({WORD_BITS{stage_macro[m]}} & merged_word[m]);
-    end
-  end
 
   // Track slots, pointers and the inject arm
   always_ff @(posedge clk) begin

@@ -72,7 +72,27 @@ module sf_slice
   logic [1:0]                          oldest_macro;
   logic [WORD_BITS-1:0]                oldest_word;
 
-  logic [MACROS-1:0][WORD_BITS-1:0]    merged_word;
+  logic [MACROS-1:0][2*WAYS-1:0]       read_fail;
+  logic [MACROS-1:0][2*WAYS-1:0]       read_tag_hit;
+  logic [PUB_DEPTH-1:0][2*WAYS-1:0]    slot_fail;
+  logic [PUB_DEPTH-1:0][2*WAYS-1:0]    slot_tag_hit;
+  logic [MACROS-1:0][2*WAYS-1:0]       forward_fail;
+  logic [MACROS-1:0][2*WAYS-1:0]       forward_tag_hit;
+  logic [1:0][WORD_BITS-1:0]           channel_word;
+  logic [PUB_DEPTH-1:0]                requester_forward;
+  logic [WORD_BITS-1:0]                forward_word;
+  logic [WORD_BITS-1:0]                requester_word;
+
+  logic [CORES-1:0]                    read_present;
+  logic [MACROS-1:0]                   read_extra;
+  logic [MACROS-1:0]                   read_fail_any;
+  logic [MACROS-1:0][3:0]              read_fail_first;
+  logic [MACROS-1:0]                   read_requester_hit;
+  logic [CORES-1:0]                    forward_present;
+  logic [MACROS-1:0]                   forward_extra;
+  logic [MACROS-1:0]                   forward_fail_any;
+  logic [MACROS-1:0][3:0]              forward_fail_first;
+  logic [MACROS-1:0]                   forward_requester_hit;
   logic [CORES-1:0]                    present;
   logic [MACROS-1:0]                   extra;
   logic [MACROS-1:0]                   fail_any;
@@ -231,7 +251,7 @@ module sf_slice
     .stage_ptag(stage_ptag),
     .stage_macro(stage_macro),
     .stage_entry(stage_entry),
-    .merged_word(merged_word),
+    .requester_word(requester_word),
     .requester_hit(requester_hit),
     .pub_write(pub_write),
     .forward(forward),
@@ -245,27 +265,102 @@ module sf_slice
   );
 
   // Look up each macro's word beside it
-  for (genvar m = 0; m < MACROS; m++) begin : g_lookup
-    sf_lookup #(
-      .PUB_DEPTH(PUB_DEPTH)
-    ) u_lookup (
-      .read_word(read_word[m]),
-      .pub_word(pub_word),
-      .forward(stage_forward[m]),
-      .forward_read(stage_forward_read[m]),
+  // Check the entries at the macros
+  // Each channel checks the words of its own two macros, so that only the checks' results leave it.
+  for (genvar m = 0; m < MACROS; m++) begin : g_read
+    sf_entry_check u_check (
+      .word(read_word[m]),
       .ptag(stage_ptag),
+      .fail(read_fail[m]),
+      .tag_hit(read_tag_hit[m])
+    );
+
+    sf_lookup u_lookup (
+      .fail(read_fail[m]),
+      .tag_hit(read_tag_hit[m]),
       .others(stage_others[2*m +: 2]),
       .disabled(stage_disabled),
       .requester(stage_macro[m]),
       .entry_select(stage_entry),
-      .merged_word(merged_word[m]),
-      .present(present[2*m +: 2]),
-      .extra(extra[m]),
-      .fail_any(fail_any[m]),
-      .fail_first(fail_first[m]),
-      .requester_hit(requester_hit[m])
+      .present(read_present[2*m +: 2]),
+      .extra(read_extra[m]),
+      .fail_any(read_fail_any[m]),
+      .fail_first(read_fail_first[m]),
+      .requester_hit(read_requester_hit[m])
     );
   end
+
+  // Check the entries of the held words
+  // The PUB's words are checked beside it and only the checks are forwarded, so that the held words do
+  // not cross the macro row to the channels. A macro's forward selects are one-hot or zero, and its
+  // read select is set exactly when they are zero.
+  for (genvar k = 0; k < PUB_DEPTH; k++) begin : g_slot
+    sf_entry_check u_check (
+      .word(pub_word[k]),
+      .ptag(stage_ptag),
+      .fail(slot_fail[k]),
+      .tag_hit(slot_tag_hit[k])
+    );
+  end
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_forward
+    always_comb begin
+      forward_fail[m] = '0;
+      forward_tag_hit[m] = '0;
+      for (int k = 0; k < PUB_DEPTH; k++) begin
+        forward_fail[m] = forward_fail[m] | ({2*WAYS{stage_forward[m][k]}} & slot_fail[k]);
+        forward_tag_hit[m] = forward_tag_hit[m] | ({2*WAYS{stage_forward[m][k]}} & slot_tag_hit[k]);
+      end
+    end
+
+    sf_lookup u_lookup (
+      .fail(forward_fail[m]),
+      .tag_hit(forward_tag_hit[m]),
+      .others(stage_others[2*m +: 2]),
+      .disabled(stage_disabled),
+      .requester(stage_macro[m]),
+      .entry_select(stage_entry),
+      .present(forward_present[2*m +: 2]),
+      .extra(forward_extra[m]),
+      .fail_any(forward_fail_any[m]),
+      .fail_first(forward_fail_first[m]),
+      .requester_hit(forward_requester_hit[m])
+    );
+
+    // Take the read's results or the youngest held word's
+    assign present[2*m +: 2] = stage_forward_read[m] ? read_present[2*m +: 2] : forward_present[2*m +: 2];
+    assign extra[m] = stage_forward_read[m] ? read_extra[m] : forward_extra[m];
+    assign fail_any[m] = stage_forward_read[m] ? read_fail_any[m] : forward_fail_any[m];
+    assign fail_first[m] = stage_forward_read[m] ? read_fail_first[m] : forward_fail_first[m];
+    assign requester_hit[m] = stage_forward_read[m] ? read_requester_hit[m] : forward_requester_hit[m];
+  end
+
+  // Build the requester's merged word
+  // Each channel selects its macros' read words first, so that one word leaves each channel.
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    assign channel_word[c] =
+        ({WORD_BITS{stage_macro[2*c] & stage_forward_read[2*c]}} & read_word[2*c]) |
+        ({WORD_BITS{stage_macro[2*c+1] & stage_forward_read[2*c+1]}} & read_word[2*c+1]);
+  end
+
+  for (genvar k = 0; k < PUB_DEPTH; k++) begin : g_requester_forward
+    logic [MACROS-1:0] macro_forward;
+
+    for (genvar m = 0; m < MACROS; m++) begin : g_macro
+      assign macro_forward[m] = stage_forward[m][k];
+    end
+
+    assign requester_forward[k] = |(stage_macro & macro_forward);
+  end
+
+  always_comb begin
+    forward_word = '0;
+    for (int k = 0; k < PUB_DEPTH; k++) begin
+      forward_word = forward_word | ({WORD_BITS{requester_forward[k]}} & pub_word[k]);
+    end
+  end
+
+  assign requester_word = channel_word[0] | channel_word[1] | forward_word;
 
   sf_result u_result (
     .stage_valid(stage_valid),
