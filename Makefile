@@ -35,8 +35,10 @@ signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)
 
 # Rebuild every level to GDS and sign it off
-# The project's own checks run after both sign-off runs, and every one of them runs even when one fails.
+# Both sign-off runs and every own check run even when one of them fails, and the target fails after.
 signoff: flow-all
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES)
-	$(MAKE) -k own-checks sim-reset4
+	@status=0; \
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) -k own-checks sim-reset4 own-checks-bad || status=1; \
+	exit $$status

@@ -40,6 +40,13 @@ if {$sdc_mode eq "func"} {
     # clock, so its paths get the nine clk periods of one shift period.
     set_multicycle_path -setup 9 -from [get_ports scan_en]
     set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+    # Every clk chain output is ANDed with scan_en before its port, the slices' in the RTL and the top's
+    # own where the flow stitches them, so they carry data only in shift, where clk runs at 10 ns, and func
+    # holds them at 0 by the case above. The flow, with scan_en free, would time them in one clk period
+    # across the whole stack, so they get the shift period too.
+    set_multicycle_path -setup 9 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 8 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
 }
 
 # Relax scan_in outside shift

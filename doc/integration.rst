@@ -112,7 +112,7 @@ Both resets are active low and synchronous to their own clock, so you must relea
 Scan
 ----
 
-The block has 20 scan chains. Chains 2s and 2s + 1 run through slice s, chains 16 to 18 through the top's ``clk`` registers, and chain 19 through the ``cfg_clk`` side of the register port. In ``shift`` you set ``scan_en`` to 1 and run both clocks at 100 MHz. In functional operation ``scan_en`` must be 0.
+The block has 20 scan chains. Chains 2s and 2s + 1 run through slice s, chains 16 to 18 through the top's ``clk`` registers, and chain 19 through the ``cfg_clk`` side of the register port. In ``shift`` you set ``scan_en`` to 1 and run both clocks at 100 MHz. In functional operation ``scan_en`` must be 0. The outputs of chains 0 to 18 are ANDed with ``scan_en``, so they stay at 0 in functional operation and need no timing there. Chain 19's output follows its last ``cfg_clk`` register in every mode.
 
 Every flop is a scan flop with only an inverted output, so each chain inverts along its length. Whether a chain's output is inverted depends on its length, which the scan insertion report gives.
 

@@ -310,7 +310,7 @@ Both resets low together reset the whole block. After both end, the first access
 Test
 ----
 
-`scan_en` is 0 in functional operation. In scan shift, `scan_en` is 1 and both clocks run at 100 MHz. Every flip-flop is a scan flip-flop. Chains do not mix clocks and invert along their length, because the scan flip-flop has only an inverted output.
+`scan_en` is 0 in functional operation. In scan shift, `scan_en` is 1 and both clocks run at 100 MHz. `scan_out[18:0]` are 0 while `scan_en` is 0, and `scan_out[19]` follows the `cfg_clk` chain in every mode. Every flip-flop is a scan flip-flop. Chains do not mix clocks and invert along their length, because the scan flip-flop has only an inverted output.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -146,9 +146,8 @@ proc free_tree_drivers {} {
 }
 
 # Hang the held SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its pin. The buffer's input joins the free tree where the
-# arrival plus one buffer comes nearest the flops' mean arrival, with each micron of wire counted as
-# one picosecond.
+# Each macro gets a buffer of its own beside its pin. The nearest free-tree nets by arrival and distance
+# are each tried in turn, and the macro stays on the one whose timed arrival comes nearest the flops' mean.
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set flop_arrivals [lmap inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -164,29 +163,26 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
         set inst [$block findInst $inst_name]
         set pin [$inst findITerm clk]
         lassign [center [$pin getBBox]] pin_x pin_y
-        set best ""
+
+        # Rank the free-tree nets
+        set candidates {}
         foreach driver $drivers {
             set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
             lassign [center [[$driver getInst] getBBox]] x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            set cost [expr {abs($arrival + $buffer_delay - $mean) + $distance}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $driver
-                set best_cost $cost
-                set best_distance $distance
-            }
+            lappend candidates [list $driver [expr {abs($arrival + $buffer_delay - $mean) + $distance}] $distance]
         }
-        if {$best eq ""} {
+        if {![llength $candidates]} {
             error "clock repair: no free clock net found for $inst_name"
         }
+        set candidates [lrange [lsort -real -index 1 $candidates] 0 11]
+
+        # Place the buffer in the channel beside the pin
         set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
         set net [odb::dbNet_create $block "sram_clock_$index"]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect [$best getNet]
         [$buffer findITerm Y] connect $net
         $pin connect $net
-
-        # Put the buffer in the channel beside the pin
         set box [$inst getBBox]
         if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
             set x [expr {[$box xMin] - 2 * $dbu - [$sram_master getWidth]}]
@@ -194,7 +190,25 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
             set x [expr {[$box xMax] + 2 * $dbu}]
         }
         place_near $buffer $x $pin_y
-        puts [format "Clock repair: %s clk from %s, %.1f um away" $inst_name [[$best getNet] getName] $best_distance]
+
+        # Try each ranked net
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate driver cost distance
+            [$buffer findITerm A] connect [$driver getNet]
+            estimate_parasitics -placement
+            set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $mean)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $driver
+                set best_error $error
+                set best_distance $distance
+            }
+            [$buffer findITerm A] disconnect
+        }
+        [$buffer findITerm A] connect [$best getNet]
+        estimate_parasitics -placement
+        puts [format "Clock repair: %s clk from %s, %.1f um away, %.1f ps from the flops' mean" \
+            $inst_name [[$best getNet] getName] $best_distance $best_error]
         incr index
     }
     unset ::sram_clock_pins
@@ -207,15 +221,26 @@ read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+proc load_pins {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+proc load_slew {pins} {
+    tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
 # Size the clock gates
-# A gate whose output slew at the slow corner is over the limit less a margin for routing moves up a size.
+# A gate whose loads see more than the limit less a margin for routing at the slow corner moves up a size.
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set sized 0
 foreach inst [$block getInsts] {
     set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
     if {$size < 0} continue
-    set pin [get_pins "[$inst getName]/GCLK"]
-    while {[get_property $pin slew_max] > 0.8 * $::clock_slew_limit && $size < [llength $gate_sizes] - 1} {
+    set pins [load_pins [[$inst findITerm GCLK] getNet]]
+    while {[load_slew $pins] > 0.8 * $::clock_slew_limit && $size < [llength $gate_sizes] - 1} {
         incr size
         replace_cell [get_cells [$inst getName]] [lindex $gate_sizes $size]
         estimate_parasitics -placement
@@ -223,6 +248,26 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock repair: $sized clock gate sizes changed"
+
+# Size the clock buffers
+# The tree builder sizes its buffers for the wire it estimates, and a few leaf nets come out within a few
+# picoseconds of the limit before routing. Such a buffer moves up a size, and the last size stays.
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sized 0
+foreach inst [$block getInsts] {
+    set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+    if {$size < 0} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf_* [$inst getName]])} continue
+    set pins [load_pins $net]
+    while {[load_slew $pins] > 0.8 * $::clock_slew_limit && $size < [llength $buffer_sizes] - 1} {
+        incr size
+        replace_cell [get_cells [$inst getName]] [lindex $buffer_sizes $size]
+        estimate_parasitics -placement
+        incr sized
+    }
+}
+puts "Clock repair: $sized clock buffer sizes changed"
 
 # Report the tree before repair
 proc report_tree {} {

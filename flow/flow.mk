@@ -36,32 +36,28 @@ flow_routed_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_ROUTING=1 $
 FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 SLICE_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_slice*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
 TOP_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_top*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
-# The recipes here are left out of the hashes, so that a new target rebuilds nothing. The settings that
-# shape every stage's result stand in cells.mk.
+# The recipes here, the stage reports and the pictures are left out of the hashes, so that a new target or
+# report rebuilds nothing. The settings that shape every stage's result stand in cells.mk.
 FLOW_COMMON = $(FLOW_ROOT)/flow/cells.mk $(FLOW_ROOT)/flow/stage_setup.tcl
 SLICE_SYNTH_INPUTS = $(FLOW_RTL) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk
 SLICE_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl)
-SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
-	$(FLOW_ROOT)/flow/report_stage.tcl $(FLOW_ROOT)/flow/layout_image.py
+SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/sf_slice/clock.tcl \
-	$(FLOW_ROOT)/flow/clock_repair.tcl $(FLOW_ROOT)/flow/report_stage.tcl
-SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
-	$(FLOW_ROOT)/flow/report_stage.tcl
-SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/report_stage.tcl \
-	$(FLOW_ROOT)/flow/layout_image.py
+	$(FLOW_ROOT)/flow/clock_repair.tcl
+SLICE_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
+SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
+SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
 TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
-	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl $(FLOW_ROOT)/flow/report_stage.tcl
-TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
-	$(FLOW_ROOT)/flow/report_stage.tcl
-TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/report_stage.tcl \
-	$(FLOW_ROOT)/flow/layout_image.py
+	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl
+TOP_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
+TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
+TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_top/,plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
-TOP_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
-	$(FLOW_ROOT)/flow/report_stage.tcl $(FLOW_ROOT)/flow/layout_image.py
+TOP_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
 
 # Hash a stage's inputs
 # A stage's hash file is rewritten only when the hash changes, so make redoes the stage on a change of
@@ -77,14 +73,18 @@ $(eval $(call flow_hash,slice-synth,$(SLICE_SYNTH_INPUTS)))
 $(eval $(call flow_hash,slice-floorplan,$(SLICE_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,slice-place,$(SLICE_PLACE_INPUTS)))
 $(eval $(call flow_hash,slice-cts,$(SLICE_CTS_INPUTS)))
+$(eval $(call flow_hash,slice-grt,$(SLICE_GRT_INPUTS)))
 $(eval $(call flow_hash,slice-route,$(SLICE_ROUTE_INPUTS)))
+$(eval $(call flow_hash,slice-eco,$(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl))
 $(eval $(call flow_hash,slice-final,$(SLICE_FINAL_INPUTS)))
 $(eval $(call flow_hash,slice-abstract,$(SLICE_ABSTRACT_INPUTS)))
 $(eval $(call flow_hash,top-synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call flow_hash,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,top-place,$(TOP_PLACE_INPUTS)))
 $(eval $(call flow_hash,top-cts,$(TOP_CTS_INPUTS)))
+$(eval $(call flow_hash,top-grt,$(TOP_GRT_INPUTS)))
 $(eval $(call flow_hash,top-route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call flow_hash,top-eco,$(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl))
 $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 
 # Slice stages
@@ -108,12 +108,22 @@ $(FLOW_STAMPS)/slice-cts.done: $(FLOW_STAMPS)/slice-cts.hash $(FLOW_STAMPS)/slic
 	$(call flow_report,sf_slice,4_cts)
 	@touch $@
 
-$(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.hash $(FLOW_STAMPS)/slice-cts.done
-	$(call flow_orfs,sf_slice) do-route
+$(FLOW_STAMPS)/slice-grt.done: $(FLOW_STAMPS)/slice-grt.hash $(FLOW_STAMPS)/slice-cts.done
+	$(call flow_orfs,sf_slice) do-grt
+	$(call flow_report,sf_slice,5_1_grt)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.hash $(FLOW_STAMPS)/slice-grt.done
+	$(call flow_orfs,sf_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_report,sf_slice,5_route)
 	@touch $@
 
-$(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-route.done
+$(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.hash $(FLOW_STAMPS)/slice-route.done
+	$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_report,sf_slice,5_route)
+	@touch $@
+
+$(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-eco.done
 	$(call flow_orfs,sf_slice) do-finish
 	$(call flow_orfs,sf_slice) do-gds
 	$(call flow_report,sf_slice,6_final)
@@ -123,6 +133,24 @@ $(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/
 $(FLOW_STAMPS)/slice-abstract.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_STAMPS)/slice-final.done
 	$(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
+	@touch $@
+
+# Slice views for the top
+# TOP_SLICE_VIEWS = grt builds the top's floorplan, placement and clock tree on views written from the
+# slice's global route, so that the top can start while the slice is in detailed routing. The top's ECO and
+# final stages then read whatever views the slice has by then. A release build keeps the default, final.
+TOP_SLICE_VIEWS ?= final
+ifeq ($(TOP_SLICE_VIEWS),grt)
+TOP_VIEWS_DONE = $(FLOW_STAMPS)/slice-abstract-grt.done
+TOP_CTS_VIEWS = SLICE_CLOCK_INSERTION_FILE=$(call flow_results,sf_slice)/5_1_grt_clock_insertion.txt
+else
+TOP_VIEWS_DONE = $(FLOW_STAMPS)/slice-abstract.done
+TOP_CTS_VIEWS =
+endif
+
+$(FLOW_STAMPS)/slice-abstract-grt.done: $(FLOW_STAMPS)/slice-abstract.hash $(FLOW_STAMPS)/slice-grt.done
+	$(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_grt_$(corner) ABSTRACT_STAGE=5_1_grt ABSTRACT_CORNER=$(corner) &&) true
 	@touch $@
 
 # Top stages
@@ -138,7 +166,7 @@ $(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slic
 	$(call flow_orfs,sf_top) synth
 	@touch $@
 
-$(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done $(FLOW_STAMPS)/slice-abstract.done
+$(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done $(TOP_VIEWS_DONE)
 	$(call flow_orfs,sf_top) do-floorplan
 	@touch $@
 
@@ -149,26 +177,42 @@ $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.hash $(FLOW_STAMPS)/top-
 	@touch $@
 
 $(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-cts.hash $(FLOW_STAMPS)/top-place.done
-	$(call flow_orfs,sf_top) do-cts
+	$(call flow_orfs,sf_top) $(TOP_CTS_VIEWS) do-cts
 	$(call flow_report,sf_top,4_cts)
 	@touch $@
 
-$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-route.hash $(FLOW_STAMPS)/top-cts.done
-	$(call flow_orfs,sf_top) do-route
+$(FLOW_STAMPS)/top-grt.done: $(FLOW_STAMPS)/top-grt.hash $(FLOW_STAMPS)/top-cts.done
+	$(call flow_orfs,sf_top) do-grt
+	$(call flow_report,sf_top,5_1_grt)
+	@touch $@
+
+$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-route.hash $(FLOW_STAMPS)/top-grt.done
+	$(call flow_orfs,sf_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_report,sf_top,5_route)
 	@touch $@
 
-$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-route.done
+$(FLOW_STAMPS)/top-eco.done: $(FLOW_STAMPS)/top-eco.hash $(FLOW_STAMPS)/top-route.done
+	$(call flow_orfs,sf_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_report,sf_top,5_route)
+	@touch $@
+
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-eco.done
 	$(call flow_orfs,sf_top) do-finish
 	$(call flow_orfs,sf_top) do-gds
 	$(call flow_report,sf_top,6_final)
 	$(call flow_routed_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)
 	@touch $@
 
+# Write the top's supply feed points for sign-off
+# The points follow the top's M9 straps, so they are written again whenever the floorplan changes.
+signoff/sf_top_bumps.toml: $(FLOW_STAMPS)/top-floorplan.done $(FLOW_ROOT)/flow/sf_top/bumps.tcl
+	BUMPS_DB=$(call flow_results,sf_top)/2_floorplan.odb BUMPS_OUT=$@ \
+		openroad -exit -no_splash -threads 1 $(FLOW_ROOT)/flow/sf_top/bumps.tcl
+
 # Build every level to GDS
 # The slice's routed views come first, since the top is synthesized, placed and timed against them.
 .PHONY: flow-all
-flow-all: slice-abstract top-final
+flow-all: slice-abstract top-final signoff/sf_top_bumps.toml
 
 # Check a placed level against its floorplan and scan targets
 flow_check = CHECK_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
@@ -183,10 +227,10 @@ slice-check: $(FLOW_STAMPS)/slice-place.done
 top-check: $(FLOW_STAMPS)/top-place.done
 	$(call flow_check,sf_top)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
-slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract: %: $(FLOW_STAMPS)/%.done
-top-synth top-floorplan top-place top-cts top-route top-final: %: $(FLOW_STAMPS)/%.done
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract: %: $(FLOW_STAMPS)/%.done
+top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final: %: $(FLOW_STAMPS)/%.done
 
 .PHONY: FORCE
 FORCE:

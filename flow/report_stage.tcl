@@ -5,13 +5,17 @@ set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 
 # Annotate parasitics for the stage
-# Placed and clocked stages use placement estimates, routed ones the extracted SPEF.
+# Placed and clocked stages use placement estimates, the global route its guides, and routed stages the
+# extracted SPEF.
 if {$stage eq "3_place"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
     if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
         read_spef $::env(RESULTS_DIR)/$stage.spef
+    } elseif {$stage eq "5_1_grt"} {
+        read_guides $::env(RESULTS_DIR)/route.guide
+        estimate_parasitics -global_routing
     } elseif {$stage eq "5_route"} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -127,11 +131,10 @@ if {$stage ne "3_place" && $stage ne "4_cts"} {
             puts "Global route: $line"
         }
     }
-    set markers 0
-    if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+    if {$stage ne "5_1_grt"} {
         set markers [llength [regexp -all -inline {violation type} [read [open $::env(REPORTS_DIR)/5_route_drc.rpt]]]]
+        puts "Detailed route: $markers markers left"
     }
-    puts "Detailed route: $markers markers left"
 }
 
 # Check the constraints

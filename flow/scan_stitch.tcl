@@ -102,6 +102,30 @@ proc add_port_buffer {name input_net output_net point} {
     $buffer setPlacementStatus PLACED
 }
 
+# Gate a chain output with scan_en
+# A chain listed in SCAN_GATE_OUTPUTS is ANDed with scan_en at its port, so that the port is held at 0
+# outside shift, as the RTL ties it, and carries no path in func.
+proc gate_with_scan_en {input_net name point} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set scan_en [$block findBTerm scan_en]
+    if {$scan_en eq "NULL" || [$scan_en getNet] eq "NULL"} {
+        error "scan stitch: no scan_en port to gate $name with"
+    }
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set gate [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block "${name}_out"]
+    [$gate findITerm A] connect $input_net
+    [$gate findITerm B] connect [$scan_en getNet]
+    [$gate findITerm Y] connect $output_net
+    lassign $point x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $output_net
+}
+
 # Collect the scan flops by clock
 set records {}
 foreach inst [$block getInsts] {
@@ -190,6 +214,9 @@ dict for {clock indices} $chains_of {
 
         # Drive scan_out from the last flop
         set tail_net [[[lindex $order end] findITerm QN] getNet]
+        if {[info exists ::env(SCAN_GATE_OUTPUTS)] && $index in $::env(SCAN_GATE_OUTPUTS)} {
+            set tail_net [gate_with_scan_en $tail_net "scan_out_gate_$index" [port_point $scan_out]]
+        }
         set output_net [$scan_out getNet]
         set driver [net_driver $output_net]
         if {$driver ne "" && [is_buffer [$driver getInst]]} {

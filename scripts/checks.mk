@@ -141,3 +141,103 @@ $(call check_log,scan_shift)/sf_top.log: $(call check_export,sf_top)/parasitics.
 check-scan-shift: $(foreach level,$(CHECK_LEVELS),$(call check_log,scan_shift)/$(level).log)
 	@echo "check-scan-shift: $(CHECK_STAGE), scan_en at 1, 100 MHz"
 	@$(call check_summary,$^)
+
+# Own checks on bad inputs
+# Each case links the flow's results of BAD_STAGE, replaces one file with a faulty one made by a script
+# in scripts/bad, and runs one check on the copy. The target passes only when every case ends in the
+# check's own FAIL verdict. A case that cannot run is reported as such and fails.
+BAD_DIR := build/ownbad
+BAD_INPUTS ?= $(CHECK_RESULTS)
+BAD_STAGE ?= $(CHECK_STAGE)
+BAD_RTL ?= rtl
+BAD_CASES := utilization-core utilization-slvt clock-slew clock-layers clock-tree flat-timing scan-shift reset4
+
+bad_results = $(BAD_DIR)/$(1)/results
+bad_checks = $(BAD_DIR)/$(1)/checks
+bad_make = $(MAKE) --no-print-directory CHECK_DIR=$(call bad_checks,$(1)) CHECK_RESULTS=$(call bad_results,$(1)) CHECK_STAGE=$(BAD_STAGE)
+
+# Copy the inputs and plant one fault
+# Arguments: case, level, file, script. Unchanged files are links to the inputs.
+define bad_plant
+rm -rf $(BAD_DIR)/$(1) && mkdir -p $(call bad_results,$(1))/sf_slice/base $(call bad_results,$(1))/sf_top/base && \
+ln -s $(abspath $(BAD_INPUTS))/sf_slice/base/* $(call bad_results,$(1))/sf_slice/base/ && \
+ln -s $(abspath $(BAD_INPUTS))/sf_top/base/* $(call bad_results,$(1))/sf_top/base/ && \
+rm $(call bad_results,$(1))/$(2)/base/$(3) && \
+echo "own-checks-bad: $(1), planting $(notdir $(4)) into $(2) $(3)" && \
+( BAD_INPUT=$(BAD_INPUTS)/$(2)/base/$(3) BAD_OUTPUT=$(call bad_results,$(1))/$(2)/base/$(3) \
+  $(CHECK_OPENROAD) $(4) > $(BAD_DIR)/$(1)/plant.log 2>&1; status=$$?; grep '^Bad input' $(BAD_DIR)/$(1)/plant.log; exit $$status )
+endef
+
+# Record a case's verdict
+# Arguments: case, check, bad input, log. The verdict is the last PASS or FAIL line of the check's log.
+define bad_record
+verdict=$$(grep -E '^(PASS|FAIL)' $(4) 2>/dev/null | tail -n 1); \
+[ -n "$$verdict" ] || verdict="none, the check did not run, see $(BAD_DIR)/$(1)"; \
+printf '%s\t%s\t%s\n' "$(2)" "$(3)" "$$verdict" > $(BAD_DIR)/$(1)/verdict.txt
+endef
+
+.PHONY: own-checks-bad $(addprefix bad-,$(BAD_CASES))
+
+# Run every own check on a bad input
+own-checks-bad: $(addprefix bad-,$(BAD_CASES))
+	@echo "own-checks-bad: every check must fail on its bad input"
+	@status=0; for case in $(BAD_CASES); do \
+	  file=$(BAD_DIR)/$$case/verdict.txt; \
+	  if [ -f $$file ]; then IFS='	' read -r check input verdict < $$file; else check=$$case; input="?"; verdict="none, no record"; fi; \
+	  case "$$verdict" in FAIL*) result=caught ;; PASS*) result=MISSED; status=1 ;; *) result="NOT RUN"; status=1 ;; esac; \
+	  printf '  %-7s %-18s %-46s %s\n' "$$result" "$$check" "$$input" "$$verdict"; \
+	done; exit $$status
+
+# Slice floorplan with a larger core
+bad-utilization-core:
+	@$(call bad_plant,utilization-core,sf_slice,2_floorplan.odb,scripts/bad/core_area.tcl) && \
+	  $(call bad_make,utilization-core) $(call bad_checks,utilization-core)/utilization/$(BAD_STAGE)/utilization.log || true
+	@$(call bad_record,utilization-core,check-utilization,slice core widened by a quarter,$(call bad_checks,utilization-core)/utilization/$(BAD_STAGE)/utilization.log)
+
+# Slice with SLVT cells
+bad-utilization-slvt:
+	@$(call bad_plant,utilization-slvt,sf_slice,$(BAD_STAGE).odb,scripts/bad/slvt_cells.tcl) && \
+	  $(call bad_make,utilization-slvt) $(call bad_checks,utilization-slvt)/utilization/$(BAD_STAGE)/utilization.log || true
+	@$(call bad_record,utilization-slvt,check-utilization,slice LVT cells swapped to SLVT,$(call bad_checks,utilization-slvt)/utilization/$(BAD_STAGE)/utilization.log)
+
+# Slice with a weak clock buffer
+bad-clock-slew:
+	@$(call bad_plant,clock-slew,sf_slice,$(BAD_STAGE).odb,scripts/bad/weak_clock_buffer.tcl) && \
+	  $(call bad_make,clock-slew) $(call bad_checks,clock-slew)/clock_slew/$(BAD_STAGE)/sf_slice-func-typ.log || true
+	@$(call bad_record,clock-slew,check-clock-slew,slice clock buffer swapped for HB1xp67,$(call bad_checks,clock-slew)/clock_slew/$(BAD_STAGE)/sf_slice-func-typ.log)
+
+# Slice with a trunk segment on M3
+bad-clock-layers:
+	@$(call bad_plant,clock-layers,sf_slice,$(BAD_STAGE).odb,scripts/bad/low_clock_trunk.tcl) && \
+	  $(call bad_make,clock-layers) $(call bad_checks,clock-layers)/clock_layers/$(BAD_STAGE)/sf_slice.log || true
+	@$(call bad_record,clock-layers,check-clock-layers,slice clock trunk with 20 um on M3,$(call bad_checks,clock-layers)/clock_layers/$(BAD_STAGE)/sf_slice.log)
+
+# Top with delay buffers before one slice's clock pin
+bad-clock-tree:
+	@$(call bad_plant,clock-tree,sf_top,$(BAD_STAGE).odb,scripts/bad/slice_clock_delay.tcl) && \
+	  $(call bad_make,clock-tree) $(call bad_checks,clock-tree)/clock_tree/$(BAD_STAGE)/fast.log || true
+	@$(call bad_record,clock-tree,check-clock-tree,24 buffers before a slice clock pin,$(call bad_checks,clock-tree)/clock_tree/$(BAD_STAGE)/fast.log)
+
+# Slice with a lengthened data path
+bad-flat-timing:
+	@$(call bad_plant,flat-timing,sf_slice,$(BAD_STAGE).odb,scripts/bad/long_data_path.tcl) && \
+	  $(call bad_make,flat-timing) $(call bad_checks,flat-timing)/flat_timing/$(BAD_STAGE)/func-typ.log || true
+	@$(call bad_record,flat-timing,check-flat-timing,100 buffers before a slice register,$(call bad_checks,flat-timing)/flat_timing/$(BAD_STAGE)/func-typ.log)
+
+# Slice with two scan links swapped
+bad-scan-shift:
+	@$(call bad_plant,scan-shift,sf_slice,$(BAD_STAGE).odb,scripts/bad/swapped_scan_links.tcl) && \
+	  $(call bad_make,scan-shift) $(call bad_checks,scan-shift)/scan_shift/$(BAD_STAGE)/sf_slice.log || true
+	@$(call bad_record,scan-shift,check-scan-shift,slice chain 0 with two links swapped,$(call bad_checks,scan-shift)/scan_shift/$(BAD_STAGE)/sf_slice.log)
+
+# RTL with an unreset result valid
+# The bench's own last line is its verdict, so BENCH PASS and BENCH FAIL are read as PASS and FAIL.
+bad-reset4:
+	@rm -rf $(BAD_DIR)/reset4 && mkdir -p $(BAD_DIR)/reset4
+	@echo "own-checks-bad: reset4, planting unreset_result_valid.py into a copy of $(BAD_RTL)"
+	@python3 scripts/bad/unreset_result_valid.py $(BAD_RTL) $(BAD_DIR)/reset4/rtl && \
+	  rtl=$(BAD_DIR)/reset4/rtl && \
+	  $(MAKE) --no-print-directory sim-reset4 RESET4_DIR=$(BAD_DIR)/reset4/sim \
+	    BENCH_RTL="$$rtl/sf_pkg.sv $$(ls $$rtl/*.sv | grep -v '/sf_pkg.sv$$' | tr '\n' ' ')" | sed -n '1,12p' || true
+	@grep -E '^BENCH (PASS|FAIL)' $(BAD_DIR)/reset4/sim/run.log 2>/dev/null | tail -n 1 | sed 's/^BENCH //' > $(BAD_DIR)/reset4/verdict.log || true
+	@$(call bad_record,reset4,sim-reset4,result queue valid without reset,$(BAD_DIR)/reset4/verdict.log)

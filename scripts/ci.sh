@@ -31,10 +31,10 @@ mkdir -p build/ci
 # Model and vectors
 step model-check make --no-print-directory model-check
 
-# Locked limits and function
+# Locked limits, function, coverage and mutants
 step signoff-lock signoff lock
-step signoff-slice-function signoff run signoff/sf_slice.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out build/ci/signoff-slice-function
-step signoff-top-function signoff run signoff/sf_top.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out build/ci/signoff-top-function
+step signoff-slice-function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out build/ci/signoff-slice-function
+step signoff-top-function signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out build/ci/signoff-top-function
 
 # Four-state reset simulation
 step sim-reset4 make --no-print-directory sim-reset4

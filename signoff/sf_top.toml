@@ -1,5 +1,5 @@
 # sf_top sign-off configuration
-include = "signoff/sf_top.limits.toml"
+include = ["signoff/sf_top.limits.toml", "signoff/sf_top_bumps.toml"]
 design = "designs/sf_top.json"
 patience = 4
 

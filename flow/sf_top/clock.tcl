@@ -1,7 +1,6 @@
 # Top clock trunk
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the slice clock pins in slice order
@@ -19,15 +18,17 @@ foreach name $::slices {
 }
 
 # Set the trunk grid
-# Grid points lie on the stack's centre line at each slice's clock pin, in the channel just above it, with
-# the slice pitch as the unit in both directions.
+# Grid points are given in slice pitches, east of the centre line and up the stack from slice 0's
+# clock pin. A whole number of pitches up is the channel just above that slice's pin.
 set ::trunk_x [lindex $pins 0 0]
-set ::trunk_y [expr {[lindex $pins 0 1] + 2 * $dbu}]
+set ::trunk_y [lindex $pins 0 1]
 set ::trunk_pitch [expr {[lindex $pins 1 1] - [lindex $pins 0 1]}]
 puts [format "Top clock: centre line at %.3f um, slice pitch %.3f um" \
     [expr {$::trunk_x / double($dbu)}] [expr {$::trunk_pitch / double($dbu)}]]
 
-proc add_trunk_buffer {name master_name u v input_net} {
+# Add a trunk buffer at a grid point
+# A buffer on side 1 stands just east of its partner on side 0, at the same grid point.
+proc add_trunk_buffer {name master_name u v input_net {side 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
@@ -35,9 +36,24 @@ proc add_trunk_buffer {name master_name u v input_net} {
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
-    set x [expr {round($::trunk_x + $u * $::trunk_pitch - [$master getWidth] / 2)}]
-    set y [expr {round($::trunk_y + $v * $::trunk_pitch)}]
-    $inst setLocation $x $y
+
+    # Put it on the lowest row at or above the grid point that reaches it, inside the row's ends
+    set x [expr {$::trunk_x + $u * $::trunk_pitch - [$master getWidth] / 2 + $side * [$master getWidth]}]
+    set y [expr {$::trunk_y + $v * $::trunk_pitch}]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y || $x + [$master getWidth] <= [$box xMin] || $x >= [$box xMax]} continue
+        if {$best eq "" || [$box yMin] < [[$best getBBox] yMin]} {
+            set best $row
+        }
+    }
+    set site_width [[$best getSite] getWidth]
+    set row_box [$best getBBox]
+    set x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - [$master getWidth])}]
+    set x [expr {[$row_box xMin] + $site_width * round(($x - [$row_box xMin]) / double($site_width))}]
+    $inst setLocation $x [[$best getBBox] yMin]
+    $inst setOrient [$best getOrient]
     $inst setPlacementStatus PLACED
     return $net
 }
@@ -52,54 +68,112 @@ foreach iterm $loads {
     $iterm disconnect
 }
 
-# Build the binary tree
-# Each tree node is {name buffer u v children}, with u east of the centre line and v up the stack from
-# slice 0's pin, in slice pitches. The root sits in the channel at mid-height, and every path from it to a
-# slice pin runs one pitch to the second level, one and a half to the third and two to the pin, each long
-# run broken by a repeater in the channel it crosses. A leaf names the slice whose pin it drives.
-proc pair {level3 u v} {
-    list $level3 BUFx16f_ASAP7_75t_L $u $v [list \
-        [list ${level3}_south BUFx12_ASAP7_75t_L $u [expr {$v - 1}] [list [expr {$v - 2}]]] \
-        [list ${level3}_north BUFx12_ASAP7_75t_L $u [expr {$v + 1}] [list [expr {$v + 2}]]]]
+# Build the slice trunk
+# Two roots sit at the west edge of the column halfway up the stack of pins, one for the even and one for
+# the odd slices, and their first buffers stand in the two middle channels. From there each level goes
+# one pitch north and one pitch south, so every path from the port runs three and a half pitches up or
+# down the stack and one pitch and a fifth east. The east run is shared out so that no wire exceeds about
+# 1.4 pitches, which the 60 ps clock slew limit allows at the slow corner. Every long wire has one driver
+# and ends at a pair of buffers side by side, so that a fork costs two buffer inputs and no second wire.
+# The last buffer of each path sits on its slice's clock pin, so that the net into the slice is only a
+# pin-access stub and every longer net is one that the router keeps on the trunk layers.
+# The roots stand at the column's west edge because, with the roots 17 um further east, the router took
+# their wires round by that edge all the same, where M7 was free.
+set root_u [expr {([[$block getCoreArea] xMin] + $dbu / 2 - $::trunk_x) / double($::trunk_pitch)}]
+set half_u [expr {$root_u + 0.635}]
+set branch_u [expr {$half_u + 0.1}]
+set feed_u [expr {$branch_u + 0.05}]
+set half_v [dict create even 3 odd 4]
+set trunk_nets [dict create]
+foreach half {even odd} side {0 1} {
+    dict set trunk_nets root_$half [add_trunk_buffer clk_trunk_root_$half BUFx24_ASAP7_75t_L $root_u 3.5 \
+        $clock_net $side]
 }
-set tree [list clk_trunk_root BUFx16f_ASAP7_75t_L -0.5 3 [list \
-    [list clk_trunk_east BUFx16f_ASAP7_75t_L 0.5 3 [list \
-        [list clk_trunk_east_south BUFx12_ASAP7_75t_L 0.5 2 [list [pair clk_trunk_tap_2 0 2]]] \
-        [list clk_trunk_east_north BUFx12_ASAP7_75t_L 0.5 4 [list [pair clk_trunk_tap_4 0 4]]]]] \
-    [list clk_trunk_west BUFx16f_ASAP7_75t_L -0.5 4 [list \
-        [list clk_trunk_west_south BUFx12_ASAP7_75t_L -0.5 3 [list [pair clk_trunk_tap_3 0 3]]] \
-        [list clk_trunk_west_north BUFx12_ASAP7_75t_L -0.5 5 [list [pair clk_trunk_tap_5 0 5]]]]]]]
 
-proc build {node input_net} {
-    lassign $node name master u v children
-    set net [add_trunk_buffer $name $master $u $v $input_net]
-    foreach child $children {
-        if {[llength $child] == 1} {
-            set slice [[ord::get_db_block] findInst [lindex $::slices $child]]
-            [$slice findITerm clk] connect $net
-        } else {
-            build $child $net
+# Feed each slice from a branch two channels away
+# Slices 0 to 3 are fed from the channel above their pin and slices 4 to 7 from the channel below.
+foreach slice {0 1 2 3 4 5 6 7} {
+    set half [expr {$slice % 2 ? "odd" : "even"}]
+    if {$slice < 4} {
+        set branch [expr {2 + $slice % 2}]
+        set feed [expr {$slice + 1}]
+    } else {
+        set branch [expr {4 + $slice % 2}]
+        set feed [expr {$slice - 1}]
+    }
+    set half_side [expr {$branch < [dict get $half_v $half] ? "south" : "north"}]
+    set branch_side [expr {$feed < $branch ? "south" : "north"}]
+
+    # Add the half and branch buffers on first use
+    set half_name ${half}_$half_side
+    if {![dict exists $trunk_nets $half_name]} {
+        dict set trunk_nets $half_name [add_trunk_buffer clk_trunk_$half_name BUFx12f_ASAP7_75t_L $half_u \
+            [dict get $half_v $half] [dict get $trunk_nets root_$half] [expr {$half_side eq "north"}]]
+    }
+    set branch_name branch_${branch}_$branch_side
+    if {![dict exists $trunk_nets $branch_name]} {
+        dict set trunk_nets $branch_name [add_trunk_buffer clk_trunk_$branch_name BUFx12f_ASAP7_75t_L $branch_u \
+            $branch [dict get $trunk_nets $half_name] [expr {$branch_side eq "north"}]]
+    }
+
+    set feed_net [add_trunk_buffer clk_trunk_feed_$slice BUFx16f_ASAP7_75t_L $feed_u $feed \
+        [dict get $trunk_nets $branch_name] [expr {$slice < 4 ? 0 : 1}]]
+    set pin_net [add_trunk_buffer clk_trunk_pin_$slice BUFx2_ASAP7_75t_L 0 $slice $feed_net 0]
+    [[$block findInst [lindex $::slices $slice]] findITerm clk] connect $pin_net
+}
+
+# Collect the top's own registers
+set registers [lmap iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq "sf_slice"} continue
+    set iterm
+}]
+set heights [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
+set register_low [lindex $heights 0]
+set register_high [lindex $heights end]
+
+# Build the register spine
+# The registers are split by height among eight taps, one at the middle of each eighth of their span.
+# The span reaches the registers that drive the end slices' control pins, so some taps hold only a few
+# registers and get a shallow tree, which the balance step makes up for.
+# A balanced spine along the column's west edge, where M7 is free, reaches every tap through the same
+# length of wire. It runs two eighths north and south from the middle, with a repeater after the first,
+# then one eighth, then half an eighth. The branch hangs on the port beside the slice trunk's roots, and
+# its delay to the slices' registers is added after the tree is built.
+set register_u [expr {([[$block getCoreArea] xMin] + $dbu - $::trunk_x) / double($::trunk_pitch)}]
+set eighth [expr {($register_high - $register_low) / 8.0 / $::trunk_pitch}]
+set middle [expr {($register_low + $register_high) / 2.0 / $::trunk_pitch - $::trunk_y / double($::trunk_pitch)}]
+set port_v [expr {([[[$block findBTerm clk] getBBox] yMin] - $::trunk_y) / double($::trunk_pitch)}]
+set register_master BUFx16f_ASAP7_75t_L
+set head_net [add_trunk_buffer clk_registers_head $register_master $register_u $port_v $clock_net]
+set spine_net [add_trunk_buffer clk_registers_spine $register_master $register_u $middle $head_net]
+set tap_nets {}
+foreach side {south north} sign {-1 1} {
+    set repeat_net [add_trunk_buffer clk_registers_${side}_1 $register_master $register_u \
+        [expr {$middle + $sign * $eighth}] $spine_net]
+    set far_net [add_trunk_buffer clk_registers_${side}_2 $register_master $register_u \
+        [expr {$middle + $sign * 2 * $eighth}] $repeat_net]
+    foreach step {-1 1} {
+        set span_v [expr {$middle + $sign * 2 * $eighth + $step * $eighth}]
+        set span_net [add_trunk_buffer clk_registers_${side}_span_[expr {$step > 0 ? "up" : "down"}] \
+            $register_master $register_u $span_v $far_net]
+        foreach half {-0.5 0.5} {
+            set tap_v [expr {$span_v + $half * $eighth}]
+            set tap [expr {int(round(($tap_v - ($register_low - $::trunk_y) / double($::trunk_pitch)) / $eighth - 0.5))}]
+            dict set tap_nets $tap [add_trunk_buffer clk_registers_tap_$tap $register_master $register_u $tap_v $span_net]
         }
     }
 }
-build $tree $clock_net
 
-# Start the top's own branch
-# The top's registers hang on a chain from the root with as many buffers as a slice path, placed in the
-# west column at mid-height, and the tree builder fans it out to them.
-set core [$block getCoreArea]
-set column_u [expr {([$core xMin] + 12 * $dbu - $::trunk_x) / double($::trunk_pitch)}]
-set net [[[$block findInst clk_trunk_root] findITerm Y] getNet]
-foreach stage {1 2 3 4} {
-    set net [add_trunk_buffer clk_trunk_registers_$stage BUFx12_ASAP7_75t_L $column_u 3 $net]
+# Hang each register on its tap
+foreach iterm $registers {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    set tap [expr {max(0, min(7, int(($y - $register_low) / ($eighth * $::trunk_pitch))))}]
+    $iterm connect [dict get $tap_nets $tap]
 }
-set register_net $net
-foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sf_slice"} continue
-    $iterm connect $register_net
-}
-puts "Top clock: [llength $::slices] slice taps, [expr {[llength [$register_net getITerms]] - 1}] registers on the top's branch"
+puts [format "Top clock: %d slice pins on the trunk, %d registers on eight taps from %.1f to %.1f um" \
+    [llength $::slices] [llength $registers] [expr {$register_low / double($dbu)}] [expr {$register_high / double($dbu)}]]
 
-# Let the tree builder fan out the register branch and cfg_clk only
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list [$register_net getName] [[[$block findBTerm cfg_clk] getNet] getName]]]]
+# Let the tree builder fan out the register taps and cfg_clk only
+set tree_nets [lmap tap [lsort -integer [dict keys $tap_nets]] {[dict get $tap_nets $tap] getName}]
+lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]

@@ -54,6 +54,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = {clk 16} {clk 17} {clk 18} {cfg_clk 19}
+# The top's own clk chains are gated with scan_en at their ports, like the slices' outputs in the RTL.
+# The cfg_clk chain is not, since scan_en belongs to clk and would cross into cfg_clk there.
+export SCAN_GATE_OUTPUTS = 16 17 18
 
 # Clock tree, routing and finishing
 include $(TOP_FLOW)/layout.mk

@@ -1,8 +1,9 @@
 # sf_top layout settings
 
 # Clock tree
-# The trunk to the slices is built by its own script. The tree builder fans out only the top's own
-# register branch and cfg_clk, from the nets that the script names in CTS_ARGS.
+# The trunk to the slices and the spine of the top's register branch are built by their own script.
+# The tree builder fans out only the eight register taps and cfg_clk, from the nets that the script
+# names in CTS_ARGS.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
 	-sink_clustering_max_diameter 25 -root_buf BUFx12_ASAP7_75t_L \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -10,7 +11,8 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 
 # Repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# The top's register branch is first lengthened to meet the slices' registers, then the shared repair runs.
+# The register taps are matched and the branch lengthened to meet the slices' registers, then the shared
+# repair runs.
 export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export SLICE_CLOCK_INSERTION_FILE = $(SLICE_VIEWS)/6_final_clock_insertion.txt
 export CONSTRAINTS_SDC = $(SDC_FILE)

@@ -47,9 +47,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 # Put the register port, its clock and the scan pins on the south edge
-# They fan out to the register port and the scan chains, which start in the west column.
+# They fan out to the register port and the scan chains, which start in the west column. The top's own
+# chains come first, at the column's foot, because their scan_out ports keep a one-cycle budget in func.
+set own_scan_pins [concat [pin_names {scan_out\[1[6-9]\]}] [pin_names {scan_in\[1[6-9]\]}]]
+set slice_scan_pins [lmap name [pin_names scan_in* scan_out*] {
+    if {$name in $own_scan_pins} continue
+    set name
+}]
 set_io_pin_constraint -group -order -region [format "bottom:1.0-%.3f" [expr {$die_width / 2}]] \
-    -pin_names [pin_names cfg_clk cfg_rst_n cfg_req cfg_ack cfg_write cfg_addr* cfg_wdata* cfg_rdata* scan_en scan_in* scan_out*]
+    -pin_names [concat $own_scan_pins [pin_names scan_en cfg_clk cfg_rst_n cfg_req cfg_ack cfg_write cfg_addr* \
+    cfg_wdata* cfg_rdata*] $slice_scan_pins]
 
 # Put clk and rst_n on the west edge at mid-height
 # The clock trunk's root sits in the channel at mid-height, between slices 3 and 4, so every slice sees the
