@@ -37,6 +37,7 @@ foreach net [$block getNets] {
 # Only the new and resized cells may move in legalization, so that the rest of the routing stays. The
 # margin covers flat timing, which read hold inside a block a few picoseconds worse than the block alone.
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 set locked {}
@@ -81,7 +82,7 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "ECO: [dict size $changed_cells] cells new, moved or resized, $rerouted nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Fill and connect

@@ -87,6 +87,13 @@ $(eval $(call flow_hash,top-route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call flow_hash,top-eco,$(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl))
 $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 
+# Hold ECO after routing
+# FLOW_ECO = 1 puts the hold ECO of flow/eco.tcl between detailed routing and the final stage. It is off
+# by default: on the routed top, its detailed route read 305,000 markers in its first pass, against none
+# before the ECO, and was stopped.
+FLOW_ECO ?=
+FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
+
 # Slice stages
 $(FLOW_STAMPS)/slice-synth.done: $(FLOW_STAMPS)/slice-synth.hash
 	$(call flow_orfs,sf_slice) clean_synth
@@ -123,7 +130,7 @@ $(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.hash $(FLOW_STAMPS)/slic
 	$(call flow_report,sf_slice,5_route)
 	@touch $@
 
-$(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-eco.done
+$(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-$(FLOW_LAST_ROUTE).done
 	$(call flow_orfs,sf_slice) do-finish
 	$(call flow_orfs,sf_slice) do-gds
 	$(call flow_report,sf_slice,6_final)
@@ -196,7 +203,7 @@ $(FLOW_STAMPS)/top-eco.done: $(FLOW_STAMPS)/top-eco.hash $(FLOW_STAMPS)/top-rout
 	$(call flow_report,sf_top,5_route)
 	@touch $@
 
-$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-eco.done
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-$(FLOW_LAST_ROUTE).done
 	$(call flow_orfs,sf_top) do-finish
 	$(call flow_orfs,sf_top) do-gds
 	$(call flow_report,sf_top,6_final)

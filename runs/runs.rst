@@ -237,3 +237,80 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not kept
      - not kept
      - first_pass.rst
+   * - P-S8
+     - sf_slice
+     - detailed placement, lookup split (P5)
+     - -32.6
+     - -32.6
+     - 1.9
+     - not reached
+     - not reached
+     - 19,629
+     - 2,612.2
+     - second_pass.rst
+   * - C-S2
+     - sf_slice
+     - clock tree and repair
+     - -12.8
+     - -49.6
+     - -20.6
+     - not reached
+     - not reached
+     - 20,392
+     - 2,714.3
+     - second_pass.rst
+   * - G-S3
+     - sf_slice
+     - global route and repair
+     - 18.3
+     - 0.0
+     - -15.6
+     - 0
+     - not reached
+     - 21,424
+     - 2,877.3
+     - second_pass.rst
+   * - P-T7
+     - sf_top
+     - detailed placement on the slice's global-route views
+     - 5.8
+     - 0.0
+     - -19.1
+     - not reached
+     - not reached
+     - 18,875
+     - 2,576.7
+     - second_pass.rst
+   * - C-T2
+     - sf_top
+     - clock tree and repair
+     - -156.9
+     - -5,945.7
+     - -34.4
+     - not reached
+     - not reached
+     - 20,214
+     - 2,706.4
+     - second_pass.rst
+   * - G-T2
+     - sf_top
+     - global route and repair
+     - -20.3
+     - -669.2
+     - -30.6
+     - 0
+     - not reached
+     - 20,305
+     - 2,716.5
+     - second_pass.rst
+   * - D-T2
+     - sf_top
+     - detailed route and fill
+     - 0.8
+     - 0.0
+     - -20.6
+     - 0
+     - 0
+     - 20,305
+     - 2,716.5
+     - second_pass.rst

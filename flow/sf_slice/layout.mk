@@ -20,3 +20,6 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+# Detailed routing stops after six passes. The full 64 took over three hours at 8 threads and still left
+# three markers at the mouth of channel B, while six passes leave about 550 (run D-S2).
+export DETAILED_ROUTE_END_ITERATION = 5
