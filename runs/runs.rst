@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Each row is one run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with the grade's derates, 33 ps of setup uncertainty and the scan flip-flops in. Placement runs use ideal clocks and wires estimated from placement, and the macros' typical-only view, so their figures are estimates. Overflow and DRC counts need global and detailed routing, which these runs did not reach. Area is standard-cell area without the macros.
+Each row is one run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with the grade's derates, 33 ps of setup uncertainty and the scan flip-flops in. Placement runs use ideal clocks and wires estimated from placement, clock-tree runs estimated wires, global-route runs the route guides' parasitics, and routed and final runs extracted parasitics. The macros have a typical view only, so paths through them are estimates at every stage. Area is standard-cell area without the macros. The records name the commands and the thread counts.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +311,61 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - -20.6
      - 0
      - 0
+     - 20,305
+     - 2,716.5
+     - second_pass.rst
+   * - D-S2
+     - sf_slice
+     - detailed route, stopped at pass 51
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3 after pass 33, kept to pass 51
+     - not kept
+     - not kept
+     - second_pass.rst
+   * - D-S3
+     - sf_slice
+     - detailed route, six passes, and fill
+     - see F-S1
+     - see F-S1
+     - see F-S1
+     - 0
+     - 549
+     - see F-S1
+     - see F-S1
+     - second_pass.rst
+   * - E-T1
+     - sf_top
+     - hold ECO, stopped in its detailed route
+     - 0.8
+     - 0.0
+     - 7.5 before rerouting
+     - not reached
+     - 304,836 in the first tenth of pass 0
+     - not kept
+     - not kept
+     - second_pass.rst
+   * - F-S1
+     - sf_slice
+     - fill, final report, GDS, timing views; sign-off S-S1
+     - -63.8
+     - -1,786.3
+     - -7.4 (sign-off, FF)
+     - 0
+     - 542 router markers, 92 deck markers
+     - 21,424
+     - 2,877.3
+     - second_pass.rst
+   * - F-T1
+     - sf_top
+     - fill, final report, GDS with the slices; sign-off S-T1
+     - -64.6 (clk), -141.7 (flow only)
+     - -5,617.3
+     - -5.3 (sign-off, FF)
+     - 0
+     - 0 router markers
      - 20,305
      - 2,716.5
      - second_pass.rst

@@ -84,7 +84,16 @@ No database is written before the router ends, so the run left nothing to finish
 Slice detailed route, bounded (D-S3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To reach a GDS in the session, the slice's detailed route now stops after six passes (``DETAILED_ROUTE_END_ITERATION = 5`` in the slice's layout settings). The router's passes are the same at any thread count (pass 0 gave 23,572 markers at 6 and at 8 threads), so this run repeats D-S2's first six passes at 14 threads and keeps their markers, about 550, for the next pass to clear.
+To reach a GDS in the session, the slice's detailed route now stops after six passes (``DETAILED_ROUTE_END_ITERATION = 5`` in the slice's layout settings). The router's passes are the same at any thread count (pass 0 gave 23,572 markers at 6 and at 8 threads), so this run repeats D-S2's first six passes at 14 threads. It took 29 minutes and left the same markers as D-S2 had after its sixth pass::
+
+   [INFO DRT-0199]   Number of violations = 23572.
+   [INFO DRT-0199]   Number of violations = 10347.
+   [INFO DRT-0199]   Number of violations = 9049.
+   [INFO DRT-0199]   Number of violations = 2129.
+   [INFO DRT-0199]   Number of violations = 1032.
+   [INFO DRT-0199]   Number of violations = 549.
+
+These 549 markers stand in the slice's GDS and in sign-off's routing and drc checks.
 
 Top on the slice's global-route views (P-T7 to D-T2)
 ----------------------------------------------------
@@ -135,3 +144,72 @@ Top hold ECO (E-T1)
    ECO: 11 cells new, moved or resized, 22 nets rerouted
 
 The first attempt stopped at the incremental global route with GRT-0116 (congestion), because the ECO had not applied the routing-layer set-up of ``flow/route_layers.tcl``. With it, the detailed route of the second attempt read 304,836 markers at a tenth of its first pass, against none before the ECO, so it was stopped and no database was kept. The cause was not found in the session. The ECO stage is therefore off by default (``FLOW_ECO``), and the top and slice go to their final stages with the hold misses that routing left.
+
+Final layouts (F-S1, F-T1)
+--------------------------
+
+The slice went through fill, the final report, GDS and its three timing views (one corner a session, from the final database and its extracted parasitics). The top took its GDS with the slice's GDS merged in. Both pictures are in this folder: ``sf_slice_route.png`` and ``sf_top_route.png``. The flow's final reports, with one set of extraction rules for both corners, read::
+
+   sf_slice: Setup at slow: WNS -63.8 ps, TNS -1786.3 ps
+   sf_slice: Hold at fast: WNS -8.6 ps, TNS -32.7 ps
+   sf_slice: Clock pins 2116, worst slew 73.5 ps, 4 over 60 ps
+   sf_slice: Register insertion at slow: 265.8 to 310.0 ps, mean 284.4 ps
+   sf_top:   Setup at slow: WNS -141.7 ps, TNS -5617.3 ps
+   sf_top:   Hold at fast: WNS -5.0 ps, TNS -19.7 ps
+   sf_top:   Clock pins 2691, worst slew 66.1 ps, 1 over 60 ps
+
+The top's -141.7 ps paths run from ``scan_en`` into the ``cfg_clk`` registers under the flow's crossing bound, which only the flow's constraints time (see C-T2). Its worst ``clk`` path is -64.6 ps, from the reset register to the register file's read data. These steps ran by hand in the order of the ``slice-final``, ``slice-abstract`` and ``top-final`` recipes, with the stamps touched afterwards. The top's final stage used the database finished at 14:19, before the slice's final views existed, and only its GDS, report and picture were made after them.
+
+Sign-off, whole runs (S-S1, S-T1)
+---------------------------------
+
+Each level ran whole in both modes (``signoff run signoff/NAME.toml --record``), after its pending rows were brought up to date. The slice::
+
+   SIGNOFF OPEN sf_slice (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical
+
+Worst paths of the slice by mode and corner (sign-off's timing, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func SS
+     - -0.0638, ``u_pub.g_slot[2].slot_insert`` to ``u_result_queue.res_data[2]``
+     - 0.0136, ``u_input.skid_request[9]`` to ``u_pub.g_slot[2].slot_set[3]`` (SI)
+   * - func TT
+     - 0.1468, ``res_ready`` to ``u_result_queue.g_entry[2].entry_data[14]``
+     - 0.0013, ``u_result_queue.g_entry[1].entry_data[17]`` to ``u_result_queue.occupied[0]`` (SI)
+   * - func FF
+     - 0.2088, ``res_ready`` to ``u_result_queue.g_entry[2].entry_data[14]``
+     - -0.0074, ``u_result_queue.g_entry[1].entry_data[17]`` to ``u_result_queue.occupied[0]`` (SI)
+   * - shift SS
+     - 5.4609, ``ctl_clear_count`` to ``u_status.stat_count[14]``
+     - 0.0136, as func SS
+   * - shift TT
+     - 5.6085, ``rst_n`` to ``u_result_queue.g_entry[1].u_entry_gate.u_icg/ENA``
+     - 0.0013, as func TT
+   * - shift FF
+     - 5.6855, ``rst_n`` to ``u_result_queue.g_entry[1].u_entry_gate.u_icg/ENA``
+     - -0.0074, as func FF
+
+The slice's static drop is 0.244% (1.7 mV, limit 0.4%) at 25.3 mW, of which the four macros take 22.4 mW. Register clock arrival at SS is 259 ps, with 41 ps of skew. Router markers left are 542, and the deck reports 92 markers in rules that stock blocks keep.
+
+Own checks on the final layouts (O-2)
+-------------------------------------
+
+``make own-checks sim-reset4`` on both final databases::
+
+   check-utilization: utilization   PASS: slice utilization and SLVT shares within their targets (53.86%, SLVT 0.00% at both levels)
+   check-clock-slew:  sf_slice      FAIL: 4 clock pins over 60.0 ps (73.5 ps at SS, in both modes)
+                      sf_top        FAIL: 1 clock pins over 60.0 ps at SS (66.1 ps); PASS at FF and TT
+   check-clock-layers: sf_slice     FAIL: 15 trunk nets leave M5-M6, 117.92 um of wire below it outside stubs
+                       sf_top       FAIL: 19 trunk nets leave M6-M7, 89.66 um of wire below it outside stubs
+   check-clock-tree:  slow, fast, typ  PASS (insertion 550.8, 350.9, 423.7 ps; skew 62.7, 52.6, 56.2 ps)
+   check-flat-timing: func SS setup -86.5 ps; func FF hold -7.3 ps; func TT PASS; shift SS PASS; shift FF and TT hold -7.3 ps
+   check-scan-shift:  sf_slice      PASS: all 2 chains of sf_slice shift 1741 flops
+                      sf_top        PASS: all 20 chains of sf_top shift 16371 flops
+   sim-reset4:        BENCH PASS
+
+The slice's own insertion from its clock pin reaches 304.8 ps at SS, over its 280 ps budget, while the total from the top's ``clk`` port stays within 595 ps. The layer check counts the nets from each level's root to the level above the leaf buffers, and the wire below the trunk layers lies mostly in short jogs near buffers that the router took down to M4 and below.
