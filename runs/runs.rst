@@ -369,3 +369,25 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 20,305
      - 2,716.5
      - second_pass.rst
+   * - S-S1
+     - sf_slice
+     - whole sign-off in func and shift, --record: OPEN
+     - -63.8
+     - -1,786
+     - -7.4
+     - 0
+     - 542 router markers, 92 deck markers, 69 shorts
+     - 21,424
+     - 2,877.3
+     - second_pass.rst
+   * - S-T1
+     - sf_top
+     - whole sign-off in func and shift, --record: OPEN
+     - -64.6
+     - see report
+     - -5.3
+     - 0
+     - 0 router markers, 466 deck markers, 3 shorts into slices
+     - 20,305
+     - 2,716.5
+     - second_pass.rst

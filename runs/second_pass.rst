@@ -213,3 +213,58 @@ Own checks on the final layouts (O-2)
    sim-reset4:        BENCH PASS
 
 The slice's own insertion from its clock pin reaches 304.8 ps at SS, over its 280 ps budget, while the total from the top's ``clk`` port stays within 595 ps. The layer check counts the nets from each level's root to the level above the leaf buffers, and the wire below the trunk layers lies mostly in short jogs near buffers that the router took down to M4 and below.
+
+The bad-input runs (``make own-checks-bad``) on the same final databases caught every check::
+
+   caught  check-utilization  slice core widened by a quarter                FAIL: 1 utilization checks missed
+   caught  check-utilization  slice LVT cells swapped to SLVT                FAIL: 1 utilization checks missed
+   caught  check-clock-slew   slice clock buffer swapped for HB1xp67         FAIL: 23 clock pins over 60.0 ps, 0 without a slew
+   caught  check-clock-layers slice clock trunk with 20 um on M3             FAIL: 16 trunk nets leave M5-M6, 137.92 um of wire below it outside stubs
+   caught  check-clock-tree   24 buffers before a slice clock pin            FAIL: insertion 605.5 ps over 595 ps, skew 307.2 ps over 100 ps
+   caught  check-flat-timing  100 buffers before a slice register            FAIL: negative slack in func at typ
+   caught  check-scan-shift   slice chain 0 with two links swapped           FAIL: the chains hold 1736 flops, but the netlist has 1741
+   caught  sim-reset4         result queue valid without reset               FAIL: 495 errors
+
+The clock slew and trunk layer checks already fail on the good layouts, so for those two the bad input shows only that the counts rise (4 to 23 pins, 117.9 to 137.9 um), not a change of verdict. Each case plants one fault at one level, mode and corner.
+
+The top::
+
+   SIGNOFF OPEN sf_top (not signed off): 21 passed; open: macros, routing, ir, drc, lvs, slack, electrical, levels
+
+Worst paths of the top by mode and corner (the slices timed by their final views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func SS
+     - -0.0646, ``u_reset.reset_n`` to ``u_regfile.port_rdata[1]``
+     - 0.0056, ``req_data[73]`` to ``g_core[1].u_queue.entry[169]``
+   * - func TT
+     - 0.1531, ``res_ready[0]`` to ``g_slice[0].u_slice/res_ready``
+     - -0.0022, ``req_data[73]`` to ``g_core[1].u_queue.entry[169]``
+   * - func FF
+     - 0.2321, ``res_ready[0]`` to ``g_slice[0].u_slice/res_ready``
+     - -0.0053, ``u_regfile.slice_value[90]`` to ``u_regfile.slice_value[91]`` (SI)
+   * - shift SS
+     - 0.4832, ``u_regfile.port_rdata[5]`` to ``u_cfg_port.cfg_rdata[5]``
+     - 0.0056, ``req_data[73]`` to ``g_core[1].u_queue.entry[169]``
+   * - shift TT
+     - 0.6181, ``u_regfile.port_rdata[5]`` to ``u_cfg_port.cfg_rdata[5]``
+     - -0.0022, ``req_data[73]`` to ``g_core[1].u_queue.entry[169]``
+   * - shift FF
+     - 0.6967, ``u_regfile.port_rdata[5]`` to ``u_cfg_port.cfg_rdata[5]``
+     - -0.0053, ``u_regfile.slice_value[90]`` to ``u_regfile.slice_value[91]`` (SI)
+
+At the top's workload the block draws 212.6 mW, 202.3 mW of it in the eight slices. The static drop reaches 37.1% on VDD (260 mV at ``clk_trunk_feed_3``) and 18.9% on VSS, against 1.6%, at the trunk buffers in the channels. The likely cause, not yet confirmed, is that the channels' M1 rails meet the upper grid only where the M5 straps can land, at the column. The router left no marker; the deck reports 466 markers in rules that stock blocks keep (401 of them V1 corner spacing in the column). The macro check finds that the top was laid out on the slice's global-route abstract, whose obstructions differ from the final abstract's on 8 layers, and the trace finds 3 top wires shorted into slices where those obstructions moved. 23 clock nets reach M8 (case P6). The levels check stays open because the slice's own run is OPEN.
+
+What the next pass needs
+------------------------
+
+- Let the slice's detailed route converge, or clear its last markers in the ECO, and find why the ECO's detailed route misreads the routed top.
+- Repair hold and data transitions after routing at both levels.
+- Build the top on the slice's final views, and keep M7 open over the slices without naming M8 as a routing layer.
+- Join the channels' rails to the upper grid at the top.
+- Move the four stray result-queue flops of the slice to a near leaf (a step that does this was tried on the clock-tree database of C-S2 but is not in the flow), and keep the trunks' jogs on their layers.

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed slice: four macros on the south edge, lookups in the two channels, the strip above](runs/sf_slice_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS, and each has had a whole `signoff` run in both modes (runs S-S1 and S-T1, figures in `runs/signoff.csv`). The slice's run is OPEN on routing, drc, lvs, slack, clocks and electrical; the top's on those and on its macro view, IR drop and levels. The slice's detailed route was stopped after six passes and left 549 markers, the hold ECO stage is off, and the top was built on the slice's global-route views. `runs/second_pass.rst` says what each run showed and why. The figures below come from the runs named in `runs/runs.rst`.
+The design is **not signed off**. Both levels are routed to GDS, and each has had a whole `signoff` run in both modes (runs S-S1 and S-T1, figures in `runs/signoff.csv`). The slice's run is OPEN on routing, drc, lvs, slack, clocks and electrical; the top's on those and on its macro view, IR drop and levels. The slice's detailed route was stopped after six passes and left 549 markers, the hold ECO stage is off, and the top was built on the slice's global-route views. `runs/second_pass.rst` says what each run showed and why. These figures come from the stages run one after another in this pass, not from one `make signoff` on a clean checkout, and the record names where a run left `make`: the top on the slice's early views, and the post-route steps run by hand in the order of their recipes. The figures below come from the runs named in `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -22,7 +22,7 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 | Insertion from the `clk` port, flat | at most 595 ps | 550.8 ps (SS), 350.9 ps (FF); slice part 304.8 ps at SS against its 280 ps budget | `make check-clock-tree` |
 | Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 117.9 um below M5 on 15 nets, top 89.7 um below M6 on 19 nets and 23 clock nets touching M8 | `make check-clock-layers`, S-T1 |
 | Routing and drc | no marker | slice 542 router markers and 69 shorts; top none in the router, 3 shorts into slices | S-S1, S-T1 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.244%; top 37.0% (VDD) and 18.8% (VSS) at the channels' trunk buffers | S-S1, S-T1 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.244%; top 37.1% (VDD) and 18.9% (VSS) at the channels' trunk buffers | S-S1, S-T1 |
 | SLVT share | at most 32% of cells at each level | 0.00% at both levels | `make check-utilization` |
 | Slice starting utilization | 54% | 53.86% at floorplan | `make check-utilization` |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
@@ -34,7 +34,7 @@ The testbench figures come from `make bench` on commit cdcdfee. Sign-off's cover
 
 ## Open
 
-The open items stand in `signoff/pending`, one row each. The main ones: the slice's detailed route stops after six passes and leaves 549 markers at the channel mouths; hold and data transitions are not repaired after routing, since the hold ECO's detailed route misbehaved on the top; the top was built on the slice's global-route abstract, so its macro view differs from the final one and three top wires short into slices; 23 top clock nets touch M8; the top's channel cells see up to 37% of static drop, because their rails reach the upper grid only at the column; four slice flops sit on a far leaf buffer and read 73.5 ps of clock slew. The flat clock tree meets insertion and skew at every corner.
+The open items stand in `signoff/pending`, one row each. The main ones: the slice's detailed route stops after six passes and leaves 549 markers at the channel mouths; hold and data transitions are not repaired after routing, since the hold ECO's detailed route misbehaved on the top; the top was built on the slice's global-route abstract, so its macro view differs from the final one and three top wires short into slices; 23 top clock nets touch M8; the top's channel cells see up to 37% of static drop, most likely because their rails reach the upper grid only at the column; four slice flops sit on a far leaf buffer and read 73.5 ps of clock slew. The flat clock tree meets insertion and skew at every corner.
 
 ## What is where
 
