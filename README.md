@@ -28,7 +28,7 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
 | Slice size | about 22,000 cells | 16,990 after synthesis, 21,424 routed, at `PUB_DEPTH` 4 | S-S1, F-S1 |
-| Top size | about 15,000 cells | 14,096 after synthesis (slices counted once each), 20,305 routed | S-T1, F-T1 |
+| Top size | about 15,000 cells | 14,096 after synthesis (each slice one cell), 20,305 routed | S-T1, F-T1 |
 
 The testbench figures come from `make bench` on commit cdcdfee. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check catches 93.3% (control logic 90.0%) in the slice and 96.7% (85.0%) at the top, on the same commit.
 
