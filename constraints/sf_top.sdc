@@ -71,6 +71,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
+# Give scan_en into the cfg_clk chain the shift period
+# In the flow scan_en is free, and the bound above would time it into the scan enables of the cfg_clk chain
+# in 1 ns. scan_en changes only between shift and capture, and cfg_clk runs at the 10 ns shift period in
+# every mode, so these paths get one cfg_clk period. Both sign-off modes hold scan_en by case analysis and
+# have no such path.
+if {$sdc_mode eq "flow"} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}
+
 # Drive and load the ports
 # The abstract's timing views are written without a driving cell, since write_timing_model would add it
 # to every arc.

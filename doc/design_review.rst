@@ -157,5 +157,11 @@ The plan was reviewed against the requirements before any RTL was written, and i
      - The flow ANDs the top's own ``clk`` chain outputs with ``scan_en`` at their ports, as the RTL does for the slices' outputs, so every ``clk`` chain output is held at 0 outside shift. The flow's constraints give paths to ``scan_out`` the shift period, which sign-off's func mode holds at 0 by case analysis.
      - Top placement timing at SS. Sign-off's timing in both modes. The project's scan shift simulation.
      - fixed in the design
+   * - P8
+     - medium
+     - Routed top, sign-off run S-T1. The register file's access enable was ANDed with the top's reset register, so a path ran from that register through 19 buffers and the read multiplexer into ``port_rdata`` and missed by 64.6 ps at SS.
+     - The access enable no longer takes the reset. Every register that a write changes is reset with priority, so only ``port_rdata``, which has no reset, can now load during the first reset cycle, and the interface already lets a read that overlaps a reset return the value from before it.
+     - Sign-off's timing of the routed top at SS. Testbench runs ``registers`` and ``reset``, and sign-off's equivalence check.
+     - fixed in the design
 
 Whether each covering test or run passes is shown in the testbench's report and the run records, not in this table.

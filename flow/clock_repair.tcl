@@ -214,6 +214,114 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     unset ::sram_clock_pins
 }
 
+# Find the clock gate above a buffer
+proc gate_above {inst} {
+    while {[string match BUFx* [[$inst getMaster] getName]]} {
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+    }
+    return [$inst getName]
+}
+
+proc distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Move stray registers
+# The tree builder now and then leaves a few registers on a leaf buffer far from them, whose wire breaks the
+# clock slew limit once routed. Such a register moves to the nearest leaf under the same gate within 15 um.
+# Where there is none, the strays of one leaf get a leaf buffer of their own beside them, fed from the net
+# under the same gate whose arrival and distance match the old leaf's input best.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set registers [lmap iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {![llength $registers]} continue
+    lappend leaves [list $inst $registers [gate_above $inst]]
+}
+set moved 0
+set added 0
+foreach leaf $leaves {
+    lassign $leaf inst registers gate
+    set here [center [$inst getBBox]]
+    set strays {}
+    foreach iterm $registers {
+        set there [center [[$iterm getInst] getBBox]]
+        if {[distance $here $there] <= 40.0} continue
+        set nearest ""
+        foreach other $leaves {
+            lassign $other other_inst other_registers other_gate
+            if {$other_inst eq $inst || $other_gate ne $gate} continue
+            set gap [distance [center [$other_inst getBBox]] $there]
+            if {$gap <= 15.0 && ($nearest eq "" || $gap < $nearest_gap)} {
+                set nearest $other_inst
+                set nearest_gap $gap
+            }
+        }
+        if {$nearest ne ""} {
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr moved
+        } else {
+            lappend strays $iterm
+        }
+    }
+    if {![llength $strays]} continue
+
+    # Give the strays a leaf of their own
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $strays {
+        lassign [center [[$iterm getInst] getBBox]] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set spot [list [expr {$x_sum / [llength $strays]}] [expr {$y_sum / [llength $strays]}]]
+    set target [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]
+    set best ""
+    foreach other $leaves {
+        lassign $other other_inst other_registers other_gate
+        if {$other_gate ne $gate} continue
+        set feed [[$other_inst findITerm A] getNet]
+        set driver [net_driver $feed]
+        if {$driver eq ""} continue
+        set cost [expr {abs([get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise] - $target) \
+            + 0.5 * [distance [center [[$driver getInst] getBBox]] $spot]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $feed
+            set best_cost $cost
+        }
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "clock_stray_buffer_$added"]
+    set net [odb::dbNet_create $block "clock_stray_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach iterm $strays {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_near $buffer {*}$spot
+    puts [format "Clock repair: %d registers of %s on a new leaf fed from %s" [llength $strays] [$inst getName] [$best getName]]
+    incr added
+}
+if {$added} {
+    detailed_placement
+}
+estimate_parasitics -placement
+puts "Clock repair: $moved stray registers moved to a near leaf, $added leaf buffers added"
+
 # Read the constraints against the finished tree
 # Port budgets count from the mean arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1

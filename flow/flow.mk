@@ -10,9 +10,10 @@ PYTHON_EXE ?= python3
 include $(FLOW_ROOT)/flow/cells.mk
 
 # Run ORFS on one level
+# A second argument marks the stages before the clock tree, which keep SLVT out.
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(2),$(FLOW_DONT_USE_EARLY),$(FLOW_DONT_USE))'
 
 flow_results = $(FLOW_WORK)/results/asap7/$(1)/base
 flow_logs = $(FLOW_WORK)/logs/asap7/$(1)/base
@@ -34,12 +35,15 @@ flow_routed_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_ROUTING=1 $
 
 # Inputs of each stage
 FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+PROJECT_ROOT ?= $(FLOW_ROOT)
+include $(FLOW_ROOT)/flow/sf_slice/rtl.mk
 SLICE_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_slice*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
 TOP_CONSTRAINTS = $(wildcard $(FLOW_ROOT)/constraints/sf_top*.sdc) $(FLOW_ROOT)/constraints/grade.tcl
 # The recipes here, the stage reports and the pictures are left out of the hashes, so that a new target or
 # report rebuilds nothing. The settings that shape every stage's result stand in cells.mk.
 FLOW_COMMON = $(FLOW_ROOT)/flow/cells.mk $(FLOW_ROOT)/flow/stage_setup.tcl
-SLICE_SYNTH_INPUTS = $(FLOW_RTL) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk
+SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk \
+	$(FLOW_ROOT)/flow/sf_slice/rtl.mk
 SLICE_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
@@ -96,16 +100,16 @@ FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
 
 # Slice stages
 $(FLOW_STAMPS)/slice-synth.done: $(FLOW_STAMPS)/slice-synth.hash
-	$(call flow_orfs,sf_slice) clean_synth
-	$(call flow_orfs,sf_slice) synth
+	$(call flow_orfs,sf_slice,early) clean_synth
+	$(call flow_orfs,sf_slice,early) synth
 	@touch $@
 
 $(FLOW_STAMPS)/slice-floorplan.done: $(FLOW_STAMPS)/slice-floorplan.hash $(FLOW_STAMPS)/slice-synth.done
-	$(call flow_orfs,sf_slice) do-floorplan
+	$(call flow_orfs,sf_slice,early) do-floorplan
 	@touch $@
 
 $(FLOW_STAMPS)/slice-place.done: $(FLOW_STAMPS)/slice-place.hash $(FLOW_STAMPS)/slice-floorplan.done
-	$(call flow_orfs,sf_slice) do-place
+	$(call flow_orfs,sf_slice,early) do-place
 	$(call flow_report,sf_slice,3_place)
 	$(call flow_image,sf_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef)
 	@touch $@
@@ -169,16 +173,16 @@ $(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slic
 	  $(foreach corner,slow fast typ,$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_placed_$(corner) ABSTRACT_STAGE=3_place ABSTRACT_CORNER=$(corner) &&) true; \
 	fi
-	$(call flow_orfs,sf_top) clean_synth
-	$(call flow_orfs,sf_top) synth
+	$(call flow_orfs,sf_top,early) clean_synth
+	$(call flow_orfs,sf_top,early) synth
 	@touch $@
 
 $(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done $(TOP_VIEWS_DONE)
-	$(call flow_orfs,sf_top) do-floorplan
+	$(call flow_orfs,sf_top,early) do-floorplan
 	@touch $@
 
 $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.hash $(FLOW_STAMPS)/top-floorplan.done
-	$(call flow_orfs,sf_top) do-place
+	$(call flow_orfs,sf_top,early) do-place
 	$(call flow_report,sf_top,3_place)
 	$(call flow_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)
 	@touch $@

@@ -108,7 +108,10 @@ module sf_regfile
   end
 
   // Do each access once, three cycles after the copy
-  assign access = request_gathered & ~port_ack & rst_n;
+  // The access is not gated by the reset, which reaches this logic from the far end of the stack. Every
+  // register that a write changes is reset with priority, and a read that overlaps a reset may return the
+  // value from before it.
+  assign access = request_gathered & ~port_ack;
   assign write = access & held_write;
 
   always_ff @(posedge clk) begin

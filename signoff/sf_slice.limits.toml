@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+
+# outline at RTL freeze: the 54% starting utilization gives a 178.4 x 89.4 um core; 2% above the frozen die
+[[goal]]
+figure = "die_area_um2"
+max = 16900

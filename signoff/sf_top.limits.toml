@@ -93,3 +93,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline at RTL freeze: eight slices stacked with channels of at most 12 um, the west column and the east
+# strip; 2% above the frozen die
+[[goal]]
+figure = "die_area_um2"
+max = 170000

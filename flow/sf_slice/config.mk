@@ -8,7 +8,9 @@ export DESIGN_NAME = sf_slice
 export DESIGN_NICKNAME = sf_slice
 
 # Sources and constraints
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The slice reads only its own modules, so that a change to the top's RTL leaves its synthesis alone.
+include $(SLICE_FLOW)/rtl.mk
+export VERILOG_FILES = $(SLICE_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sf_slice.sdc
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
@@ -24,8 +26,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export CORNER = WC
 # Logic stays LVT like the flops, since the compare and crossbar paths close only in LVT at SS. The RVT
 # library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and cells.mk bars
-# its cells from synthesis and repair.
-export ASAP7_USE_VT = LVT RVT
+# its cells from synthesis and repair. SLVT is read for repair after the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
@@ -52,7 +54,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The standard cells fill about a quarter of the space beside the macros. At a density of 0.62 the placer
+# packed them into the lower strip and the channel mouths and left the upper third of the strip empty, and
+# detailed routing did not converge there (run D-S2). A lower density and a site of padding on each side
+# spread them over the strip.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# Repair keeps a fifth of the transition and capacitance limits in hand, which the routed wires take up.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = {clk 0} {clk 1}
 

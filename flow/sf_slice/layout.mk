@@ -2,10 +2,12 @@
 
 # Clock tree
 # LVT buffers only, since RVT at SS spends the slice's whole insertion budget. The SRAM clock pins are held
-# back while the tree is built and hung on it afterwards.
+# back while the tree is built and hung on it afterwards. The tree's nets take the default rule, since the
+# doubled spacing of the gated roots crowded the mouth of channel B, where the last routing markers stood
+# (run D-S2).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
 	-sink_clustering_max_diameter 25 -root_buf BUFx12_ASAP7_75t_L \
-	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -apply_ndr none
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 
 # Repair after the tree
@@ -20,6 +22,3 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
-# Detailed routing stops after six passes. The full 64 took over three hours at 8 threads and still left
-# three markers at the mouth of channel B, while six passes leave about 550 (run D-S2).
-export DETAILED_ROUTE_END_ITERATION = 5

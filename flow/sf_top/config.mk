@@ -26,8 +26,8 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sf_slice_slow.lib
 export CORNER = WC
 # Logic stays LVT like the flops, since the compare and crossbar paths close only in LVT at SS. The RVT
 # library is still read, because the port budgets' driving cell is BUFx2_ASAP7_75t_R, and cells.mk bars
-# its cells from synthesis and repair.
-export ASAP7_USE_VT = LVT RVT
+# its cells from synthesis and repair. SLVT is read for repair after the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
@@ -52,6 +52,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.45
+# Repair keeps a fifth of the transition and capacitance limits in hand, which the routed wires take up.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = {clk 16} {clk 17} {clk 18} {cfg_clk 19}
 # The top's own clk chains are gated with scan_en at their ports, like the slices' outputs in the RTL.
