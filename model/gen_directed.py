@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import sf_model as sf
 
 SEED = 20
+FOLD_SEED = 33
 
 # The committed tests/cases/directed.vec is this script's output. Rebuild it with
 # "python3 model/gen_directed.py" and never edit it by hand, because make model-check
@@ -32,6 +33,8 @@ class Vectors:
         self.model = sf.SnoopFilter()
         self.rows = []
         self.requests = 0
+        self.sent = []
+        self.results = []
 
     def send(self, core, line_addr, opcode, way=0):
         request = sf.pack_request(line_addr, opcode, way)
@@ -39,6 +42,8 @@ class Vectors:
         self.rows.append(f"R {core} {request:012x}")
         self.rows.append(f"E {slice_index} {result:015x}")
         self.requests += 1
+        self.sent.append((core, request))
+        self.results.append(result)
 
 
 class Generator:
@@ -205,6 +210,91 @@ def scattered(vectors, generator, count):
         vectors.send(generator.below(sf.CORES), target, opcode, generator.below(8))
 
 
+def fold_partners(bit):
+    # Tag bits that land on the same partial-tag bit
+    position = bit % 14 if bit < 28 else bit - 28
+    return [other for other in (position, position + 14, position + 28) if other != bit and other < 33]
+
+
+def fold_pairs(vectors, generator):
+    # Pair a filled line with a line that differs in one tag bit, which must not alias, and with a
+    # line that also differs in a bit of another fold group, which must. The holder's EVICT of the
+    # second line clears its entry only for an alias, and the last lookup shows whether it did.
+    pairs = []
+    for bit in range(33):
+        pairs.append((bit, None))
+        pairs.extend((bit, partner) for partner in fold_partners(bit) if partner > bit or bit >= 28)
+    for number, (bit, partner) in enumerate(pairs):
+        slice_index = number % sf.SLICES
+        set_index = generator.below(sf.SETS)
+        tag = generator.random.getrandbits(33)
+        other = tag ^ (1 << bit) ^ (0 if partner is None else 1 << partner)
+        holder = generator.below(sf.CORES)
+        reader = (holder + 1 + generator.below(sf.CORES - 1)) % sf.CORES
+        way = generator.below(sf.WAYS)
+        filled = line(slice_index, set_index, tag)
+        probe = line(slice_index, set_index, other)
+        vectors.send(holder, filled, (sf.READ_SHARED, sf.READ_UNIQUE, sf.CLEAN_UNIQUE)[number % 3], way)
+        vectors.send(reader, probe, (sf.READ_ONCE, sf.WRITE_UNIQUE)[number % 2], 0)
+        vectors.send(holder, probe, sf.EVICT, way)
+        vectors.send(reader, filled, sf.READ_ONCE, 0)
+        vectors.send(holder, filled, sf.EVICT, way)
+
+
+# Altered folds
+specified_fold = sf.partial_tag
+
+
+def fold_without(bit):
+    return lambda line_addr: specified_fold(line_addr & ~(1 << (bit + 9)))
+
+
+def fold_top_field_high(line_addr):
+    tag = (line_addr & sf.ADDRESS_MASK) >> 9
+    return (tag & sf.PTAG_MASK) ^ ((tag >> 14) & sf.PTAG_MASK) ^ (((tag >> 28) & 0x1F) << 9)
+
+
+def fold_middle_field_shifted(line_addr):
+    tag = (line_addr & sf.ADDRESS_MASK) >> 9
+    return (tag & sf.PTAG_MASK) ^ ((tag >> 15) & sf.PTAG_MASK) ^ ((tag >> 28) & 0x1F)
+
+
+def fold_inverted(bit):
+    return lambda line_addr: specified_fold(line_addr) ^ (1 << bit)
+
+
+ALTERED_FOLDS = [(f"tag bit {bit} left out", fold_without(bit), True) for bit in range(33)] + [
+    ("top field at bits 13:9", fold_top_field_high, True),
+    ("middle field from tag bit 15", fold_middle_field_shifted, True),
+    # Inverting a fold bit moves every partial tag alike, so every alias stays and no result changes
+    ("partial-tag bit 10 inverted", fold_inverted(10), False),
+]
+
+
+def replay(sent, fold):
+    # Swap the fold inside the model, which looks partial_tag up at every request
+    sf.partial_tag = fold
+    try:
+        model = sf.SnoopFilter()
+        return [model.request(core, request)[1] for core, request in sent]
+    finally:
+        sf.partial_tag = specified_fold
+
+
+def check_altered_folds(vectors, first):
+    # Count the results that each altered fold changes
+    missed = 0
+    for name, fold, separable in ALTERED_FOLDS:
+        changed = replay(vectors.sent, fold)
+        differ = [index for index, result in enumerate(changed) if result != vectors.results[index]]
+        in_pairs = sum(1 for index in differ if index >= first)
+        verdict = "separated" if differ else "same results"
+        print(f"  {name}: {len(differ)} results differ, {in_pairs} of them in the fold pairs, {verdict}")
+        if separable and in_pairs == 0:
+            missed += 1
+    return missed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the directed request and result vectors.")
     parser.add_argument("output", nargs="?", default=str(DEFAULT_OUTPUT), help="vector file to write")
@@ -228,6 +318,15 @@ def main():
         before = vectors.requests
         build()
         print(f"{name}: {vectors.requests - before} requests")
+
+    # Append the fold pairs behind the random requests, so that the earlier lines keep their draw
+    first_pair = vectors.requests
+    fold_pairs(vectors, Generator(FOLD_SEED))
+    print(f"alias and non-alias pairs for every tag bit: {vectors.requests - first_pair} requests")
+    print("altered folds against these vectors:")
+    if check_altered_folds(vectors, first_pair):
+        print("the fold pairs leave an altered fold unseparated")
+        return 1
 
     output = Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
