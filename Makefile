@@ -11,6 +11,7 @@ include model/check.mk
 include model/model.mk
 include tests/bench.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # Run the project's own tests
