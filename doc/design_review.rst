@@ -148,7 +148,7 @@ The plan was reviewed against the requirements before any RTL was written, and i
    * - P6
      - medium
      - Top clock tree, first trial. With M7 as the top's highest layer, the global router gave M7 no capacity over the slices, and the net from the last trunk buffer into each slice's clock pin, a register clock pin in the slice's Liberty, was routed as a leaf on M2 to M5. The slice pins arrived at 323 ps against the 280 ps budget, and at up to 894 ps at global route.
-     - The top names M8 as its highest layer with no capacity, which leaves M7 open over the slices. Two roots stand at the column's west edge halfway up the stack, and the last buffer of each path sits on its slice's clock pin, so every longer trunk net stays on M6 and M7.
+     - The global router copies a macro's blockage on the layer below its highest layer onto that layer, and the slice's abstract blocks M6 over the whole slice, so M7 lost its tracks. An abstract without the M6 blockage would let the top's M6 straps run across the slices. Global routing therefore names M8 as its highest layer with all of M8's capacity taken away, which leaves M7 open over the slices, and detailed routing and the ECO get M2 to M7 back, so no wire reaches M8. Two roots stand at the column's west edge halfway up the stack, and the last buffer of each path sits on its slice's clock pin, so every longer trunk net stays on M6 and M7.
      - Top clock-tree and global-route reports. The project's clock trunk layer check.
      - fixed in the design
    * - P7

@@ -1,12 +1,27 @@
-# Hold repair on the routed layout
+# Timing repair on the routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Add the typical corner
+# Sign-off also times TT, so hold is repaired there as well. A block view has a typical twin of its slow
+# file, and a macro with one view serves every corner.
+if {![info exists ::env(TYP_LIB_FILES)]} {
+    set typ_libs $::env(TC_NLDM_LIB_FILES)
+    foreach lib [lrange $::env(SLOW_LIB_FILES) [llength $::env(WC_NLDM_LIB_FILES)] end] {
+        set typ [string map {_slow.lib _typ.lib} $lib]
+        lappend typ_libs [expr {[file exists $typ] ? $typ : $lib}]
+    }
+    set ::env(TYP_LIB_FILES) $typ_libs
+}
+set ::env(CORNERS) "$::env(CORNERS) typ"
 load_design 5_3_fillcell.odb 5_route.sdc
-set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set start [clock seconds]
 
 proc report_slack {label} {
-    foreach scene {slow fast} {
+    foreach scene $::env(CORNERS) {
         puts [format "ECO %s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $scene \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
@@ -15,12 +30,26 @@ proc report_slack {label} {
     }
 }
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract a layout in a session of its own
+# Extraction in this session rewrote every wire, after which the router read 300,000 markers, and its
+# slack disagreed with sign-off's (hold by 15 ps, setup by 140 ps). The SPEF read for each corner agrees.
+proc read_parasitics {odb spef} {
+    set ::env(ECO_EXTRACT_DB) $odb
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(PROJECT_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+    foreach scene $::env(CORNERS) {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Annotate the routed wires
+read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack before
 
-# Record every cell's place and every net's pins
+# Record every cell's place and every net's pins and guides
+# The router takes a net that has guides for one to route, so the guides of the nets that keep their
+# wires are taken away before it runs and kept here for a later pass.
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -29,17 +58,44 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 set pins_before [dict create]
+set guides [dict create]
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
+    set name [$net getName]
+    dict set pins_before $name [net_pins $net]
+    dict set guides $name [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+    }]
 }
 
-# Repair hold and keep setup
-# Only the new and resized cells may move in legalization, so that the rest of the routing stays. The
-# margin covers flat timing, which read hold inside a block a few picoseconds worse than the block alone.
+# Start the incremental global route
+# No parasitics source is set, so that every unchanged net keeps its extracted parasitics. Placement
+# estimates would replace them all, and the global routes read back from the guides stop repair_design
+# (RSZ-0074).
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+
+# Repair transition and capacitance
+repair_design -verbose
+report_slack "after design repair"
+
+# Repair hold at the fast and typical corners
+# The flow's hold margin (5 ps) covers flat timing, which read hold inside a block a few picoseconds worse than the block's
+# own timing did.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+report_slack "after hold repair"
+
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+report_slack "after setup repair"
+
+# Mend hold that setup repair took
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+report_slack "after repair"
+
+# Legalize the new and resized cells
+# Every unchanged cell is locked, so that the rest of the routing stays valid.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -48,48 +104,168 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Reroute the nets that changed
-# A net is rerouted when its pins changed or one of its cells moved or changed size.
+# Find the nets to reroute
+# A net is rerouted when its pins changed or one of its cells is new, moved or resized. A cell swapped to
+# another threshold voltage in place keeps its wires, since the flavours share one layout. The nets named in
+# the routed layout's own markers are rerouted too.
+proc layout_of {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
 set changed_cells [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] ne $now} {
+        lassign [dict get $places $name] x y master
+        if {$x == [lindex $now 0] && $y == [lindex $now 1] && [layout_of $master] eq [layout_of [lindex $now 2]]} {
+            incr swapped
+            continue
+        }
+    }
+    if {![dict exists $places $name] || [dict get $places $name] ne $now} {
         dict set changed_cells $name 1
     }
 }
-set rerouted 0
+puts "ECO: $swapped cells swapped to another threshold voltage in place"
+
+# Add the neighbours of the changed cells
+# The router chooses pin access for a row of abutting cells together, so the nets of a changed cell's
+# neighbours are rerouted as well. This alone did not stop DRT-1231 (a pin without access point) on the top.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set neighbours [dict create]
+dict for {name _} $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    foreach cell [dict get $rows [$box yMin]] {
+        lassign $cell x0 x1 other
+        if {$x1 >= [$box xMin] - $site && $x0 <= [$box xMax] + $site && ![dict exists $changed_cells $other]} {
+            dict set neighbours $other 1
+        }
+    }
+}
+
+# Collect their nets
+set reroute [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set reroute $name 1
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {[dict exists $changed_cells $cell] || [dict exists $neighbours $cell]} {
+            dict set reroute $name 1
+            break
         }
     }
-    if {!$touched} continue
+}
+set changed_nets [dict size $reroute]
+
+proc marker_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set stream [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+        lappend nets [string map {\\ {}} $name]
+    }
+    close $stream
+    lsort -unique $nets
+}
+set old_markers [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach name $old_markers {
+    if {[$block findNet $name] ne "NULL"} {
+        dict set reroute $name 1
+    }
+}
+puts "ECO: [dict size $changed_cells] cells new, moved or resized, [dict size $neighbours] neighbours,\
+    $changed_nets nets changed or beside a change,\
+    [llength $old_markers] nets in the routed layout's markers"
+
+# Route the changed nets globally
+foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
 }
-puts "ECO: [dict size $changed_cells] cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Route them in detail
+# Only the nets to reroute keep guides, since the router takes every net with guides for one to route,
+# on top of any wires that it has. A net that the global router left alone gets its own guides back. The
+# router still sweeps the whole layout in its first passes, which take about as long as a full route, so
+# the nets named in markers that remain are routed again in one more pass at most.
+proc guide_nets {reroute} {
+    global block guides
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $reroute $name]} {
+            $net clearGuides
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength [$net getGuides]] == 0 && [dict exists $guides $name]} {
+            foreach guide [dict get $guides $name] {
+                lassign $guide layer via_layer x0 y0 x1 y1 congested
+                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+            }
+        }
+        if {[llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    puts "ECO: $unguided nets to reroute have no guides"
+}
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set rerouted [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    guide_nets $reroute
+    puts "ECO: detailed route pass $pass on [dict size $reroute] nets"
+    set rerouted [dict merge $rerouted $reroute]
+    set report $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
+    set reroute [dict create]
+    foreach name [marker_nets $report] {
+        dict set reroute $name 1
+    }
+    if {[dict size $reroute] == 0} break
+}
+set stream [open $report]
+set markers [llength [regexp -all -inline {violation type} [read $stream]]]
+close $stream
+file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Report and save
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack after
+# Save and report
+# The layout is written ahead of extraction, which rewrites the wires.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+read_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_slack after
+puts "ECO: [dict size $rerouted] nets rerouted, $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"

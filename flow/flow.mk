@@ -51,12 +51,16 @@ SLICE_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_RO
 	$(FLOW_ROOT)/flow/clock_repair.tcl
 SLICE_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
 SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
+SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
+	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl
 SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
 TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
 	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl
 TOP_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
-TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
+TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
+TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
+	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl
 TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
@@ -79,7 +83,7 @@ $(eval $(call flow_hash,slice-place,$(SLICE_PLACE_INPUTS)))
 $(eval $(call flow_hash,slice-cts,$(SLICE_CTS_INPUTS)))
 $(eval $(call flow_hash,slice-grt,$(SLICE_GRT_INPUTS)))
 $(eval $(call flow_hash,slice-route,$(SLICE_ROUTE_INPUTS)))
-$(eval $(call flow_hash,slice-eco,$(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl))
+$(eval $(call flow_hash,slice-eco,$(SLICE_ECO_INPUTS)))
 $(eval $(call flow_hash,slice-final,$(SLICE_FINAL_INPUTS)))
 $(eval $(call flow_hash,slice-abstract,$(SLICE_ABSTRACT_INPUTS)))
 $(eval $(call flow_hash,top-synth,$(TOP_SYNTH_INPUTS)))
@@ -88,13 +92,14 @@ $(eval $(call flow_hash,top-place,$(TOP_PLACE_INPUTS)))
 $(eval $(call flow_hash,top-cts,$(TOP_CTS_INPUTS)))
 $(eval $(call flow_hash,top-grt,$(TOP_GRT_INPUTS)))
 $(eval $(call flow_hash,top-route,$(TOP_ROUTE_INPUTS)))
-$(eval $(call flow_hash,top-eco,$(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl))
+$(eval $(call flow_hash,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 
-# Hold ECO after routing
-# FLOW_ECO = 1 puts the hold ECO of flow/eco.tcl between detailed routing and the final stage. It is off
-# by default: on the routed top, its detailed route read 305,000 markers in its first pass, against none
-# before the ECO, and was stopped.
+# Repair after routing
+# FLOW_ECO = 1 puts the ECO of flow/eco.tcl between detailed routing and the final stage. It repairs
+# transition, hold and setup on the routed database and reroutes the nets that changed. It is off by
+# default: on the routed slice its repair met setup and hold at every corner, but its detailed route of
+# about 700 nets stalled between 27 and 124 markers after 27 passes and was stopped (run E-S2).
 FLOW_ECO ?=
 FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
 

@@ -391,3 +391,113 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 20,305
      - 2,716.5
      - second_pass.rst
+   * - X-S1
+     - sf_slice
+     - global route, density 0.62 (trial)
+     - met
+     - 0
+     - not repaired
+     - 0
+     - not reached
+     - n/a
+     - n/a
+     - third_pass.rst
+   * - X-S2
+     - sf_slice
+     - global route, density 0.45 (trial)
+     - met
+     - 0
+     - not repaired
+     - 0
+     - not reached
+     - n/a
+     - n/a
+     - third_pass.rst
+   * - X-S3
+     - sf_slice
+     - global route, density 0.50 and one site of padding (trial)
+     - met
+     - 0
+     - not repaired
+     - 0
+     - not reached
+     - n/a
+     - n/a
+     - third_pass.rst
+   * - P-S9
+     - sf_slice
+     - detailed placement
+     - 11.6
+     - 0.0
+     - 1.3
+     - not reached
+     - not reached
+     - 20,356
+     - 2,698.6
+     - third_pass.rst
+   * - C-S3
+     - sf_slice
+     - clock tree and repair
+     - 0.9
+     - 0.0
+     - -28.0
+     - not reached
+     - not reached
+     - 21,111
+     - 2,795.8
+     - third_pass.rst
+   * - G-S4
+     - sf_slice
+     - global route and repair
+     - 38.2
+     - 0.0
+     - -22.8
+     - 0
+     - not reached
+     - 22,196
+     - 2,940.0
+     - third_pass.rst
+   * - D-S4
+     - sf_slice
+     - detailed route, no pass cap, 26.8 minutes
+     - 54.1 (stage report, not extracted)
+     - 0.0
+     - -14.0
+     - 0
+     - 0 router markers
+     - 22,196
+     - 2,940.0
+     - third_pass.rst
+   * - E-S1
+     - sf_slice
+     - ECO, 10 ps hold margin, stopped in detailed route
+     - 0.3 after repair
+     - 0.0
+     - 10.0 after repair
+     - 0
+     - 54 router markers at pass 21
+     - n/a
+     - n/a
+     - third_pass.rst
+   * - E-S2
+     - sf_slice
+     - ECO, 5 ps hold margin, stopped in detailed route
+     - 0.5 after repair
+     - 0.0
+     - 5.0 after repair
+     - 0
+     - 27 to 124 router markers, pass 27
+     - n/a
+     - n/a
+     - third_pass.rst
+   * - F-S2
+     - sf_slice
+     - final layout with GDS, from D-S4
+     - -67.5
+     - -1,319.7
+     - -12.5
+     - 0
+     - 0 router markers
+     - 22,196
+     - 2,940.0
+     - third_pass.rst

@@ -22,7 +22,9 @@ export TNS_END_PERCENT = 10
 export SKIP_REPORT_METRICS = 1
 
 # Routing
+# The same set-up runs again before detailed routing, where it sets the range back to M7.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 
 # Final layout
 # The slices' own GDS is merged into the top's, so that the decks see every shape.
