@@ -214,12 +214,15 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     unset ::sram_clock_pins
 }
 
-# Find the clock gate above a buffer
+# Find the clock gate or port above a buffer
+# A buffer chain that starts at a port is named by the port's net, so that leaves of different clocks are
+# never mixed.
 proc gate_above {inst} {
     while {[string match BUFx* [[$inst getMaster] getName]]} {
-        set driver [net_driver [[$inst findITerm A] getNet]]
+        set net [[$inst findITerm A] getNet]
+        set driver [net_driver $net]
         if {$driver eq ""} {
-            return ""
+            return "port [$net getName]"
         }
         set inst [$driver getInst]
     }

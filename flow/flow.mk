@@ -182,8 +182,10 @@ $(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.hash $(FLOW_STAMPS)/slic
 	$(call flow_orfs,sf_top,early) synth
 	@touch $@
 
+# The synthesized database holds the slice's abstract that synthesis read, so it is written again from the
+# netlist with the views that the floorplan is built on.
 $(FLOW_STAMPS)/top-floorplan.done: $(FLOW_STAMPS)/top-floorplan.hash $(FLOW_STAMPS)/top-synth.done $(TOP_VIEWS_DONE)
-	$(call flow_orfs,sf_top,early) do-floorplan
+	$(call flow_orfs,sf_top,early) do-1_synth do-floorplan
 	@touch $@
 
 $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.hash $(FLOW_STAMPS)/top-floorplan.done
