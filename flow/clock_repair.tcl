@@ -240,9 +240,11 @@ proc distance {first second} {
 # clock slew limit once routed. Such a register moves to the nearest leaf under the same gate within 15 um.
 # Where there is none, the strays of one leaf get a leaf buffer of their own beside them, fed from the net
 # under the same gate whose arrival and distance match the old leaf's input best.
+# The step runs in the slice only. At the top it put registers of both clocks on new leaves, after which
+# the top's gate-level simulation failed during reset (run S-T2), and the cause is not yet known.
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(DESIGN_NAME) eq "sf_slice" ? [$block getInsts] : {}}] {
     if {![string match BUFx* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue

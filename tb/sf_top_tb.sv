@@ -717,8 +717,11 @@ module sf_top_tb;
       end
     end
 
+    // Keep scan_en low before reset as well
+    // The interface holds scan_en at 0 in functional operation. In a scan-inserted netlist a random
+    // scan_en still high at the first reset edge shifts the reset registers instead of resetting them.
     if (input_mode == MODE_RANDOM) begin
-      scan_en <= 1'($urandom);
+      scan_en <= 1'b0;
       scan_in <= 20'($urandom);
     end else begin
       scan_en <= 1'b0;
