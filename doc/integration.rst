@@ -3,7 +3,7 @@ Gerfalcon-SF integration notes
 
 Gerfalcon-SF is the snoop filter of the eight-core cluster. You place it as one hard block, ``sf_top``, which contains eight copies of the hardened slice ``sf_slice`` stacked in slice order with slice 0 at the south. It runs ``clk`` at 900 MHz and its register port on ``cfg_clk`` at 100 MHz, in ASAP7 under the 15-year automotive grade. The ports and registers are specified in the Gerfalcon-SF interface and the design in the Gerfalcon-SF specification. These notes tell you what you receive, how the block's timing is referenced, and what your chip must provide.
 
-The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Runs F-S2 and F-T3 are the third pass's final layouts, S-S3 and S-T4 their sign-off runs, and O-3 the own checks on them, and their figures stand in the columns headed Third pass.
+The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Runs F-S2 and F-T3 are the third pass's final layouts, S-S3 and S-T5 their sign-off runs, and O-3 the own checks on them, and their figures stand in the columns headed Third pass.
 
 Hand-off views
 --------------
@@ -185,7 +185,7 @@ The 2% static drop allowed per rail is split into 0.4% inside a slice and 1.6% a
    * - top
      - 1.6%
      - 37.1% on ``VDD`` and 18.9% on ``VSS`` at 212.6 mW, S-T1
-     - @TOPIR@, S-T4
+     - 1.317% (9.2 mV at 213.5 mW), S-T5
 
 Clocks and port budgets
 -----------------------
@@ -395,19 +395,19 @@ The block is not signed off. Both sign-off runs are OPEN, and the open items sta
      - Third pass
    * - setup at SS
      - slice -63.8 ps (S-S1), top -64.6 ps (S-T1)
-     - slice -67.5 ps (S-S3), top -63.0 ps (S-T4)
+     - slice -67.5 ps (S-S3), top -63.0 ps (S-T5)
    * - hold at FF
      - slice -7.4 ps (S-S1), top -5.3 ps (S-T1)
-     - slice -8.1 ps (S-S3), top -6.6 ps (S-T4)
+     - slice -8.1 ps (S-S3), top -6.6 ps (S-T5)
    * - router markers and shorts
      - slice 542 markers and 69 shorts (S-S1), top 3 shorts into slices (S-T1)
-     - no router marker and no short at either level (S-S3, S-T4)
+     - no router marker and no short at either level (S-S3, S-T5)
    * - deck markers in rules that stock blocks keep
      - slice 92 (S-S1), top 466 (S-T1)
-     - slice 28 and top 343, all V1.S.3 (S-S3, S-T4)
+     - slice 28 and top 343, all V1.S.3 (S-S3, S-T5)
    * - static drop at the top
      - 37.1% on ``VDD`` (S-T1), against 1.6%
-     - @TOPIR@ (S-T4), within 1.6%
+     - 1.317% (9.2 mV at 213.5 mW) (S-T5), within 1.6%
    * - clock slew
      - slice 73.5 ps and top 66.1 ps at SS (O-2), against 60 ps
      - slice 88.9 ps and top 106.6 ps at SS (O-3)

@@ -501,3 +501,135 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 22,196
      - 2,940.0
      - third_pass.rst
+   * - S-S2
+     - sf_slice
+     - whole sign-off in func and shift, --record: OPEN
+     - -67.5
+     - -1,320
+     - -8.1
+     - 0
+     - 0 router markers, 28 deck markers
+     - 22,196
+     - 2,940.0
+     - third_pass.rst
+   * - P-T8
+     - sf_top
+     - detailed placement, on the final slice views
+     - -33.7
+     - -33.7
+     - -24.9
+     - not reached
+     - not reached
+     - 19,179
+     - 2,621.7
+     - third_pass.rst
+   * - F-T2
+     - sf_top
+     - final layout with GDS, with the stray-register step at the top
+     - -77.3
+     - -262.3
+     - -8.0
+     - 0
+     - 0 router markers
+     - 20,911
+     - 2,794.4
+     - third_pass.rst
+   * - S-T2
+     - sf_top
+     - whole sign-off, stopped at 330 s on a failing gate-level simulation
+     - -77.3
+     - see report
+     - -6.7
+     - 0
+     - not reached
+     - 20,911
+     - 2,794.4
+     - third_pass.rst
+   * - C-T3
+     - sf_top
+     - clock tree and repair, stray-register step in the slice only
+     - 0.4
+     - 0.0
+     - -37.4
+     - not reached
+     - not reached
+     - 20,724
+     - 2,768.7
+     - third_pass.rst
+   * - G-T3
+     - sf_top
+     - global route and repair
+     - 33.2
+     - 0.0
+     - -23.4
+     - 0
+     - not reached
+     - 20,922
+     - 2,794.5
+     - third_pass.rst
+   * - D-T3
+     - sf_top
+     - detailed route on M2 to M7, 12 threads
+     - 44.6 (stage report, not extracted)
+     - 0.0
+     - -29.9
+     - 0
+     - 0 router markers
+     - 20,922
+     - 2,794.5
+     - third_pass.rst
+   * - F-T3
+     - sf_top
+     - final layout with GDS, from D-T3
+     - -63.0
+     - -252.4
+     - -8.1
+     - 0
+     - 0 router markers
+     - 20,922
+     - 2,794.5
+     - third_pass.rst
+   * - S-T3
+     - sf_top
+     - whole sign-off, --record: FAIL (gate-level simulation; stale pending rows)
+     - -63.0
+     - see report
+     - -6.6
+     - 0
+     - 0 router markers, 343 deck markers
+     - 20,922
+     - 2,794.5
+     - third_pass.rst
+   * - S-S3
+     - sf_slice
+     - whole sign-off with the corrected testbench, --record: OPEN
+     - -67.5
+     - -1,320
+     - -8.1
+     - 0
+     - 0 router markers, 28 deck markers
+     - 22,196
+     - 2,940.0
+     - third_pass.rst
+   * - S-T4
+     - sf_top
+     - whole sign-off with the corrected testbench, slice power not found
+     - -63.0
+     - see report
+     - -6.6
+     - 0
+     - 0 router markers, 343 deck markers
+     - 20,922
+     - 2,794.5
+     - third_pass.rst
+   * - S-T5
+     - sf_top
+     - whole sign-off with the corrected testbench, --record: OPEN
+     - -63.0
+     - see report
+     - -6.6
+     - 0
+     - 0 router markers, 343 deck markers
+     - 20,922
+     - 2,794.5
+     - third_pass.rst

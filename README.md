@@ -2,9 +2,9 @@
 
 Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster. It keeps a 16-bit entry (14-bit hashed partial tag, valid and odd parity) for every line of every core's 256 KB, 8-way private cache, and answers each core's request with the other cores that may hold the line and the snoop to send them. It is built in ASAP7 at 900 MHz under a 15-year ageing grade as eight hardened slices (`sf_slice`, four `fakeram7_64x256` each) under a top (`sf_top`), with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed slice: four macros on the south edge, lookups in the two channels, the strip above](runs/sf_slice_route.png)
+![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS, and each has had a whole `signoff` run in both modes (runs S-S1 and S-T1, figures in `runs/signoff.csv`). The slice's run is OPEN on routing, drc, lvs, slack, clocks and electrical; the top's on those and on its macro view, IR drop and levels. The slice's detailed route was stopped after six passes and left 549 markers, the hold ECO stage is off, and the top was built on the slice's global-route views. `runs/second_pass.rst` says what each run showed and why. These figures come from the stages run one after another in this pass, not from one `make signoff` on a clean checkout, and the record names where a run left `make`: the top on the slice's early views, and the post-route steps run by hand in the order of their recipes. The figures below come from the runs named in `runs/runs.rst`.
+The design is **not signed off**. In this pass both levels were built with `make` on the committed flow and routed to GDS with no marker from the router, the slice without the earlier pass cap and the top on the slice's final views, and each had a whole `signoff` run in both modes. The slice's run S-S3 is OPEN (25 passed; open: drc, slack, electrical), the top's run S-T5 is OPEN (23 passed; open: macros, drc, slack, clocks, electrical, levels). `runs/third_pass.rst` says what each run showed and why, and where the runs left `make`'s normal course: the slice's global-route stamp was held with `make -o` after an edit of `flow/route_layers.tcl` that changes only the top's branch, the top's clock tree onward ran at 12 threads instead of 8, and the testbench was corrected after the layouts were built (it drove `scan_en` high before reset, which only the scan-inserted netlist sees). `make signoff` has not been run on a clean checkout.
 
 ## RTL freeze
 
@@ -12,36 +12,39 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
+Figures of the third pass: the slice's final layout F-S2 and sign-off run S-S3, the top's final layout F-T3 and sign-off run S-T5, and `make own-checks` on those layouts. The sign-off runs used the files of commit 75d6ae5; the layouts were built from the same flow files, with the departures that `runs/third_pass.rst` lists.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice -63.8 ps, top -64.6 ps (func); shift +5.46 ns (slice); flat -86.5 ps | S-S1, S-T1, `make check-flat-timing` |
-| Hold | slack >= 0 in every mode and corner | slice -7.4 ps at FF, top -5.3 ps at FF and -2.2 ps at TT; flat -7.3 ps at FF | S-S1, S-T1, `make check-flat-timing` |
-| Data transition | 120 ps | slice 507 pins over at SS (worst 269 ps), top 338 (worst 169 ps) | S-S1, S-T1 |
-| Clock transition | 60 ps at every clock pin | slice 73.5 ps at SS on 4 result-queue flops, top 66.1 ps at SS on 1 pin | `make check-clock-slew` |
-| Clock skew, flat | at most 100 ps | 62.7 ps (SS), 52.6 ps (FF), 56.2 ps (TT) | `make check-clock-tree` |
-| Insertion from the `clk` port, flat | at most 595 ps | 550.8 ps (SS), 350.9 ps (FF); slice part 304.8 ps at SS against its 280 ps budget | `make check-clock-tree` |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 117.9 um below M5 on 15 nets, top 89.7 um below M6 on 19 nets and 23 clock nets touching M8 | `make check-clock-layers`, S-T1 |
-| Routing and drc | no marker | slice 542 router markers and 69 shorts; top none in the router, 3 shorts into slices | S-S1, S-T1 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.244%; top 37.1% (VDD) and 18.9% (VSS) at the channels' trunk buffers | S-S1, S-T1 |
-| SLVT share | at most 32% of cells at each level | 0.00% at both levels | `make check-utilization` |
+| Setup at SS, derates on | slack >= 0 in every mode | slice -67.5 ps, top -63.0 ps (func); flat -77.8 ps | S-S3, S-T5, `make check-flat-timing` |
+| Hold | slack >= 0 in every mode and corner | slice -8.1 ps at FF; top -6.6 ps at FF and -2.9 ps at TT; flat -20.6 ps at FF | S-S3, S-T5, `make check-flat-timing` |
+| Data transition | 120 ps | slice 292 pins over at SS (worst 238.9 ps), top 40 (worst 141.4 ps) | S-S3, S-T5 |
+| Clock transition | 60 ps at every clock pin | slice 88.9 ps at SS on 5 tree pins; top 106.6 ps at SS on 22 pins | `make check-clock-slew` |
+| Clock skew, flat | at most 100 ps | 76.9 ps (SS), 64.5 ps (FF), 68.7 ps (TT) | `make check-clock-tree` |
+| Insertion from the `clk` port, flat | at most 595 ps | 579.5 ps (SS), 379.4 ps (FF), 452.3 ps (TT); slice part 322.4 ps at SS against its 280 ps budget | `make check-clock-tree` |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 164.5 um below M5 on 16 nets, top 232.1 um below M6 on 16 nets; no wire on M8 | `make check-clock-layers`, S-T5 |
+| Routing and drc | no marker | no router marker at either level; deck: slice 28 and top 343 V1.S.3 markers | S-S3, S-T5 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.293%; top 1.317% (9.2 mV at 213.5 mW) | S-S3, S-T5 |
+| SLVT share | at most 32% of cells at each level | slice 1.07%, top 0.25% | `make check-utilization` |
 | Slice starting utilization | 54% | 53.86% at floorplan | `make check-utilization` |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S3, S-T5 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 21,424 routed, at `PUB_DEPTH` 4 | S-S1, F-S1 |
-| Top size | about 15,000 cells | 14,096 after synthesis (each slice one cell), 20,305 routed | S-T1, F-T1 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 22,196 routed, at `PUB_DEPTH` 4 | S-S3, F-S2 |
+| Top size | about 15,000 cells | 13,870 after synthesis (each slice one cell), 20,922 routed | S-T5, F-T3 |
 
-The testbench figures come from `make bench` on commit cdcdfee. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check catches 93.3% (control logic 90.0%) in the slice and 96.7% (85.0%) at the top, on the same commit.
+The testbench figures come from the bench runs inside S-S3 and S-T5. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check catches 93.3% (control logic 90.0%) in the slice; `tb/mutants.rst` explains the four survivors.
 
 ## Open
 
-The open items stand in `signoff/pending`, one row each. The main ones: the slice's detailed route stops after six passes and leaves 549 markers at the channel mouths; hold and data transitions are not repaired after routing, since the hold ECO's detailed route misbehaved on the top; the top was built on the slice's global-route abstract, so its macro view differs from the final one and three top wires short into slices; 23 top clock nets touch M8; the top's channel cells see up to 37% of static drop, most likely because their rails reach the upper grid only at the column; four slice flops sit on a far leaf buffer and read 73.5 ps of clock slew. The flat clock tree meets insertion and skew at every corner.
+The open items stand in `signoff/pending`, one row each. Setup misses at both levels come from long paths that routing left and that the ECO would have repaired: on the routed slice its repair met setup and hold at every corner, but its incremental detailed route stalled between 27 and 124 markers, so the ECO is off. The top's remaining setup misses run from the reset register down the column into the register file's control registers. Data transitions still break 120 ps on long nets behind repair buffers. Clock slew fails at the slice's SRAM clock buffers, which hang on a trunk net up to 79 um away, and at the top's far `cfg_clk` registers. Trunk wire still leaves its layers in detailed routing. The deck reports V1 corner spacing (V1.S.3) that the router does not check. The top's macro check fails because its synthesized database kept the abstract that synthesis read, which the committed flow now rewrites at the floorplan but no run has had yet.
 
 ## What is where
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench of `sf_top`, four-state reset bench, macro and clock-gate models for simulation |
+| `tb/` | self-checking testbench of `sf_top`, four-state reset bench, macro and clock-gate models for simulation, and the record of the surviving mutants |
 | `model/` | Python reference model, its checks, and the Murphi protocol and pipeline models |
 | `tests/cases/` | directed vectors from the reference model and the Murphi counterexample cases |
 | `constraints/` | grade set-up script and the SDC of each level, by mode |
@@ -77,10 +80,11 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make signoff` | `flow-all`, then a whole `signoff run` of each level with `--record`, the project's own checks, the four-state reset run and the bad-input runs |
 | `make own-checks` | the project's own checks on the final layouts (below) |
 | `make own-checks-bad` | each own check once on a deliberately bad input; passes only if every check fails there |
+| `make views` | the hand-off views in `build/views`, each read back once, with a manifest |
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. `FLOW_ECO=1` puts the hold ECO (`flow/eco.tcl`) between detailed routing and the final stage; it is off by default (see `signoff/pending`).
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. `FLOW_ECO=1` puts the ECO after routing (`flow/eco.tcl`: transition, hold and setup repair, then an incremental route) between detailed routing and the final stage; it is off by default because its detailed route stalls (run E-S2).
 
 ## Own checks
 
