@@ -17,6 +17,45 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Find a net's pin nearest a point
+# A new load joins the net's wire at its nearest pin, so the distance to it is the wire that the load adds.
+proc nearest_pin {net point} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        set there [center [[$iterm getInst] getBBox]]
+        set gap [distance $there $point]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap {*}$there]
+        }
+    }
+    return $nearest
+}
+
+proc reach {net point} {
+    lindex [nearest_pin $net $point] 0
+}
+
+proc distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Keep the nets within reach
+# A branch longer than the tree's clustering diameter breaks the clock slew limit once routed (run F-S2),
+# so only nets that pass within that distance are tried, or the nearest few where none does.
+set ::clock_reach_um 25.0
+proc within_reach {candidates} {
+    set near [lmap candidate $candidates {
+        if {[lindex $candidate 2] > $::clock_reach_um} continue
+        set candidate
+    }]
+    if {[llength $near]} {
+        return $near
+    }
+    lrange [lsort -real -index 2 $candidates] 0 2
+}
+
 proc place_near {inst x y} {
     set core [[ord::get_db_block] getCoreArea]
     set master [$inst getMaster]
@@ -146,8 +185,10 @@ proc free_tree_drivers {} {
 }
 
 # Hang the held SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its pin. The nearest free-tree nets by arrival and distance
-# are each tried in turn, and the macro stays on the one whose timed arrival comes nearest the flops' mean.
+# Each macro gets a buffer of its own beside its pin. The free-tree nets nearest by arrival are each tried
+# in turn, and the macro stays on the one whose timed arrival comes nearest the flops' mean. A net that
+# passes farther away than the clustering diameter feeds the macro's buffer through a tap buffer at its
+# nearest pin, so that the long wire is a branch of its own and loads no register's net (run F-S2).
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set flop_arrivals [lmap inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -156,6 +197,7 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
     set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     set buffer_delay 40.0
+    set tap_penalty 10.0
     set drivers [free_tree_drivers]
     set index 0
     foreach record $::sram_clock_pins {
@@ -168,9 +210,10 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
         set candidates {}
         foreach driver $drivers {
             set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-            lassign [center [[$driver getInst] getBBox]] x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            lappend candidates [list $driver [expr {abs($arrival + $buffer_delay - $mean) + $distance}] $distance]
+            set joint [nearest_pin [$driver getNet] [list $pin_x $pin_y]]
+            set buffers [expr {[lindex $joint 0] > $::clock_reach_um ? 2 : 1}]
+            set cost [expr {abs($arrival + $buffers * $buffer_delay - $mean) + min([lindex $joint 0], $::clock_reach_um)}]
+            lappend candidates [list $driver $cost $joint]
         }
         if {![llength $candidates]} {
             error "clock repair: no free clock net found for $inst_name"
@@ -194,21 +237,53 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
         # Try each ranked net
         set best ""
         foreach candidate $candidates {
-            lassign $candidate driver cost distance
-            [$buffer findITerm A] connect [$driver getNet]
+            lassign $candidate driver cost joint
+            lassign $joint distance joint_x joint_y
+            set tap ""
+            if {$distance > $::clock_reach_um} {
+                set tap [odb::dbInst_create $block $sram_master "sram_clock_tap_$index"]
+                set feed [odb::dbNet_create $block "sram_clock_feed_$index"]
+                $feed setSigType CLOCK
+                [$tap findITerm A] connect [$driver getNet]
+                [$tap findITerm Y] connect $feed
+                [$buffer findITerm A] connect $feed
+                place_near $tap $joint_x $joint_y
+            } else {
+                [$buffer findITerm A] connect [$driver getNet]
+            }
             estimate_parasitics -placement
             set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $mean)}]
-            if {$best eq "" || $error < $best_error} {
+            set score [expr {$error + ($tap eq "" ? 0.0 : $tap_penalty)}]
+            if {$best eq "" || $score < $best_score} {
                 set best $driver
+                set best_score $score
                 set best_error $error
-                set best_distance $distance
+                set best_joint $joint
             }
             [$buffer findITerm A] disconnect
+            if {$tap ne ""} {
+                odb::dbInst_destroy $tap
+                odb::dbNet_destroy $feed
+            }
         }
-        [$buffer findITerm A] connect [$best getNet]
+
+        # Connect the best
+        lassign $best_joint distance joint_x joint_y
+        if {$distance > $::clock_reach_um} {
+            set tap [odb::dbInst_create $block $sram_master "sram_clock_tap_$index"]
+            set feed [odb::dbNet_create $block "sram_clock_feed_$index"]
+            $feed setSigType CLOCK
+            [$tap findITerm A] connect [$best getNet]
+            [$tap findITerm Y] connect $feed
+            [$buffer findITerm A] connect $feed
+            place_near $tap $joint_x $joint_y
+        } else {
+            [$buffer findITerm A] connect [$best getNet]
+        }
         estimate_parasitics -placement
-        puts [format "Clock repair: %s clk from %s, %.1f um away, %.1f ps from the flops' mean" \
-            $inst_name [[$best getNet] getName] $best_distance $best_error]
+        puts [format "Clock repair: %s clk from %s, %.1f um away%s, %.1f ps from the flops' mean" \
+            $inst_name [[$best getNet] getName] $distance [expr {$distance > $::clock_reach_um ? " through a tap" : ""}] \
+            $best_error]
         incr index
     }
     unset ::sram_clock_pins
@@ -229,22 +304,14 @@ proc gate_above {inst} {
     return [$inst getName]
 }
 
-proc distance {first second} {
-    lassign $first x1 y1
-    lassign $second x2 y2
-    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 # Move stray registers
 # The tree builder now and then leaves a few registers on a leaf buffer far from them, whose wire breaks the
 # clock slew limit once routed. Such a register moves to the nearest leaf under the same gate within 15 um.
 # Where there is none, the strays of one leaf get a leaf buffer of their own beside them, fed from the net
 # under the same gate whose arrival and distance match the old leaf's input best.
-# The step runs in the slice only. At the top it put registers of both clocks on new leaves, after which
-# the top's gate-level simulation failed during reset (run S-T2), and the cause is not yet known.
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves {}
-foreach inst [expr {$::env(DESIGN_NAME) eq "sf_slice" ? [$block getInsts] : {}}] {
+foreach inst [$block getInsts] {
     if {![string match BUFx* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -294,20 +361,18 @@ foreach leaf $leaves {
     }
     set spot [list [expr {$x_sum / [llength $strays]}] [expr {$y_sum / [llength $strays]}]]
     set target [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]
-    set best ""
+    set feeds {}
     foreach other $leaves {
         lassign $other other_inst other_registers other_gate
         if {$other_gate ne $gate} continue
         set feed [[$other_inst findITerm A] getNet]
         set driver [net_driver $feed]
         if {$driver eq ""} continue
-        set cost [expr {abs([get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise] - $target) \
-            + 0.5 * [distance [center [[$driver getInst] getBBox]] $spot]}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $feed
-            set best_cost $cost
-        }
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+        set distance [reach $feed $spot]
+        lappend feeds [list $feed [expr {abs($arrival - $target) + 0.5 * $distance}] $distance]
     }
+    set best [lindex [lsort -real -index 1 [within_reach $feeds]] 0 0]
     set buffer [odb::dbInst_create $block $leaf_master "clock_stray_buffer_$added"]
     set net [odb::dbNet_create $block "clock_stray_$added"]
     $net setSigType CLOCK
@@ -318,7 +383,8 @@ foreach leaf $leaves {
         $iterm connect $net
     }
     place_near $buffer {*}$spot
-    puts [format "Clock repair: %d registers of %s on a new leaf fed from %s" [llength $strays] [$inst getName] [$best getName]]
+    puts [format "Clock repair: %d registers of %s on a new leaf fed from %s, %.1f um away" [llength $strays] \
+        [$inst getName] [$best getName] [reach $best $spot]]
     incr added
 }
 if {$added} {

@@ -76,26 +76,31 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Margins
+# The whole layout is routed again after repair, which moved slack by up to 7 ps elsewhere on this kit, so
+# setup and hold are repaired to a margin above that, and transition and capacitance keep the flow's margin.
+set eco_margin 10
+
 # Repair transition and capacitance
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 report_slack "after design repair"
 
 # Repair hold at the fast and typical corners
-# The flow's hold margin (5 ps) covers flat timing, which read hold inside a block a few picoseconds worse than the block's
-# own timing did.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+# The margin also covers flat timing, which read hold inside a block a few picoseconds worse than the
+# block's own timing did.
+repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -verbose
 report_slack "after hold repair"
 
 # Repair setup at the slow corner
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin $eco_margin -repair_tns $::env(TNS_END_PERCENT) -verbose
 report_slack "after setup repair"
 
 # Mend hold that setup repair took
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -verbose
 report_slack "after repair"
 
 # Legalize the new and resized cells
-# Every unchanged cell is locked, so that the rest of the routing stays valid.
+# Every unchanged cell is locked, so that the rest of the layout and its timing stay as they were.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -111,152 +116,76 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Find the nets to reroute
-# A net is rerouted when its pins changed or one of its cells is new, moved or resized. A cell swapped to
-# another threshold voltage in place keeps its wires, since the flavours share one layout. The nets named in
-# the routed layout's own markers are rerouted too.
+# Count what changed
+# A cell swapped to another threshold voltage in place keeps its layout, since the flavours share one.
 proc layout_of {master} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master {}
 }
-set changed_cells [dict create]
+set changed_cells 0
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $places $name] && [dict get $places $name] ne $now} {
-        lassign [dict get $places $name] x y master
-        if {$x == [lindex $now 0] && $y == [lindex $now 1] && [layout_of $master] eq [layout_of [lindex $now 2]]} {
-            incr swapped
-            continue
-        }
-    }
-    if {![dict exists $places $name] || [dict get $places $name] ne $now} {
-        dict set changed_cells $name 1
-    }
-}
-puts "ECO: $swapped cells swapped to another threshold voltage in place"
-
-# Add the neighbours of the changed cells
-# The router chooses pin access for a row of abutting cells together, so the nets of a changed cell's
-# neighbours are rerouted as well. This alone did not stop DRT-1231 (a pin without access point) on the top.
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-}
-set neighbours [dict create]
-dict for {name _} $changed_cells {
-    set box [[$block findInst $name] getBBox]
-    foreach cell [dict get $rows [$box yMin]] {
-        lassign $cell x0 x1 other
-        if {$x1 >= [$box xMin] - $site && $x0 <= [$box xMax] + $site && ![dict exists $changed_cells $other]} {
-            dict set neighbours $other 1
-        }
-    }
-}
-
-# Collect their nets
-set reroute [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set reroute $name 1
+    if {![dict exists $places $name]} {
+        incr changed_cells
         continue
     }
-    foreach iterm [$net getITerms] {
-        set cell [[$iterm getInst] getName]
-        if {[dict exists $changed_cells $cell] || [dict exists $neighbours $cell]} {
-            dict set reroute $name 1
-            break
-        }
+    if {[dict get $places $name] eq $now} continue
+    lassign [dict get $places $name] x y master
+    if {$x == [lindex $now 0] && $y == [lindex $now 1] && [layout_of $master] eq [layout_of [lindex $now 2]]} {
+        incr swapped
+    } else {
+        incr changed_cells
     }
 }
-set changed_nets [dict size $reroute]
-
-proc marker_nets {report} {
-    set nets {}
-    if {![file exists $report]} {
-        return $nets
-    }
-    set stream [open $report]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-        lappend nets [string map {\\ {}} $name]
-    }
-    close $stream
-    lsort -unique $nets
-}
-set old_markers [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach name $old_markers {
-    if {[$block findNet $name] ne "NULL"} {
-        dict set reroute $name 1
+set changed_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        incr changed_nets
     }
 }
-puts "ECO: [dict size $changed_cells] cells new, moved or resized, [dict size $neighbours] neighbours,\
-    $changed_nets nets changed or beside a change,\
-    [llength $old_markers] nets in the routed layout's markers"
+puts "ECO: $changed_cells cells new, moved or resized, $swapped swapped to another threshold voltage in place,\
+    $changed_nets nets with new pins"
 
 # Route the changed nets globally
-foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
+global_route -end_incremental -allow_congestion
+
+# Route every net again in detail
+# An incremental detailed route of the changed nets beside the old wires stalled at a few tens of markers
+# (run E-S2), and stopped with DRT-1231 on the top. So every signal wire is taken away, and the router
+# routes the whole layout again from the global routes, as the detailed-route stage does. A net that the
+# global router left alone keeps the guides that it had.
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-}
-global_route -end_incremental -allow_congestion
-
-# Route them in detail
-# Only the nets to reroute keep guides, since the router takes every net with guides for one to route,
-# on top of any wires that it has. A net that the global router left alone gets its own guides back. The
-# router still sweeps the whole layout in its first passes, which take about as long as a full route, so
-# the nets named in markers that remain are routed again in one more pass at most.
-proc guide_nets {reroute} {
-    global block guides
-    set unguided 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $reroute $name]} {
-            $net clearGuides
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[llength [$net getGuides]] == 0 && [dict exists $guides $name]} {
-            foreach guide [dict get $guides $name] {
-                lassign $guide layer via_layer x0 y0 x1 y1 congested
-                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-            }
-        }
-        if {[llength [$net getGuides]] == 0} {
-            incr unguided
+    set name [$net getName]
+    if {[llength [$net getGuides]] == 0 && [dict exists $guides $name]} {
+        foreach guide [dict get $guides $name] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
         }
     }
-    puts "ECO: $unguided nets to reroute have no guides"
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unguided
+    }
+}
+puts "ECO: $unguided nets with pins have no guides"
+if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-set rerouted [dict create]
-for {set pass 1} {$pass <= 2} {incr pass} {
-    guide_nets $reroute
-    puts "ECO: detailed route pass $pass on [dict size $reroute] nets"
-    set rerouted [dict merge $rerouted $reroute]
-    set report $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt
-    detailed_route -output_drc $report -verbose 1 {*}$route_args
-    set reroute [dict create]
-    foreach name [marker_nets $report] {
-        dict set reroute $name 1
-    }
-    if {[dict size $reroute] == 0} break
-}
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $report -verbose 1 {*}$route_args
 set stream [open $report]
 set markers [llength [regexp -all -inline {violation type} [read $stream]]]
 close $stream
-file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
@@ -268,4 +197,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 read_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack after
-puts "ECO: [dict size $rerouted] nets rerouted, $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"
+puts "ECO: $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"

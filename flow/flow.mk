@@ -96,11 +96,11 @@ $(eval $(call flow_hash,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 
 # Repair after routing
-# FLOW_ECO = 1 puts the ECO of flow/eco.tcl between detailed routing and the final stage. It repairs
-# transition, hold and setup on the routed database and reroutes the nets that changed. It is off by
-# default: on the routed slice its repair met setup and hold at every corner, but its detailed route of
-# about 700 nets stalled between 27 and 124 markers after 27 passes and was stopped (run E-S2).
-FLOW_ECO ?=
+# The ECO of flow/eco.tcl runs between detailed routing and the final stage. It repairs transition,
+# capacitance, hold and setup on the routed database and routes the whole layout again in detail from the
+# global routes, since an incremental route of the changed nets stalled (run E-S2). FLOW_ECO= (empty) leaves
+# it out.
+FLOW_ECO ?= 1
 FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
 
 # Slice stages
