@@ -45,6 +45,7 @@ FLOW_COMMON = $(FLOW_ROOT)/flow/cells.mk $(FLOW_ROOT)/flow/stage_setup.tcl
 SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) $(SLICE_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk \
 	$(FLOW_ROOT)/flow/sf_slice/rtl.mk
 SLICE_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
+	$(FLOW_ROOT)/flow/pdn_caps.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_slice/,floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/sf_slice/clock.tcl \
@@ -53,7 +54,7 @@ SLICE_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_RO
 SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
 	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl
-SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/pdn_caps.tcl
+SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
 TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
 	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl
@@ -61,9 +62,10 @@ TOP_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/
 TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
 TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
 	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl
-TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/pdn_caps.tcl
+TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
+	$(FLOW_ROOT)/flow/pdn_caps.tcl \
 	$(addprefix $(FLOW_ROOT)/flow/sf_top/,plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 TOP_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
 
@@ -103,10 +105,6 @@ $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 FLOW_ECO ?= 1
 FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
 
-# Final stage hook
-# The grid's rail vias get their M2 end caps on the routed layout, where the router no longer moves.
-FLOW_FINAL_HOOK = $(FLOW_ROOT)/flow/pdn_caps.tcl
-
 # Slice stages
 $(FLOW_STAMPS)/slice-synth.done: $(FLOW_STAMPS)/slice-synth.hash
 	$(call flow_orfs,sf_slice,early) clean_synth
@@ -144,7 +142,7 @@ $(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.hash $(FLOW_STAMPS)/slic
 	@touch $@
 
 $(FLOW_STAMPS)/slice-final.done: $(FLOW_STAMPS)/slice-final.hash $(FLOW_STAMPS)/slice-$(FLOW_LAST_ROUTE).done
-	$(call flow_orfs,sf_slice) PRE_FINAL_REPORT_TCL=$(FLOW_FINAL_HOOK) do-finish
+	$(call flow_orfs,sf_slice) do-finish
 	$(call flow_orfs,sf_slice) do-gds
 	$(call flow_report,sf_slice,6_final)
 	$(call flow_routed_image,sf_slice,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef)
@@ -219,7 +217,7 @@ $(FLOW_STAMPS)/top-eco.done: $(FLOW_STAMPS)/top-eco.hash $(FLOW_STAMPS)/top-rout
 	@touch $@
 
 $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-final.hash $(FLOW_STAMPS)/top-$(FLOW_LAST_ROUTE).done
-	$(call flow_orfs,sf_top) PRE_FINAL_REPORT_TCL=$(FLOW_FINAL_HOOK) do-finish
+	$(call flow_orfs,sf_top) do-finish
 	$(call flow_orfs,sf_top) do-gds
 	$(call flow_report,sf_top,6_final)
 	$(call flow_routed_image,sf_top,$(call flow_results,sf_slice)/sf_slice.lef)

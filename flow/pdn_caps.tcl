@@ -5,8 +5,8 @@
 # cuts. The deck counts a V1 edge as capped only where M2 runs more than 5 nm past it, and an uncapped
 # rail cut then stands 28.5 nm corner to corner from the V1 inside an SDFHx1 on the row above, against
 # the 30 nm of V1.S.3. Every V1 array of the grid gets an M2 patch on its net that runs 7 nm past its
-# outer cuts, which moves the pair under V1.S.4 (27 nm). The patch stays on the rail's line, where no
-# signal track runs.
+# outer cuts, which moves the pair under V1.S.4 (27 nm). The patches go in with the grid, since the
+# router keeps M2's end-of-line rules only against shapes that stand before it routes.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m2 [$tech findLayer M2]

@@ -48,6 +48,7 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_caps.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_caps.tcl
 
 # Routing layers
 # M8 and M9 carry only the supply straps.
