@@ -633,3 +633,267 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 20,922
      - 2,794.5
      - third_pass.rst
+   * - P-S10
+     - sf_slice
+     - detailed placement
+     - 11.6
+     - 0.0
+     - 1.3
+     - not reached
+     - not reached
+     - 20,356
+     - 2,698.6
+     - fourth_pass.rst
+   * - C-S4
+     - sf_slice
+     - clock tree and repair, SRAM clock taps
+     - 0.9
+     - 0.0
+     - -25.6
+     - not reached
+     - not reached
+     - 21,119
+     - 2,796.7
+     - fourth_pass.rst
+   * - G-S5
+     - sf_slice
+     - global route
+     - 15.2
+     - 0.0
+     - -13.4
+     - 0
+     - not reached
+     - 22,127
+     - 2,935.3
+     - fourth_pass.rst
+   * - D-S5
+     - sf_slice
+     - detailed route, 40 passes in 33 min
+     - -69.9
+     - -1,498.5
+     - -4.3
+     - 0
+     - 0 router markers
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - E-S3
+     - sf_slice
+     - post-route ECO with a full detailed route, 48 passes in 2 h
+     - -83.1
+     - -1,242.8
+     - -1.5
+     - 0
+     - 0 router markers
+     - 23,114
+     - 3,014.0
+     - fourth_pass.rst
+   * - F-S3
+     - sf_slice
+     - final layout with GDS and rail via caps
+     - -83.3
+     - -1,255.8
+     - -2.3
+     - 0
+     - 0 router markers
+     - 23,114
+     - 3,014.0
+     - fourth_pass.rst
+   * - S-S4
+     - sf_slice
+     - whole sign-off on F-S3: FAIL (routing; stale drc and record rows)
+     - -83.3
+     - see report
+     - -1.5
+     - 0
+     - 7,899 router markers at the caps, deck clean
+     - 23,114
+     - 3,014.0
+     - fourth_pass.rst
+   * - S-S5
+     - sf_slice
+     - whole sign-off on F-S3, --record: OPEN
+     - -83.3
+     - see report
+     - -1.5
+     - 0
+     - 7,899 router markers at the caps, deck clean
+     - 23,114
+     - 3,014.0
+     - fourth_pass.rst
+   * - D-S6
+     - sf_slice
+     - detailed route with a longer VIA12 end cap, stopped in its ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router markers
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - X-S4
+     - sf_slice
+     - deck's M1, M2 and V1 rules on D-S6's streamed layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 40 V1.S.3
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - X-S5
+     - sf_slice
+     - X-S4 with the rail via caps
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - V1 clean, stock M1 rules only
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - X-S6
+     - sf_slice
+     - global-route estimate against extraction of D-S5
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - X-S8
+     - sf_slice
+     - trunk routed ahead of the signals, on G-S5's copy
+     - same paths as D-S5
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router markers
+     - not recorded
+     - not recorded
+     - fourth_pass.rst
+   * - P-T9
+     - sf_top
+     - detailed placement on the final slice views
+     - 57.1
+     - 0.0
+     - -26.5
+     - not reached
+     - not reached
+     - 18,877
+     - 2,579.7
+     - fourth_pass.rst
+   * - C-T4
+     - sf_top
+     - clock tree and repair, stray-register step on
+     - 0.4
+     - 0.0
+     - -41.0
+     - not reached
+     - not reached
+     - 20,394
+     - 2,723.5
+     - fourth_pass.rst
+   * - G-T4
+     - sf_top
+     - global route
+     - 10.7
+     - 0.0
+     - -29.7
+     - 0
+     - not reached
+     - 20,590
+     - 2,749.0
+     - fourth_pass.rst
+   * - D-T4
+     - sf_top
+     - detailed route, 8 passes in 20 min at 12 threads
+     - -32.9
+     - -177.6
+     - -5.1
+     - 0
+     - 0 router markers
+     - 20,590
+     - 2,749.0
+     - fourth_pass.rst
+   * - F-T4
+     - sf_top
+     - final layout without the ECO (FLOW_ECO empty)
+     - -33.0
+     - -178.1
+     - -5.5
+     - 0
+     - 0 router markers
+     - 20,590
+     - 2,749.0
+     - fourth_pass.rst
+   * - E-T2
+     - sf_top
+     - post-route ECO with a full detailed route, 22.5 min
+     - -70.0
+     - -229.2
+     - 6.3
+     - 0
+     - 0 router markers
+     - 21,244
+     - 2,798.4
+     - fourth_pass.rst
+   * - F-T5
+     - sf_top
+     - final layout with GDS and rail via caps
+     - -70.2
+     - see report
+     - 6.3
+     - 0
+     - 0 router markers
+     - 21,244
+     - 2,798.4
+     - fourth_pass.rst
+   * - S-T6
+     - sf_top
+     - whole sign-off on F-T4, not recorded
+     - -33.0
+     - see report
+     - -5.1
+     - 0
+     - 2,253 router markers at the caps
+     - 20,590
+     - 2,749.0
+     - fourth_pass.rst
+   * - S-T7
+     - sf_top
+     - whole sign-off on F-T5: FAIL (routing; stale macros, drc and clocks rows)
+     - -70.2
+     - see report
+     - 6.3
+     - 0
+     - 2,241 router markers at the caps, deck clean
+     - 21,244
+     - 2,798.4
+     - fourth_pass.rst
+   * - S-T8
+     - sf_top
+     - whole sign-off on F-T5, --record
+     - -70.2
+     - see report
+     - 6.3
+     - 0
+     - 2,241 router markers at the caps, deck clean
+     - 21,244
+     - 2,798.4
+     - fourth_pass.rst
+   * - X-S7
+     - sf_slice
+     - rail via caps with the grid, to the final layout without the ECO
+     - -72.2
+     - -1,446.7
+     - -7.5
+     - 0
+     - 0 router markers, deck clean
+     - not recorded
+     - not recorded
+     - fourth_pass.rst

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-The design is **not signed off**. In this pass both levels were built with `make` on the committed flow and routed to GDS with no marker from the router, the slice without the earlier pass cap and the top on the slice's final views, and each had a whole `signoff` run in both modes. The slice's run S-S3 is OPEN (25 passed; open: drc, slack, electrical), the top's run S-T5 is OPEN (23 passed; open: macros, drc, slack, clocks, electrical, levels). `runs/third_pass.rst` says what each run showed and why, and where the runs left `make`'s normal course: the slice's global-route stamp was held with `make -o` after an edit of `flow/route_layers.tcl` that changes only the top's branch, the top's clock tree onward ran at 12 threads instead of 8, and the testbench was corrected after the layouts were built (it drove `scan_en` high before reset, which only the scan-inserted netlist sees). `make signoff` has not been run on a clean checkout.
+The design is **not signed off**. In this pass both levels were built again from an empty build folder with `make` on the committed flow, each with the post-route ECO, which is now on by default and ends with a full detailed route. The slice's sign-off run S-S5 is OPEN (25 passed; open: routing, slack, electrical) and the top's run S-T8 is recorded in `runs/fourth_pass.rst`. Both levels pass the deck for the first time, since the grid's rail via stacks now get M2 end caps, but those caps, added after routing, break the router's M2 end-of-line rule against signal wires. The committed flow therefore adds them with the grid instead. A slice built that way (trial X-S7) routed with no marker and passed sign-off's routing and deck checks, but no level has yet been built that way with the ECO and signed off whole. `runs/fourth_pass.rst` says what each run showed and why, and where the runs left `make signoff`'s course: its stages ran as separate `make` targets, and its sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
 
 ## RTL freeze
 
@@ -12,32 +12,32 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of the third pass: the slice's final layout F-S2 and sign-off run S-S3, the top's final layout F-T3 and sign-off run S-T5, and `make own-checks` on those layouts. The sign-off runs used the files of commit 75d6ae5; the layouts were built from the same flow files, with the departures that `runs/third_pass.rst` lists.
+Figures of the fourth pass: the slice's final layout F-S3 and sign-off run S-S5, the top's final layout F-T5 and sign-off run S-T8, and `make own-checks` on those layouts (O-4). The layouts were built from the files of commit e9e7cf9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice -67.5 ps, top -63.0 ps (func); flat -77.8 ps | S-S3, S-T5, `make check-flat-timing` |
-| Hold | slack >= 0 in every mode and corner | slice -8.1 ps at FF; top -6.6 ps at FF and -2.9 ps at TT; flat -20.6 ps at FF | S-S3, S-T5, `make check-flat-timing` |
-| Data transition | 120 ps | slice 292 pins over at SS (worst 238.9 ps), top 40 (worst 141.4 ps) | S-S3, S-T5 |
-| Clock transition | 60 ps at every clock pin | slice 88.9 ps at SS on 5 tree pins; top 106.6 ps at SS on 22 pins | `make check-clock-slew` |
-| Clock skew, flat | at most 100 ps | 76.9 ps (SS), 64.5 ps (FF), 68.7 ps (TT) | `make check-clock-tree` |
-| Insertion from the `clk` port, flat | at most 595 ps | 579.5 ps (SS), 379.4 ps (FF), 452.3 ps (TT); slice part 322.4 ps at SS against its 280 ps budget | `make check-clock-tree` |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 164.5 um below M5 on 16 nets, top 232.1 um below M6 on 16 nets; no wire on M8 | `make check-clock-layers`, S-T5 |
-| Routing and drc | no marker | no router marker at either level; deck: slice 28 and top 343 V1.S.3 markers | S-S3, S-T5 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.293%; top 1.317% (9.2 mV at 213.5 mW) | S-S3, S-T5 |
-| SLVT share | at most 32% of cells at each level | slice 1.07%, top 0.25% | `make check-utilization` |
-| Slice starting utilization | 54% | 53.86% at floorplan | `make check-utilization` |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S3, S-T5 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice -83.3 ps, top -70.2 ps (func); flat -83.3 ps | S-S5, S-T8, O-4 |
+| Hold | slack >= 0 in every mode and corner | slice -1.5 ps at FF on one scan link; top met at every corner; flat -8.2 ps at SS, -5.8 ps at TT, -3.2 ps at FF | S-S5, S-T8, O-4 |
+| Data transition | 120 ps | slice 265 pins over at SS (worst 273.8 ps), top 11 (worst 134.2 ps) | S-S5, S-T8 |
+| Clock transition | 60 ps at every clock pin | slice 77.0 ps at SS on 1 pin; top 65.6 ps at SS on 2 trunk buffer pins | O-4 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 86.2 ps (SS), 50.8 ps (FF), 60.8 ps (TT) | O-4 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 590.5 ps (SS), 367.0 ps (FF), 445.6 ps (TT); slice part 317.5 ps at SS against its 280 ps budget | O-4 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 183.22 um below M5 on 17 nets, top 319.93 um below M6 on 15 nets | O-4 (`make check-clock-layers`) |
+| Routing and drc | no marker | deck clean at both levels; router's check: slice 7,899 and top 2,241 M2 end-of-line markers at the rail via caps | S-S5, S-T8 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.233% (1.63 mV at 25.4 mW); top 1.320% (9.24 mV at 213.9 mW) | S-S5, S-T8 |
+| SLVT share | at most 32% of cells at each level | slice 3.14%, top 1.67% | O-4 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-4 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S5, S-T8 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 22,196 routed, at `PUB_DEPTH` 4 | S-S3, F-S2 |
-| Top size | about 15,000 cells | 13,870 after synthesis (each slice one cell), 20,922 routed | S-T5, F-T3 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 23,114 routed, at `PUB_DEPTH` 4 | S-S5, F-S3 |
+| Top size | about 15,000 cells | 13,870 after synthesis (each slice one cell), 21,244 routed | S-T8, F-T5 |
 
-The testbench figures come from the bench runs inside S-S3 and S-T5. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check catches 93.3% (control logic 90.0%) in the slice; `tb/mutants.rst` explains the four survivors.
+The testbench figures come from the bench runs inside S-S5 and S-T8. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Open
 
-The open items stand in `signoff/pending`, one row each. Setup misses at both levels come from long paths that routing left and that the ECO would have repaired: on the routed slice its repair met setup and hold at every corner, but its incremental detailed route stalled between 27 and 124 markers, so the ECO is off. The top's remaining setup misses run from the reset register down the column into the register file's control registers. Data transitions still break 120 ps on long nets behind repair buffers. Clock slew fails at the slice's SRAM clock buffers, which hang on a trunk net up to 79 um away, and at the top's far `cfg_clk` registers. Trunk wire still leaves its layers in detailed routing. The deck reports V1 corner spacing (V1.S.3) that the router does not check. The top's macro check fails because its synthesized database kept the abstract that synthesis read, which the committed flow now rewrites at the floorplan but no run has had yet.
+The open items stand in `signoff/pending`, one row each. The ECO meets setup and hold against the first route's extraction, but it routes the whole layout again, and the second route took setup back to -83.1 ps in the slice and -70.0 ps at the top. Long nets carry 24% more capacitance once routed than the estimate that repair works with (run X-S6), so repair before routing leaves setup and data transitions short that sign-off then reads. The top's setup misses run from the reset register down the column into the register file's control registers. The rail via caps now go in with the grid (commit be96e1d, clean under sign-off's routing and deck checks in X-S7, not yet signed off whole). Trunk wire still leaves its layers in detailed routing, and the top's two trunk buffers on such a net break the clock slew limit. Flat timing misses hold by up to 8.2 ps at the top's request queues, and its shift mode times a path from `scan_en` to `scan_out` that sign-off holds constant.
 
 ## What is where
 
@@ -84,7 +84,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. `FLOW_ECO=1` puts the ECO after routing (`flow/eco.tcl`: transition, hold and setup repair, then an incremental route) between detailed routing and the final stage; it is off by default because its detailed route stalls (run E-S2).
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair, then a full detailed route) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
