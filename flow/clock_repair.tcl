@@ -184,6 +184,26 @@ proc free_tree_drivers {} {
     return $drivers
 }
 
+# Hang an SRAM clock buffer on a net
+# A net that passes farther away than the clustering diameter feeds the buffer through a tap buffer at its
+# nearest pin. Returns the tap, or nothing.
+proc hang_sram_buffer {buffer net joint index} {
+    lassign $joint distance joint_x joint_y
+    if {$distance <= $::clock_reach_um} {
+        [$buffer findITerm A] connect $net
+        return ""
+    }
+    set block [ord::get_db_block]
+    set tap [odb::dbInst_create $block [$buffer getMaster] "sram_clock_tap_$index"]
+    set feed [odb::dbNet_create $block "sram_clock_feed_$index"]
+    $feed setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+    place_near $tap $joint_x $joint_y
+    return $tap
+}
+
 # Hang the held SRAM clock pins on the register tree
 # Each macro gets a buffer of its own beside its pin. The free-tree nets nearest by arrival are each tried
 # in turn, and the macro stays on the one whose timed arrival comes nearest the flops' mean. A net that
@@ -238,19 +258,7 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
         set best ""
         foreach candidate $candidates {
             lassign $candidate driver cost joint
-            lassign $joint distance joint_x joint_y
-            set tap ""
-            if {$distance > $::clock_reach_um} {
-                set tap [odb::dbInst_create $block $sram_master "sram_clock_tap_$index"]
-                set feed [odb::dbNet_create $block "sram_clock_feed_$index"]
-                $feed setSigType CLOCK
-                [$tap findITerm A] connect [$driver getNet]
-                [$tap findITerm Y] connect $feed
-                [$buffer findITerm A] connect $feed
-                place_near $tap $joint_x $joint_y
-            } else {
-                [$buffer findITerm A] connect [$driver getNet]
-            }
+            set tap [hang_sram_buffer $buffer [$driver getNet] $joint $index]
             estimate_parasitics -placement
             set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $mean)}]
             set score [expr {$error + ($tap eq "" ? 0.0 : $tap_penalty)}]
@@ -262,24 +270,15 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
             }
             [$buffer findITerm A] disconnect
             if {$tap ne ""} {
+                set feed [[$tap findITerm Y] getNet]
                 odb::dbInst_destroy $tap
                 odb::dbNet_destroy $feed
             }
         }
 
         # Connect the best
-        lassign $best_joint distance joint_x joint_y
-        if {$distance > $::clock_reach_um} {
-            set tap [odb::dbInst_create $block $sram_master "sram_clock_tap_$index"]
-            set feed [odb::dbNet_create $block "sram_clock_feed_$index"]
-            $feed setSigType CLOCK
-            [$tap findITerm A] connect [$best getNet]
-            [$tap findITerm Y] connect $feed
-            [$buffer findITerm A] connect $feed
-            place_near $tap $joint_x $joint_y
-        } else {
-            [$buffer findITerm A] connect [$best getNet]
-        }
+        hang_sram_buffer $buffer [$best getNet] $best_joint $index
+        set distance [lindex $best_joint 0]
         estimate_parasitics -placement
         puts [format "Clock repair: %s clk from %s, %.1f um away%s, %.1f ps from the flops' mean" \
             $inst_name [[$best getNet] getName] $distance [expr {$distance > $::clock_reach_um ? " through a tap" : ""}] \
