@@ -96,7 +96,9 @@ The deck now passes: drc failed only because its pending row had nothing left to
 
 The patches reach 2 nm past the M2 that the router saw, so its end-of-line keep-out (``EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125 0.031``) now takes in signal wires at 2,633 places on 2,144 nets, which the router had routed up to the old line end. The caps must therefore go in with the grid, so that the router keeps to them. That version (``POST_PDN_TCL``) is run X-S7 below.
 
-The open items of S-S4: setup -83.3 ps at SS on 49 endpoints, from SRAM 2's read data to the status registers, hold -1.5 ps at FF on one scan link, and 265 pins over 120 ps of data transition at SS (worst 273.8 ps). Clocks, bench, coverage, mutants, ir, lvs and power pass. The pending rows were brought up to date and the run repeated with ``--record`` (S-S5), below.
+The open items of S-S4: setup -83.3 ps at SS on 49 endpoints, from SRAM 2's read data to the status registers, hold -1.5 ps at FF on one scan link, and 265 pins over 120 ps of data transition at SS (worst 273.8 ps). Clocks, bench, coverage, mutants, ir, lvs and power pass. The pending rows were brought up to date and the run repeated with ``--record`` (S-S5)::
+
+   SIGNOFF OPEN sf_slice (not signed off): 25 passed; open: routing, slack, electrical
 
 The setup path starts at SRAM 2, whose clock now arrives through its tap buffer at 296 ps while the capturing status register is clocked at 244 ps, so the tap's 52 ps of late clock lands on a read path. The clock repair aims each macro at the flops' mean, and a macro whose read paths bind should aim earlier.
 
@@ -152,7 +154,11 @@ Top sign-off (S-T7, S-T8)
 
    SIGNOFF FAIL sf_top (not signed off): 23 passed; failed: macros, routing, drc, clocks; open: slack, electrical, levels
 
-Macros, drc and clocks failed only on their stale pending rows: the top's database now holds the final slice abstract, the deck's 343 V1.S.3 markers are gone (``328133 markers lie in 17 rules that stock blocks break too``), and the clock check passes. Routing fails with 2,241 M2 end-of-line markers at 747 places, the same fault of the caps as in the slice. Lvs, ir (1.320%, 9.24 mV at 213.9 mW), gatesim (22 of 22), bench, coverage and mutants pass. The deck alone took 31 minutes at 6 jobs. The rows were brought up to date and the run repeated with ``--record`` (S-T8).
+Macros, drc and clocks failed only on their stale pending rows: the top's database now holds the final slice abstract, the deck's 343 V1.S.3 markers are gone (``328133 markers lie in 17 rules that stock blocks break too``), and the clock check passes. Routing fails with 2,241 M2 end-of-line markers at 747 places, the same fault of the caps as in the slice. Lvs, ir (1.320%, 9.24 mV at 213.9 mW), gatesim (22 of 22), bench, coverage and mutants pass. The deck alone took 31 minutes at 6 jobs. The rows were brought up to date and the run repeated with ``--record`` (S-T8)::
+
+   SIGNOFF OPEN sf_top (not signed off): 25 passed; open: routing, slack, electrical, levels
+
+Levels stays open because the slice's own run is OPEN.
 
 Own checks on the final layouts (O-4)
 -------------------------------------
@@ -176,6 +182,10 @@ Own checks on the final layouts (O-4)
      - fail: func setup -83.3 ps at SS (the slices' SRAM 2 read path), func hold -8.2 ps at SS, -5.8 ps at TT and -3.2 ps at FF into the top's request queues (``g_core[1].u_queue``), shift setup -232.7 ps at SS on ``scan_out[14]`` and ``scan_out[15]``, shift hold -1.5 ps at FF
    * - scan shift
      - pass: the slice's 2 chains (870, 871 flops) and the top's 20 chains (16,371 flops)
+   * - four-state reset
+     - pass (``make sim-reset4``)
+   * - bad inputs
+     - pass: ``make own-checks-bad`` saw each check fail on its planted fault
 
 The shift-mode setup miss runs from the ``scan_en`` port up the column to slice 7's scan-out gate and back down to the ``scan_out`` pins, 2.2 ns of buffers between a 4 ns input and a 4 ns output budget. The check holds ``scan_en`` at 1 on the scan flops but leaves the port free so that clocks pass the clock gates, and so times this path, which sign-off, with ``scan_en`` held at 1, does not see. The top's two trunk buffers over 60 ps sit on the net that the trunk layer check lists with the most wire on M4.
 

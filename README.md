@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-The design is **not signed off**. In this pass both levels were built again from an empty build folder with `make` on the committed flow, each with the post-route ECO, which is now on by default and ends with a full detailed route. The slice's sign-off run S-S5 is OPEN (25 passed; open: routing, slack, electrical) and the top's run S-T8 is recorded in `runs/fourth_pass.rst`. Both levels pass the deck for the first time, since the grid's rail via stacks now get M2 end caps, but those caps, added after routing, break the router's M2 end-of-line rule against signal wires. The committed flow therefore adds them with the grid instead. A slice built that way (trial X-S7) routed with no marker and passed sign-off's routing and deck checks, but no level has yet been built that way with the ECO and signed off whole. `runs/fourth_pass.rst` says what each run showed and why, and where the runs left `make signoff`'s course: its stages ran as separate `make` targets, and its sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
+The design is **not signed off**. In this pass both levels were built again from an empty build folder with `make` on the committed flow, each with the post-route ECO, which is now on by default and ends with a full detailed route. The slice's sign-off run S-S5 is OPEN (25 passed; open: routing, slack, electrical) and the top's run S-T8 is OPEN (25 passed; open: routing, slack, electrical, levels). Both levels pass the deck for the first time, since the grid's rail via stacks now get M2 end caps, but those caps, added after routing, break the router's M2 end-of-line rule against signal wires. The committed flow therefore adds them with the grid instead. A slice built that way (trial X-S7) routed with no marker and passed sign-off's routing and deck checks, but no level has yet been built that way with the ECO and signed off whole. `runs/fourth_pass.rst` says what each run showed and why, and where the runs left `make signoff`'s course: its stages ran as separate `make` targets, and its sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
 
 ## RTL freeze
 
