@@ -877,7 +877,7 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - fourth_pass.rst
    * - S-T8
      - sf_top
-     - whole sign-off on F-T5, --record
+     - whole sign-off on F-T5, --record: OPEN
      - -70.2
      - see report
      - 6.3
