@@ -41,7 +41,7 @@ The ECO now repairs to a 10 ps margin for setup and hold and then routes every s
    ECO after at fast: setup WNS 194.4 ps, TNS 0.0 ps, hold WNS -1.5 ps, TNS -1.5 ps
    ECO: 0 markers left, 126.68333333333334 minutes
 
-The route ended clean, but it took 48 passes and 2 hours, against 33 minutes for the first route of the same layout. Its markers fell as the first route's did to about 100 by pass 16 (27,780, 14,999, 13,401, 4,816 and on), and each later pass took 4 to 10 minutes with few threads busy. Most of the 558 hold buffers stand on scan links (``slot_word`` and result-queue ``SI`` pins), which the 10 ps margin brought in.
+The route ended clean, but it took 48 passes and 2 hours, against 33 minutes for the first route of the same layout. Its markers fell as the first route's did to about 100 by pass 16 (27,780, 14,999, 13,401, 4,816 and on), and each later pass took 4 to 10 minutes with few threads busy. Of the hold endpoints that the repair log prints, 58 of 62 are scan inputs (``slot_word`` and result-queue ``SI`` pins), which the 10 ps margin brought in. The log does not print every endpoint, so the share among all 558 buffers was not counted.
 
 Repair met setup and hold against the SPEF of the first route, and the second route took setup back to -83.1 ps. The whole layout changed, so the gain did not hold. To find why routed timing lies so far from the estimates that repair works with, the global route's own parasitics (``estimate_parasitics -global_routing``, written as SPEF) were compared with an extraction of the first route (X-S6, 21,574 nets):
 
@@ -249,7 +249,7 @@ What the next pass needs
 
 - Build both levels with the grid's caps (commit be96e1d) and sign off again. The deck and the router's check should then both pass, which X-S7 showed on the slice.
 - Raise the signal wire capacitance that placement, clock-tree and global-route repair use by the 24% that routing adds to long nets (X-S6), so that setup and data transitions close before routing and the ECO has little to do. Its full detailed route moved setup by 94 ps in the slice and 53 ps at the top.
-- Keep the ECO's hold margin for the flat misses (up to 8.2 ps at the top's queues) but not for scan links, which took most of the slice's 558 hold buffers and made its route take 2 hours.
+- Keep the ECO's hold margin for the flat misses (up to 8.2 ps at the top's queues) but not for scan links, which made up most of the hold endpoints that the slice's repair log printed, and whose buffers crowded the ECO's 2-hour route.
 - Aim each SRAM clock at the flops' mean less the skew that its read paths need, since SRAM 2's tap clocks it 52 ps after the status register that its worst read path reaches.
 - Feed a stray leaf from a net whose timed slew at the joint is low, not only one that passes near.
 - Route the trunk with the lower layers blocked round it (X-S8 version), and take the result through a whole route.
