@@ -60,7 +60,7 @@ Units
      - four-phase register handshake on ``cfg_clk``, synchronized into ``clk`` and back
    * - ``sf_reset``
      - 1
-     - registered ``rst_n`` for the top and the slices, ``req_ready`` held low until every slice is cleared
+     - registered ``rst_n`` for the top and the slices, with a copy for the register file, ``req_ready`` held low until every slice is cleared
 
 .. list-table:: Units of a slice
    :header-rows: 1
@@ -223,7 +223,7 @@ The two clocks are asynchronous. Setup uncertainty is 33 ps and hold uncertainty
 
 Clock gates are ICG cells behind the wrapper ``sf_clock_gate``, with the test enable tied to ``scan_en``. Every slice gates at least its PUB entries, its input stage and its result queue. The registered reset is ORed into every gate's enable, because a synchronous reset cannot reach a register whose clock is stopped (case R5). A gate drives only as much load as keeps its output within the 60 ps clock transition, or is followed by a buffer. An ICGx1 reaches 60 ps at about 4 fF.
 
-``rst_n`` is registered at the top and again in each slice. ``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port. After ``rst_n`` rises, each slice clears its entries in 64 cycles and raises ``stat_ready``, and every ``req_ready`` stays low until all eight have done so (case R6). The Gerfalcon-SF interface, section Reset, gives each reset's minimum length, the time from reset to ``req_ready``, and what each reset alone does to traffic and to a register access in flight.
+``rst_n`` is registered at the top and again in each slice. The register file takes its reset from a second register of its own, loaded in the same cycle, which is placed beside the register file's decode at the foot of the column while the first stays at the pin. ``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port. After ``rst_n`` rises, each slice clears its entries in 64 cycles and raises ``stat_ready``, and every ``req_ready`` stays low until all eight have done so (case R6). The Gerfalcon-SF interface, section Reset, gives each reset's minimum length, the time from reset to ``req_ready``, and what each reset alone does to traffic and to a register access in flight.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. The flow's own constraints leave ``scan_en`` free, so that the timer sees the clocks through the gates and repairs hold on the chains. The sign-off modes set ``scan_en`` by case analysis (case R8).
 

@@ -45,6 +45,8 @@ proc distance {first second} {
 # A branch longer than the tree's clustering diameter breaks the clock slew limit once routed (run F-S2),
 # so only nets that pass within that distance are tried, or the nearest few where none does.
 set ::clock_reach_um 25.0
+set ::clock_feed_um 70.0
+set ::clock_feed_slew 45.0
 proc within_reach {candidates} {
     set near [lmap candidate $candidates {
         if {[lindex $candidate 2] > $::clock_reach_um} continue
@@ -204,11 +206,102 @@ proc hang_sram_buffer {buffer net joint index} {
     return $tap
 }
 
+# Unhang an SRAM clock buffer
+# Takes the buffer off its net and removes the tap buffer that fed it, if any.
+proc unhang_sram_buffer {buffer index} {
+    set block [ord::get_db_block]
+    [$buffer findITerm A] disconnect
+    set tap [$block findInst "sram_clock_tap_$index"]
+    if {$tap ne "NULL"} {
+        set feed [[$tap findITerm Y] getNet]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $feed
+    }
+}
+
+# Hang an SRAM clock buffer on the free-tree net that brings its macro nearest a target arrival
+# The free-tree nets nearest by arrival are each tried in turn, and the buffer stays on the one whose timed
+# arrival at the macro comes nearest the target. A net that passes farther away than the clustering
+# diameter feeds the buffer through a tap buffer at its nearest pin, so that the long wire is a branch of
+# its own and loads no register's net (run F-S2). Returns the arrival error and the distance.
+proc aim_sram_buffer {inst_name buffer index target drivers} {
+    set buffer_delay 40.0
+    set tap_penalty 10.0
+    set pin [[[ord::get_db_block] findInst $inst_name] findITerm clk]
+    lassign [center [$pin getBBox]] pin_x pin_y
+
+    # Rank the free-tree nets
+    set candidates {}
+    foreach driver $drivers {
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
+        set joint [nearest_pin [$driver getNet] [list $pin_x $pin_y]]
+        set buffers [expr {[lindex $joint 0] > $::clock_reach_um ? 2 : 1}]
+        set cost [expr {abs($arrival + $buffers * $buffer_delay - $target) + min([lindex $joint 0], $::clock_reach_um)}]
+        lappend candidates [list $driver $cost $joint]
+    }
+    if {![llength $candidates]} {
+        error "clock repair: no free clock net found for $inst_name"
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 11]
+
+    # Keep the tap's feed short
+    # A tap 129 um from its macro's buffer read 134.8 ps at the buffer once routed (run F-S4), and feeds up
+    # to 68.5 um stayed within the limit (run F-S3).
+    set near [lmap candidate $candidates {
+        if {[lindex $candidate 2 0] > $::clock_feed_um} continue
+        set candidate
+    }]
+    if {[llength $near]} {
+        set candidates $near
+    }
+
+    # Try each ranked net
+    # A net whose estimated slew at the buffer's input leaves no room for routing is taken only where no
+    # other serves.
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate driver cost joint
+        set tap [hang_sram_buffer $buffer [$driver getNet] $joint $index]
+        estimate_parasitics -placement
+        set error [expr {[get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $target}]
+        set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
+        set score [expr {abs($error) + ($tap eq "" ? 0.0 : $tap_penalty) + ($slew > $::clock_feed_slew ? 1000.0 : 0.0)}]
+        if {$best eq "" || $score < $best_score} {
+            set best $driver
+            set best_score $score
+            set best_error $error
+            set best_joint $joint
+        }
+        unhang_sram_buffer $buffer $index
+    }
+
+    # Connect the best
+    hang_sram_buffer $buffer [$best getNet] $best_joint $index
+    estimate_parasitics -placement
+    return [list $best_error [lindex $best_joint 0] [[$best getNet] getName]]
+}
+
+# Worst setup slack through a set of pins, or nothing where no path is timed
+proc worst_setup_slack {pins} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[catch {expr {abs($slack) > 1e6}} unconstrained] || $unconstrained} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # Hang the held SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its pin. The free-tree nets nearest by arrival are each tried
-# in turn, and the macro stays on the one whose timed arrival comes nearest the flops' mean. A net that
-# passes farther away than the clustering diameter feeds the macro's buffer through a tap buffer at its
-# nearest pin, so that the long wire is a branch of its own and loads no register's net (run F-S2).
+# Each macro gets a buffer of its own beside its pin, first aimed at the flops' mean arrival. The macro's
+# read paths start at its clock and its address and write paths end there, and which side is short differs
+# from macro to macro: with all four aimed at the mean, SRAM 2's read paths missed setup by 83 ps with
+# 39 ps to spare on its inputs, and SRAM 0's inputs missed by 42 ps with 66 ps to spare on its reads (run
+# S-S5). So each macro is then aimed again, at the mean plus half the difference between its read and its
+# input slack, which makes the two equal. The shift stays within 50 ps, which leaves the macro's inputs
+# over 20 ps of the 74 ps of hold that they had in that run.
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set flop_arrivals [lmap inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -216,29 +309,17 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     }]
     set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
     set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    set buffer_delay 40.0
-    set tap_penalty 10.0
+    set sram_shift_limit 50.0
     set drivers [free_tree_drivers]
+
+    # Aim each macro at the mean
     set index 0
+    set sram_buffers {}
     foreach record $::sram_clock_pins {
         lassign $record inst_name
         set inst [$block findInst $inst_name]
         set pin [$inst findITerm clk]
         lassign [center [$pin getBBox]] pin_x pin_y
-
-        # Rank the free-tree nets
-        set candidates {}
-        foreach driver $drivers {
-            set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-            set joint [nearest_pin [$driver getNet] [list $pin_x $pin_y]]
-            set buffers [expr {[lindex $joint 0] > $::clock_reach_um ? 2 : 1}]
-            set cost [expr {abs($arrival + $buffers * $buffer_delay - $mean) + min([lindex $joint 0], $::clock_reach_um)}]
-            lappend candidates [list $driver $cost $joint]
-        }
-        if {![llength $candidates]} {
-            error "clock repair: no free clock net found for $inst_name"
-        }
-        set candidates [lrange [lsort -real -index 1 $candidates] 0 11]
 
         # Place the buffer in the channel beside the pin
         set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
@@ -253,37 +334,26 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
             set x [expr {[$box xMax] + 2 * $dbu}]
         }
         place_near $buffer $x $pin_y
-
-        # Try each ranked net
-        set best ""
-        foreach candidate $candidates {
-            lassign $candidate driver cost joint
-            set tap [hang_sram_buffer $buffer [$driver getNet] $joint $index]
-            estimate_parasitics -placement
-            set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $mean)}]
-            set score [expr {$error + ($tap eq "" ? 0.0 : $tap_penalty)}]
-            if {$best eq "" || $score < $best_score} {
-                set best $driver
-                set best_score $score
-                set best_error $error
-                set best_joint $joint
-            }
-            [$buffer findITerm A] disconnect
-            if {$tap ne ""} {
-                set feed [[$tap findITerm Y] getNet]
-                odb::dbInst_destroy $tap
-                odb::dbNet_destroy $feed
-            }
-        }
-
-        # Connect the best
-        hang_sram_buffer $buffer [$best getNet] $best_joint $index
-        set distance [lindex $best_joint 0]
-        estimate_parasitics -placement
-        puts [format "Clock repair: %s clk from %s, %.1f um away%s, %.1f ps from the flops' mean" \
-            $inst_name [[$best getNet] getName] $distance [expr {$distance > $::clock_reach_um ? " through a tap" : ""}] \
-            $best_error]
+        aim_sram_buffer $inst_name $buffer $index $mean $drivers
+        lappend sram_buffers [list $inst_name $buffer $index]
         incr index
+    }
+
+    # Aim each macro again to balance its read and input slack
+    foreach record $sram_buffers {
+        lassign $record inst_name buffer index
+        set read_slack [worst_setup_slack [get_pins $inst_name/rd_out*]]
+        set input_slack [worst_setup_slack [get_pins "$inst_name/addr_in* $inst_name/wd_in* $inst_name/we_in $inst_name/ce_in"]]
+        set shift 0.0
+        if {$read_slack ne "" && $input_slack ne ""} {
+            set shift [expr {max(-$sram_shift_limit, min($sram_shift_limit, ($read_slack - $input_slack) / 2.0))}]
+        }
+        unhang_sram_buffer $buffer $index
+        lassign [aim_sram_buffer $inst_name $buffer $index [expr {$mean + $shift}] $drivers] error distance net_name
+        puts [format "Clock repair: %s clk from %s, %.1f um away%s, aimed %+.1f ps from the flops' mean (read slack %s ps, input slack %s ps), %+.1f ps off the aim" \
+            $inst_name $net_name $distance [expr {$distance > $::clock_reach_um ? " through a tap" : ""}] $shift \
+            [expr {$read_slack eq "" ? "none" : [format %.1f $read_slack]}] \
+            [expr {$input_slack eq "" ? "none" : [format %.1f $input_slack]}] $error]
     }
     unset ::sram_clock_pins
 }
@@ -371,19 +441,34 @@ foreach leaf $leaves {
         set distance [reach $feed $spot]
         lappend feeds [list $feed [expr {abs($arrival - $target) + 0.5 * $distance}] $distance]
     }
-    set best [lindex [lsort -real -index 1 [within_reach $feeds]] 0 0]
     set buffer [odb::dbInst_create $block $leaf_master "clock_stray_buffer_$added"]
     set net [odb::dbNet_create $block "clock_stray_$added"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     foreach iterm $strays {
         $iterm disconnect
         $iterm connect $net
     }
     place_near $buffer {*}$spot
-    puts [format "Clock repair: %d registers of %s on a new leaf fed from %s, %.1f um away" [llength $strays] \
-        [$inst getName] [$best getName] [reach $best $spot]]
+
+    # Feed it from the best net that keeps its input slew low
+    # The nearest feed of the first pass, a trunk net with five loads, read 77.0 ps at the new buffer once
+    # routed (run F-S3), so the best few are timed and the first within the slew budget is kept.
+    set best ""
+    foreach feed [lrange [lsort -real -index 1 [within_reach $feeds]] 0 5] {
+        [$buffer findITerm A] connect [lindex $feed 0]
+        estimate_parasitics -placement
+        set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
+        [$buffer findITerm A] disconnect
+        if {$best eq "" || $slew < $best_slew} {
+            set best [lindex $feed 0]
+            set best_slew $slew
+        }
+        if {$slew <= $::clock_feed_slew} break
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "Clock repair: %d registers of %s on a new leaf fed from %s, %.1f um away, %.1f ps at its input" \
+        [llength $strays] [$inst getName] [$best getName] [reach $best $spot] $best_slew]
     incr added
 }
 if {$added} {

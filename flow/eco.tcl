@@ -44,12 +44,15 @@ proc read_parasitics {odb spef} {
 }
 
 # Annotate the routed wires
+# Placement estimates are set as the source first and the SPEF read over them, so that every unchanged net
+# keeps its extracted parasitics while a net that repair changes is estimated again. With no source set,
+# a net that a new buffer made had its pins' load only (run X-S13), and buffers sized for that drove 60 to
+# 90 um of wire in the routed slice (run S-S5).
+estimate_parasitics -placement
 read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack before
 
-# Record every cell's place and every net's pins and guides
-# The router takes a net that has guides for one to route, so the guides of the nets that keep their
-# wires are taken away before it runs and kept here for a later pass.
+# Record every cell's place and every net's pins
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -58,23 +61,10 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 set pins_before [dict create]
-set guides [dict create]
 foreach net [$block getNets] {
-    set name [$net getName]
-    dict set pins_before $name [net_pins $net]
-    dict set guides $name [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
-    }]
+    dict set pins_before [$net getName] [net_pins $net]
 }
-
-# Start the incremental global route
-# No parasitics source is set, so that every unchanged net keeps its extracted parasitics. Placement
-# estimates would replace them all, and the global routes read back from the guides stop repair_design
-# (RSZ-0074).
 remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 
 # Margins
 # The whole layout is routed again after repair, which moved slack by up to 7 ps elsewhere on this kit, so
@@ -148,32 +138,20 @@ foreach net [$block getNets] {
 puts "ECO: $changed_cells cells new, moved or resized, $swapped swapped to another threshold voltage in place,\
     $changed_nets nets with new pins"
 
-# Route the changed nets globally
-global_route -end_incremental -allow_congestion
-
-# Route every net again in detail
+# Route every net again
 # An incremental detailed route of the changed nets beside the old wires stalled at a few tens of markers
-# (run E-S2), and stopped with DRT-1231 on the top. So every signal wire is taken away, and the router
-# routes the whole layout again from the global routes, as the detailed-route stage does. A net that the
-# global router left alone keeps the guides that it had.
-set unguided 0
+# (run E-S2), and stopped with DRT-1231 on the top. The incremental global route stopped setup repair
+# with GRT-0703 once changed nets were estimated (run X-S9). So the repaired layout is routed globally
+# from scratch, every signal wire is taken away, and the router routes the whole layout again, as the
+# routing stages do.
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set name [$net getName]
-    if {[llength [$net getGuides]] == 0 && [dict exists $guides $name]} {
-        foreach guide [dict get $guides $name] {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-        }
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unguided
-    }
 }
-puts "ECO: $unguided nets with pins have no guides"
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$route_args -allow_congestion
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
@@ -198,3 +176,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 read_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack after
 puts "ECO: $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"
+
+# Swap threshold voltages on the routed layout
+# The second route moves setup by tens of picoseconds, which a swap to SLVT takes back without a route.
+# It runs in a session of its own, as it was tried: there replace_cell served (run X-S14), while swaps by
+# repair_timing stopped in the global router's callback (run X-S12).
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr

@@ -7,6 +7,7 @@ module sf_reset
   input  logic              rst_n,
   input  logic [SLICES-1:0] stat_ready,
   output logic              reset_n,
+  output logic              regfile_reset,
   output logic              slices_ready
 );
 
@@ -15,6 +16,14 @@ module sf_reset
   // Register the reset pin
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // Register a copy for the register file
+  // The copy is placed beside the register file's decode at the column's foot, since the one register
+  // that also reaches every slice sits at the pin at mid-height. It is held active high, so that synthesis
+  // does not merge it with reset_n.
+  always_ff @(posedge clk) begin
+    regfile_reset <= !rst_n;
   end
 
   // Register the AND of the slices' ready bits

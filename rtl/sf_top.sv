@@ -27,6 +27,7 @@ module sf_top
 );
 
   logic reset_n;
+  logic regfile_reset;
   logic [15:0] slice_scan_out;
   logic slices_ready;
   logic [CORES-1:0][SLICES-1:0] head_target;
@@ -52,11 +53,12 @@ module sf_top
 
   // Reset and ready
   sf_reset u_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .stat_ready   (stat_ready),
-    .reset_n      (reset_n),
-    .slices_ready (slices_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .stat_ready    (stat_ready),
+    .reset_n       (reset_n),
+    .regfile_reset (regfile_reset),
+    .slices_ready  (slices_ready)
   );
 
   // Request queues
@@ -115,7 +117,7 @@ module sf_top
   // Register file
   sf_regfile u_regfile (
     .clk             (clk),
-    .rst_n           (reset_n),
+    .rst_n           (!regfile_reset),
     .port_request    (port_request),
     .port_ack        (port_ack),
     .port_write      (port_write),

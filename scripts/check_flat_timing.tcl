@@ -25,6 +25,11 @@ if {$mode eq "shift"} {
     set scan_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name==SE"]
     set_case_analysis 1 $scan_enables
     puts "Flat timing: scan_en held at 1 on [llength $scan_enables] scan flops and left free at the clock gates"
+
+    # Time no path from scan_en
+    # Sign-off holds scan_en at 1 in shift, so it starts no path there. Freed here, it reached the scan_out
+    # ports through the chains' output gates, a path that shift never has.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Count registers without a clock

@@ -15,7 +15,10 @@ export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired before routing to a margin above the post-route ECO's 10 ps, so that the many short
+# scan links get their delay cells while routing is still cheap. With 5 ps here, the slice's ECO inserted
+# 558 hold buffers, mostly on scan links, and its full route took 2 hours (run S-S5).
+export HOLD_SLACK_MARGIN = 12
 export CTS_REPAIR_PASSES = 150
 export TNS_END_PERCENT = 10
 export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export SLICE_CLOCK_INSERTION_FILE = $(SLICE_VIEWS)/6_final_clock_insertion.txt
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired before routing to a margin above the post-route ECO's 10 ps, so that the many short
+# scan links get their delay cells while routing is still cheap. With 5 ps here, the slice's ECO inserted
+# 558 hold buffers, mostly on scan links, and its full route took 2 hours (run S-S5).
+export HOLD_SLACK_MARGIN = 12
 export CTS_REPAIR_PASSES = 150
 export TNS_END_PERCENT = 10
 export SKIP_REPORT_METRICS = 1
