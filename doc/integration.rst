@@ -3,7 +3,7 @@ Gerfalcon-SF integration notes
 
 Gerfalcon-SF is the snoop filter of the eight-core cluster. You place it as one hard block, ``sf_top``, which contains eight copies of the hardened slice ``sf_slice`` stacked in slice order with slice 0 at the south. It runs ``clk`` at 900 MHz and its register port on ``cfg_clk`` at 100 MHz, in ASAP7 under the 15-year automotive grade. The ports and registers are specified in the Gerfalcon-SF interface and the design in the Gerfalcon-SF specification. These notes tell you what you receive, how the block's timing is referenced, and what your chip must provide.
 
-The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Runs F-S3 and F-T5 are the fourth pass's final layouts, S-S5 and S-T8 their sign-off runs, and O-4 the own checks on them, and their figures stand in the columns headed Fourth pass.
+The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Runs F-S5 and F-T6 are the fifth pass's final layouts, S-S8 and S-T10 their sign-off runs, and O-5 the own checks on them, and their figures stand in the columns headed Fifth pass.
 
 Hand-off views
 --------------
@@ -177,15 +177,15 @@ The 2% static drop allowed per rail is split into 0.4% inside a slice and 1.6% a
    * - Level
      - Budget
      - Measured
-     - Fourth pass
+     - Fifth pass
    * - slice
      - 0.4%
      - 0.244% (1.7 mV at 25.3 mW, of which the four macros take 22.4 mW), S-S1
-     - 0.233% (1.63 mV at 25.4 mW), S-S5
+     - 0.27% (1.86 mV on ``VSS`` at 25.4 mW), S-S8
    * - top
      - 1.6%
      - 37.1% on ``VDD`` and 18.9% on ``VSS`` at 212.6 mW, S-T1
-     - 1.320% (9.24 mV at 213.9 mW), S-T8
+     - 1.32% (9.25 mV on ``VSS`` at 214.2 mW), S-T10
 
 Clocks and port budgets
 -----------------------
@@ -246,33 +246,33 @@ You must balance your clock tree so that the registers of the request network, o
    * - Clock
      - Corner
      - S-T1 (ps)
-     - Fourth pass (ps)
+     - Fifth pass (ps)
    * - ``clk``
      - SS
      - 464.6
-     - 528.7 (``make views`` on F-T5)
+     - 494.9 (``make views`` on F-T6)
    * - ``clk``
      - TT
      - 353.4
-     - 399.5
+     - 373.4
    * - ``clk``
      - FF
      - 290.0
-     - 326.0
+     - 304.5
    * - ``cfg_clk``
      - SS
      - 84.1
-     - 107.5
+     - 112.5
    * - ``cfg_clk``
      - TT
      - 62.3
-     - 82.1
+     - 86.8
    * - ``cfg_clk``
      - FF
      - 50.1
-     - 67.6
+     - 71.8
 
-Each arrival is the mean over the top's own registers of the midpoint between early and late arrival, with the grade's derates. Sign-off found the registers on port paths within 14.2 ps of that mean (S-T1; not read in the third or fourth pass). The slice's Liberty arcs contain the slice's own insertion, which is 258.9 ps at SS, 192.0 ps at TT and 153.9 ps at FF from its clock pin (S-S1). In the fourth pass the slice's registers arrive at a mean of 264.9 ps at SS (``make views`` on F-S3), and its latest register at 317.5 ps at SS, over the slice's 280 ps budget (O-4).
+Each arrival is the mean over the top's own registers of the midpoint between early and late arrival, with the grade's derates. Sign-off found the registers on port paths within 14.2 ps of that mean (S-T1; not read in the third, fourth or fifth pass). The slice's Liberty arcs contain the slice's own insertion, which is 258.9 ps at SS, 192.0 ps at TT and 153.9 ps at FF from its clock pin (S-S1). In the fifth pass the slice's registers arrive at a mean of 247.1 ps at SS (``make views`` on F-S5), and its latest register at 287.6 ps at SS, over the slice's 280 ps budget (O-5).
 
 Inside the block, insertion from the ``clk`` port to any register or macro must stay within 595 ps and skew within 100 ps, measured flat across both levels.
 
@@ -282,19 +282,19 @@ Inside the block, insertion from the ``clk`` port to any register or macro must 
    * - Corner
      - Latest insertion, O-2 (ps)
      - Skew, O-2 (ps)
-     - Fourth pass
+     - Fifth pass
    * - SS
      - 550.8
      - 62.7
-     - 590.5 ps insertion, 86.2 ps skew (O-4)
+     - 561.3 ps insertion, 101.8 ps skew (O-5)
    * - TT
      - 423.7
      - 56.2
-     - 445.6 ps insertion, 60.8 ps skew (O-4)
+     - 425.2 ps insertion, 70.1 ps skew (O-5)
    * - FF
      - 350.9
      - 52.6
-     - 367.0 ps insertion, 50.8 ps skew (O-4)
+     - 347.7 ps insertion, 52.7 ps skew (O-5)
 
 Resets
 ------
@@ -330,34 +330,34 @@ The flops of each chain are stitched by placement, in bands across the short sid
      - Clock
      - Flops, O-2
      - Output, O-2
-     - Fourth pass
+     - Fifth pass
    * - 2s, for slice s
      - ``clk``
      - 870
      - not inverted
-     - 870, not inverted (O-4)
+     - 870, not inverted (O-5)
    * - 2s + 1, for slice s
      - ``clk``
      - 871
      - inverted
-     - 871, inverted (O-4)
+     - 871, inverted (O-5)
    * - 16
      - ``clk``
      - 801
      - inverted
-     - 801, inverted (O-4)
+     - 802, not inverted (O-5)
    * - 17, 18
      - ``clk``
      - 802 each
      - not inverted
-     - 802 each, not inverted (O-4)
+     - 802 each, not inverted (O-5)
    * - 19
      - ``cfg_clk``
      - 38
      - not inverted
-     - 38, not inverted (O-4)
+     - 38, not inverted (O-5)
 
-The 20 chains hold 16,371 flops, and a load of the longest chain shifts in 871 cycles, or 8.71 us at 100 MHz (O-2). The outputs of chains 0 to 18 are ANDed with ``scan_en``, so they stay at 0 in functional operation and need no timing there. ``scan_out[19]`` follows the last register of chain 19 in every mode.
+The 20 chains hold 16,371 flops in O-2 and 16,372 in O-5, where chain 16 holds one more. The one register added since is the register file's second reset register. A load of the longest chain shifts in 871 cycles, or 8.71 us at 100 MHz. The outputs of chains 0 to 18 are ANDed with ``scan_en``, so they stay at 0 in functional operation and need no timing there. ``scan_out[19]`` follows the last register of chain 19 in every mode.
 
 Registers
 ---------
@@ -392,31 +392,37 @@ The block is not signed off. Both sign-off runs are OPEN, and the open items sta
 
    * - Item
      - Last measured
-     - Fourth pass
+     - Fifth pass
    * - setup at SS
      - slice -63.8 ps (S-S1), top -64.6 ps (S-T1)
-     - slice -83.3 ps (S-S5), top -70.2 ps (S-T8)
+     - met: slice +4.4 ps (S-S8), top +0.4 ps (S-T10); flat -8.1 ps (O-5)
    * - hold
      - slice -7.4 ps (S-S1), top -5.3 ps (S-T1)
-     - slice -1.5 ps at FF (S-S5), top met at every corner (S-T8)
+     - met: slice +7.8 ps, top +3.0 ps (S-S8, S-T10); flat -3.6 ps at FF (O-5)
    * - router markers and shorts
      - slice 542 markers and 69 shorts (S-S1), top 3 shorts into slices (S-T1)
-     - no short; slice 7,899 and top 2,241 M2 end-of-line markers at the grid's rail via caps (S-S5, S-T8)
+     - none at either level (S-S8, S-T10)
    * - deck markers in rules that stock blocks keep
      - slice 92 (S-S1), top 466 (S-T1)
-     - none at either level (S-S5, S-T8)
+     - none at either level (S-S8, S-T10)
    * - static drop at the top
      - 37.1% on ``VDD`` (S-T1), against 1.6%
-     - 1.320% (9.24 mV at 213.9 mW) (S-T8), within 1.6%
+     - 1.32% (9.25 mV at 214.2 mW) (S-T10), within 1.6%
    * - clock slew
      - slice 73.5 ps and top 66.1 ps at SS (O-2), against 60 ps
-     - slice 77.0 ps and top 65.6 ps at SS (O-4)
+     - slice 60.8 ps and top 65.4 ps at SS (O-5)
+   * - data transition
+     - slice 507 and top 338 pins over 120 ps (S-S1, S-T1)
+     - slice 54 pins (worst 299.9 ps) and top 14 (worst 143.1 ps) at SS (S-S8, S-T10)
+   * - flat skew at SS
+     - 62.7 ps (O-2)
+     - 101.8 ps against 100 ps (O-5)
 
 Beyond these:
 
 - The kit ships ``fakeram7_64x256`` as LEF and a typical Liberty only. Its cell is empty in both GDS files, and you must merge the real memory's layout in its place. Timing through the macros rests on the typical view under a wider derate, so it is an estimate at SS and FF.
-- The top of runs F-T1 and S-T1 was laid out on the slice's global-route abstract, not its final one, which caused the 3 shorts above. F-T3 and F-T5 are laid out on the final abstract, and F-T5's database holds it too, so sign-off's macro check passes (S-T8).
+- The top of runs F-T1 and S-T1 was laid out on the slice's global-route abstract, not its final one, which caused the 3 shorts above. F-T3, F-T5 and F-T6 are laid out on the final abstract, and their databases hold it too, so sign-off's macro check passes (S-T8, S-T10).
 - No abstract or timing model of ``sf_top`` itself is produced. You take the block from ``sf_top.gds`` and time it from ``sf_top.v``, ``sf_top.spef`` and the slice's models.
 - The constraints need ``/opt/signoff/sdc.tcl``, as described above.
 - The stages of F-S1 and F-T1 were partly run by hand. F-S2 and F-T3 were built by ``make``, with the departures listed in the third pass's record, and F-S3 and F-T5 by ``make`` targets at commit e9e7cf9, as the fourth pass's record lists.
-- In F-S3 and F-T5 the M2 end caps of the grid's rail via stacks were added after routing, and they break the router's M2 end-of-line rule at 7,899 places in each slice and 2,241 at the top. The committed flow adds them with the grid, and no sign-off run has read that layout yet.
+- F-S5 and F-T6 were built by ``make`` targets, as the fifth pass's record lists. Their grid adds the M2 end caps of the rail via stacks before routing, and both the router's check and the deck pass.

@@ -897,3 +897,366 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not recorded
      - not recorded
      - fourth_pass.rst
+   * - X-S9
+     - sf_slice
+     - ECO with placement estimates under the SPEF, on a copy of the fourth pass's route: stopped in setup repair (GRT-0703)
+     - -69.9
+     - -1,498.5
+     - -4.3
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-S10
+     - sf_slice
+     - ECO repair and a fresh global route, on the same copy
+     - 0.2
+     - 0.0
+     - 10.0
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-S11
+     - sf_slice
+     - as X-S10, timed again on the new global routes
+     - -107.5
+     - -2,565.6
+     - 0.3
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-S13
+     - sf_slice
+     - a buffer on a routed net with no parasitics source: the new net reads no wire
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - P-S11
+     - sf_slice
+     - detailed placement, signal capacitance raised by a fifth
+     - -31.7
+     - -241.5
+     - 1.4
+     - not reached
+     - not reached
+     - 21,048
+     - 2,776.5
+     - fifth_pass.rst
+   * - C-S5
+     - sf_slice
+     - clock tree, SRAM clocks aimed by slack
+     - 0.1
+     - 0.0
+     - -17.9
+     - not reached
+     - not reached
+     - 22,441
+     - 2,922.4
+     - fifth_pass.rst
+   * - G-S6
+     - sf_slice
+     - global route
+     - 11.5
+     - 0.0
+     - -6.4
+     - 0
+     - not reached
+     - 23,523
+     - 3,082.4
+     - fifth_pass.rst
+   * - D-S7
+     - sf_slice
+     - detailed route, 21 min 29 s at 8 threads
+     - -21.2
+     - -130.8
+     - -9.6
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - E-S4
+     - sf_slice
+     - ECO with estimated changed nets and a full route
+     - -31.4
+     - -332.3
+     - 6.3
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - F-S4
+     - sf_slice
+     - final layout
+     - -31.4
+     - -332.3
+     - 1.4
+     - 0
+     - 0 markers
+     - 23,901
+     - 3,125.8
+     - fifth_pass.rst
+   * - S-S6
+     - sf_slice
+     - whole sign-off on F-S4, not recorded: FAIL (routing on a stale row), open slack and electrical
+     - -31.4
+     - -332.3
+     - see report
+     - 0
+     - deck clean
+     - 23,901
+     - 3,125.8
+     - fifth_pass.rst
+   * - X-S12
+     - sf_slice
+     - repair_timing with VT swaps only on F-S4's route: stopped (signal 11 in the global router)
+     - -31.4
+     - -332.3
+     - 6.3
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-S14
+     - sf_slice
+     - one replace_cell to SLVT on F-S4's route
+     - -28.6
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-S15
+     - sf_slice
+     - flow/vt_swap.tcl on a copy of F-S4's route: 88 cells to SLVT in 36 s
+     - 7.3
+     - 0.0
+     - 6.3
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - X-T1
+     - sf_top
+     - global route on the slice's global-route views, with the register file's reset copy
+     - 19.6
+     - 0.0
+     - -12.5
+     - 0
+     - not reached
+     - 22,034
+     - not recorded
+     - fifth_pass.rst
+   * - X-T2
+     - sf_top
+     - as X-T1 on the second slice build's views, stopped in detailed routing
+     - 25.8
+     - 0.0
+     - -13.4
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - C-S6
+     - sf_slice
+     - clock tree with short tap feeds and slew-timed stray feeds
+     - 0.2
+     - 0.0
+     - -18.0
+     - not reached
+     - not reached
+     - 22,432
+     - 2,921.6
+     - fifth_pass.rst
+   * - G-S7
+     - sf_slice
+     - global route
+     - 8.9
+     - 0.0
+     - -6.9
+     - 0
+     - not reached
+     - 23,508
+     - 3,084.1
+     - fifth_pass.rst
+   * - D-S8
+     - sf_slice
+     - detailed route, 22 min 49 s at 8 threads
+     - -37.3
+     - -304.3
+     - 5.2
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - E-S5
+     - sf_slice
+     - ECO, full route and 85 VT swaps
+     - 4.4
+     - 0.0
+     - 7.8
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - F-S5
+     - sf_slice
+     - final layout
+     - 4.4
+     - 0.0
+     - 7.3
+     - 0
+     - 0 markers
+     - 23,719
+     - 3,114.4
+     - fifth_pass.rst
+   * - S-S7
+     - sf_slice
+     - whole sign-off on F-S5, not recorded: FAIL (routing and slack on stale rows), open electrical
+     - 4.4
+     - 0.0
+     - 7.8
+     - 0
+     - deck clean
+     - 23,719
+     - 3,114.4
+     - fifth_pass.rst
+   * - S-S8
+     - sf_slice
+     - whole sign-off on F-S5, --record: OPEN (electrical only)
+     - 4.4
+     - 0.0
+     - 7.8
+     - 0
+     - deck clean
+     - 23,719
+     - 3,114.4
+     - fifth_pass.rst
+   * - X-S16
+     - sf_slice
+     - transition ECO on F-S5 without a full route: stopped (EST-0104)
+     - 4.4
+     - 0.0
+     - 7.8
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - P-T10
+     - sf_top
+     - detailed placement on F-S5's views
+     - -108.7
+     - -214.1
+     - 6.6
+     - not reached
+     - not reached
+     - 20,004
+     - 2,702.2
+     - fifth_pass.rst
+   * - C-T5
+     - sf_top
+     - clock tree
+     - 1.0
+     - 0.0
+     - 1.9
+     - not reached
+     - not reached
+     - 21,709
+     - 2,857.8
+     - fifth_pass.rst
+   * - G-T5
+     - sf_top
+     - global route
+     - 44.2
+     - 0.0
+     - -9.4
+     - 0
+     - not reached
+     - 22,087
+     - 2,907.2
+     - fifth_pass.rst
+   * - D-T5
+     - sf_top
+     - detailed route, 22 min 17 s at 11 threads
+     - 6.7
+     - 0.0
+     - -4.6
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - E-T3
+     - sf_top
+     - ECO, full route and 5 VT swaps
+     - 5.3
+     - 0.0
+     - -0.1
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst
+   * - F-T6
+     - sf_top
+     - final layout
+     - 5.3
+     - 0.0
+     - -1.5
+     - 0
+     - 0 markers
+     - 22,385
+     - 2,936.8
+     - fifth_pass.rst
+   * - S-T9
+     - sf_top
+     - sign-off on F-T6 without drc, bench, coverage and mutants, not recorded
+     - 0.4
+     - 0.0
+     - 3.0
+     - 0
+     - not run
+     - 22,385
+     - 2,936.8
+     - fifth_pass.rst
+   * - S-T10
+     - sf_top
+     - whole sign-off on F-T6, --record: OPEN (electrical, levels)
+     - 0.4
+     - 0.0
+     - 3.0
+     - 0
+     - deck clean
+     - 22,385
+     - 2,936.8
+     - fifth_pass.rst
+   * - O-5
+     - both
+     - make -k own-checks on F-S5 and F-T6: utilization and scan shift pass; clock slew, trunk layers, flat clock tree at SS and flat timing fail
+     - -8.1 (flat)
+     - -8.1 (flat)
+     - -3.6 (flat, FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - fifth_pass.rst

@@ -4,40 +4,40 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-The design is **not signed off**. In this pass both levels were built again from an empty build folder with `make` on the committed flow, each with the post-route ECO, which is now on by default and ends with a full detailed route. The slice's sign-off run S-S5 is OPEN (25 passed; open: routing, slack, electrical) and the top's run S-T8 is OPEN (25 passed; open: routing, slack, electrical, levels). Both levels pass the deck for the first time, since the grid's rail via stacks now get M2 end caps, but those caps, added after routing, break the router's M2 end-of-line rule against signal wires. The committed flow therefore adds them with the grid instead. A slice built that way (trial X-S7) routed with no marker and passed sign-off's routing and deck checks, but no level has yet been built that way with the ECO and signed off whole. `runs/fourth_pass.rst` says what each run showed and why, and where the runs left `make signoff`'s course: its stages ran as separate `make` targets, and its sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
+The design is **not signed off**. Both levels were built again in this pass with `make` on the committed flow, and sign-off now leaves only data transitions open: the slice's run S-S8 is OPEN on electrical alone (27 passed) and the top's run S-T10 is OPEN on electrical and on levels, which follows the slice (27 passed). Setup and hold pass in every mode and corner at both levels, and so do the router's check and the deck. The ECO after routing routes the whole layout again, and the second route lays out some long nets at two to three times their pin span, which leaves 54 slice pins and 14 top pins over the 120 ps transition limit. Four of the project's own checks also fail (clock slew, trunk layers, flat skew at SS, flat timing). `runs/fifth_pass.rst` says what each run showed and why. The stages ran as separate `make` targets, and the sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
 
 ## RTL freeze
 
-The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason from a report, a review case or a failing test, and the commit names it.
+The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason from a report, a review case or a failing test, and the commit names it. The one change since is a second reset register for the register file, loaded in the same cycle as the first, for the top's setup miss from the reset register into the register file's control registers (S-T8, -70.2 ps).
 
 ## Targets
 
-Figures of the fourth pass: the slice's final layout F-S3 and sign-off run S-S5, the top's final layout F-T5 and sign-off run S-T8, and `make own-checks` on those layouts (O-4). The layouts were built from the files of commit e9e7cf9.
+Figures of the fifth pass: the slice's final layout F-S5 and sign-off run S-S8, the top's final layout F-T6 and sign-off run S-T10, and `make own-checks` on those layouts (O-5). The layouts were built from the files of commit cc85cdb.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice -83.3 ps, top -70.2 ps (func); flat -83.3 ps | S-S5, S-T8, O-4 |
-| Hold | slack >= 0 in every mode and corner | slice -1.5 ps at FF on one scan link; top met at every corner; flat -8.2 ps at SS, -5.8 ps at TT, -3.2 ps at FF | S-S5, S-T8, O-4 |
-| Data transition | 120 ps | slice 265 pins over at SS (worst 273.8 ps), top 11 (worst 134.2 ps) | S-S5, S-T8 |
-| Clock transition | 60 ps at every clock pin | slice 77.0 ps at SS on 1 pin; top 65.6 ps at SS on 2 trunk buffer pins | O-4 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 86.2 ps (SS), 50.8 ps (FF), 60.8 ps (TT) | O-4 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 590.5 ps (SS), 367.0 ps (FF), 445.6 ps (TT); slice part 317.5 ps at SS against its 280 ps budget | O-4 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 183.22 um below M5 on 17 nets, top 319.93 um below M6 on 15 nets | O-4 (`make check-clock-layers`) |
-| Routing and drc | no marker | deck clean at both levels; router's check: slice 7,899 and top 2,241 M2 end-of-line markers at the rail via caps | S-S5, S-T8 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.233% (1.63 mV at 25.4 mW); top 1.320% (9.24 mV at 213.9 mW) | S-S5, S-T8 |
-| SLVT share | at most 32% of cells at each level | slice 3.14%, top 1.67% | O-4 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-4 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S5, S-T8 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +4.4 ps, top +0.4 ps; flat -8.1 ps (a clock gate's enable in slice 7) | S-S8, S-T10, O-5 |
+| Hold | slack >= 0 in every mode and corner | slice +7.8 ps, top +3.0 ps; flat -3.6 ps at FF, -0.8 ps at TT | S-S8, S-T10, O-5 |
+| Data transition | 120 ps | slice 54 pins over at SS (worst 299.9 ps), top 14 (worst 143.1 ps) | S-S8, S-T10 |
+| Clock transition | 60 ps at every clock pin | slice 60.8 ps at SS on 1 pin; top 65.4 ps at SS on 2 trunk buffer pins | O-5 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 101.8 ps (SS), 52.7 ps (FF), 70.1 ps (TT) | O-5 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 561.3 ps (SS), 347.7 ps (FF), 425.2 ps (TT); slice part 287.6 ps at SS against its 280 ps budget | O-5 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 179.56 um below M5 on 17 nets, top 198.82 um below M6 and one tap net without routing | O-5 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S8, S-T10 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.27% (1.86 mV on VSS at 25.4 mW); top 1.32% (9.25 mV at 214.2 mW) | S-S8, S-T10 |
+| SLVT share | at most 32% of cells at each level | slice 2.80%, top 0.46% | O-5 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-5 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S8, S-T10 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 23,114 routed, at `PUB_DEPTH` 4 | S-S5, F-S3 |
-| Top size | about 15,000 cells | 13,870 after synthesis (each slice one cell), 21,244 routed | S-T8, F-T5 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 23,719 routed, at `PUB_DEPTH` 4 | S-S8, F-S5 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 22,385 routed | S-T10, F-T6 |
 
-The testbench figures come from the bench runs inside S-S5 and S-T8. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S8 and S-T10. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Open
 
-The open items stand in `signoff/pending`, one row each. The ECO meets setup and hold against the first route's extraction, but it routes the whole layout again, and the second route took setup back to -83.1 ps in the slice and -70.0 ps at the top. Long nets carry 24% more capacitance once routed than the estimate that repair works with (run X-S6), so repair before routing leaves setup and data transitions short that sign-off then reads. The top's setup misses run from the reset register down the column into the register file's control registers. The rail via caps now go in with the grid (commit be96e1d, clean under sign-off's routing and deck checks in X-S7, not yet signed off whole). Trunk wire still leaves its layers in detailed routing, and the top's two trunk buffers on such a net break the clock slew limit. Flat timing misses hold by up to 8.2 ps at the top's request queues, and its shift mode times a path from `scan_en` to `scan_out` that sign-off holds constant.
+The open items stand in `signoff/pending`, one row each. The data transitions are the last sign-off class at both levels: the ECO repairs them on the first route's extraction and then routes the whole layout again, and the second route takes other long nets two to three times their pin span. A transition repair that routes only the changed nets was tried and stopped in the parasitics estimator (X-S16). Trunk wire still leaves its layers, and at the top the stray-register step left a register tap buffer without a load. The slice's SRAM clocks are now aimed by the slack of their read and input paths, which put one macro 50 ps early and the flat skew 1.8 ps over its limit at SS. Flat timing misses by a few picoseconds at the slices' result-queue clock gates and flags.
 
 ## What is where
 
@@ -84,7 +84,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair, then a full detailed route) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair, then a full global and detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
