@@ -165,14 +165,16 @@ The final layout (F-S5)::
 
 Both worst nets are routed at about two and a half times their pin span (``net17974``: 181.3 um of wire for 75.3 um, ``net12092``: 173.5 um for 73.7 um). The two rows were removed, the electrical row was written for these figures, and the run was repeated with ``--record`` at 2 threads (S-S8).
 
-A transition ECO without a full route (X-S16)
----------------------------------------------
+A transition ECO without a full route (X-S16, X-S17)
+----------------------------------------------------
 
 To take the last transitions without routing the layout again, a trial on a copy of F-S5 at 3 threads loaded the routed layout with the ECO's extraction, and was to repair transitions, legalize the new buffers and route only the changed nets. ``repair_design`` stopped at once on the ECO's routed layout, on the final layout with its own SPEF, and with every guide cleared::
 
    [ERROR EST-0104] inconsistent parasitics state
 
-The same set-up serves inside the ECO's own session on the first route's layout. The cause was not found, and the trial was left there.
+The same set-up serves inside the ECO's own session on the first route's layout. The cause was not found.
+
+Without the placement estimates (X-S17, same copy, 4 threads) ``repair_design`` ran (``Found 135 slew violations``, ``Inserted 127 buffers in 134 nets``) and left setup and hold as they were. New nets then carry no wire, as X-S13 showed, so its sizing is optimistic. The 253 changed nets were stripped of their wires, the layout routed globally again, and the detailed router run with the other nets' wires in place (the step that was to clear the other nets' guides found none in the database). Its markers fell from 4,728 to 295, 150, 54 and 49, and stayed at 28 to 29 from the seventh pass to the fourteenth, about 22 minutes in, where the trial was stopped. This is the stall of E-S2 again, so an incremental route needs another way to settle its last markers, such as the closing notes' advice to take the wires of the nets round each marker as well.
 
 Top on the final slice (P-T10 to S-T10)
 ---------------------------------------
@@ -327,7 +329,7 @@ What was not done
 What the next pass needs
 ------------------------
 
-- Take the last data transitions without a second full route: either find why ``repair_design`` stops with EST-0104 on a loaded routed layout (X-S16) and route only the changed nets, or keep the long nets' layer and length from the first route, for example by routing the ECO's changed nets incrementally with the other nets' wires kept, as the closing notes describe for DRT-1231.
+- Take the last data transitions without a second full route: find why ``repair_design`` stops with EST-0104 once placement estimates are set on a loaded routed layout (X-S16), and settle the incremental route's last 28 markers (X-S17), for example by taking the wires of the nets round each marker too.
 - Leave a register tap alone in the stray-register step, or take out a buffer that the step leaves without a load (``clk_registers_tap_6``).
 - Bound the SRAM clock aim by the flat skew: 50 ps early put the flat skew at 101.8 ps at SS.
 - Hold a margin for the clock-gate enables and result-queue flags that flat timing reads a few picoseconds worse than the slice's own run (setup -8.1 ps, hold -3.6 ps).

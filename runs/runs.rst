@@ -1260,3 +1260,14 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not applicable
      - not applicable
      - fifth_pass.rst
+   * - X-S17
+     - sf_slice
+     - transition repair with no parasitics source on F-S5 and a detailed route of the 253 changed nets: stalled at 28 markers, stopped
+     - 4.4
+     - 0.0
+     - 7.8
+     - not recorded
+     - 28 markers
+     - not recorded
+     - not recorded
+     - fifth_pass.rst

@@ -37,7 +37,7 @@ The testbench figures come from the bench runs inside S-S8 and S-T10. Sign-off's
 
 ## Open
 
-The open items stand in `signoff/pending`, one row each. The data transitions are the last sign-off class at both levels: the ECO repairs them on the first route's extraction and then routes the whole layout again, and the second route takes other long nets two to three times their pin span. A transition repair that routes only the changed nets was tried and stopped in the parasitics estimator (X-S16). Trunk wire still leaves its layers, and at the top the stray-register step left a register tap buffer without a load. The slice's SRAM clocks are now aimed by the slack of their read and input paths, which put one macro 50 ps early and the flat skew 1.8 ps over its limit at SS. Flat timing misses by a few picoseconds at the slices' result-queue clock gates and flags.
+The open items stand in `signoff/pending`, one row each. The data transitions are the last sign-off class at both levels: the ECO repairs them on the first route's extraction and then routes the whole layout again, and the second route takes other long nets two to three times their pin span. A transition repair that routes only the changed nets was tried: with placement estimates it stopped in the parasitics estimator (X-S16), and without them its detailed route stalled at 28 markers (X-S17). Trunk wire still leaves its layers, and at the top the stray-register step left a register tap buffer without a load. The slice's SRAM clocks are now aimed by the slack of their read and input paths, which put one macro 50 ps early and the flat skew 1.8 ps over its limit at SS. Flat timing misses by a few picoseconds at the slices' result-queue clock gates and flags.
 
 ## What is where
 
