@@ -471,11 +471,25 @@ foreach leaf $leaves {
         [llength $strays] [$inst getName] [$best getName] [reach $best $spot] $best_slew]
     incr added
 }
+
+# Take out the leaves that the moves emptied
+# At the top, the only register of tap 6 moved to a leaf of tap 7, and the tap's buffer was left driving
+# nothing (run F-T6).
+set emptied 0
+foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    puts "Clock repair: [$inst getName] drives no load after the moves and is taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr emptied
+}
 if {$added} {
     detailed_placement
 }
 estimate_parasitics -placement
-puts "Clock repair: $moved stray registers moved to a near leaf, $added leaf buffers added"
+puts "Clock repair: $moved stray registers moved to a near leaf, $added leaf buffers added, $emptied emptied leaves taken out"
 
 # Read the constraints against the finished tree
 # Port budgets count from the mean arrival at the registers, which only the built tree gives.

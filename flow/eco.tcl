@@ -2,18 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Add the typical corner
-# Sign-off also times TT, so hold is repaired there as well. A block view has a typical twin of its slow
-# file, and a macro with one view serves every corner.
-if {![info exists ::env(TYP_LIB_FILES)]} {
-    set typ_libs $::env(TC_NLDM_LIB_FILES)
-    foreach lib [lrange $::env(SLOW_LIB_FILES) [llength $::env(WC_NLDM_LIB_FILES)] end] {
-        set typ [string map {_slow.lib _typ.lib} $lib]
-        lappend typ_libs [expr {[file exists $typ] ? $typ : $lib}]
-    }
-    set ::env(TYP_LIB_FILES) $typ_libs
-}
-set ::env(CORNERS) "$::env(CORNERS) typ"
+source $::env(PROJECT_ROOT)/flow/typ_corner.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -53,10 +42,14 @@ read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco
 report_slack before
 
 # Record every cell's place and every net's pins
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+proc record_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
 }
+set places [record_places]
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -90,21 +83,25 @@ repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -verbose
 report_slack "after repair"
 
 # Legalize the new and resized cells
-# Every unchanged cell is locked, so that the rest of the layout and its timing stay as they were.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Every cell that is where it was and as it was stays locked, so that the rest of the layout and its
+# timing stay as they were.
+proc legalize_new_cells {places} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+        if {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_new_cells $places
 
 # Count what changed
 # A cell swapped to another threshold voltage in place keeps its layout, since the flavours share one.
@@ -152,6 +149,27 @@ foreach net [$block getNets] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$route_args -allow_congestion
+
+# Repair transitions on the new global route
+# The new global route lays some long nets out at up to two and a half times their first route's length
+# (F-S5: net17974 81.0 um in the first route and 181.3 um after this one, for 75.7 um of pin span), which
+# the repair above, reading the first route's extraction, could not see: sign-off found 54 pins over the
+# transition limit (S-S8). So transitions are repaired again on the new route's estimate, as the global
+# route stage does, and the nets that this changes are routed again incrementally.
+set places [record_places]
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+legalize_new_cells $places
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repair.rpt
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} {
+        incr added
+    }
+}
+puts "ECO: $added cells added by transition repair on the new global route"
+report_slack "after transition repair on the new global route"
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }

@@ -2,18 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Add the typical corner
-if {![info exists ::env(TYP_LIB_FILES)]} {
-    set typ_libs $::env(TC_NLDM_LIB_FILES)
-    foreach lib [lrange $::env(SLOW_LIB_FILES) [llength $::env(WC_NLDM_LIB_FILES)] end] {
-        set typ [string map {_slow.lib _typ.lib} $lib]
-        lappend typ_libs [expr {[file exists $typ] ? $typ : $lib}]
-    }
-    set ::env(TYP_LIB_FILES) $typ_libs
-}
-if {"typ" ni $::env(CORNERS)} {
-    set ::env(CORNERS) "$::env(CORNERS) typ"
-}
+source $::env(PROJECT_ROOT)/flow/typ_corner.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
