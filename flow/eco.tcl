@@ -155,13 +155,25 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt 
 # (F-S5: net17974 81.0 um in the first route and 181.3 um after this one, for 75.7 um of pin span), which
 # the repair above, reading the first route's extraction, could not see: sign-off found 54 pins over the
 # transition limit (S-S8). So transitions are repaired again on the new route's estimate, as the global
-# route stage does, and the nets that this changes are routed again incrementally.
+# route stage does, and the nets that this changes are routed again incrementally. One round left 3 pins
+# over (129.4 ps at worst), on nets that the round itself made and that its incremental route then laid out
+# at nearly twice their pin span (net18953: 124.3 um for 68 um), so rounds repeat, up to three, until
+# repair changes nothing on the route that the last round left.
 set places [record_places]
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-global_route -start_incremental
-legalize_new_cells $places
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repair.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set before [record_places]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    if {[record_places] eq $before} {
+        puts "ECO: transition repair round $round on the new global route changed nothing"
+        break
+    }
+    global_route -start_incremental
+    legalize_new_cells $before
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repair.rpt
+    puts "ECO: transition repair round $round on the new global route:\
+        [expr {[dict size [record_places]] - [dict size $before]}] cells added"
+}
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $places [$inst getName]]} {
@@ -169,6 +181,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $added cells added by transition repair on the new global route"
+estimate_parasitics -global_routing
 report_slack "after transition repair on the new global route"
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
