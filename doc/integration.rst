@@ -3,7 +3,7 @@ Gerfalcon-SF integration notes
 
 Gerfalcon-SF is the snoop filter of the eight-core cluster. You place it as one hard block, ``sf_top``, which contains eight copies of the hardened slice ``sf_slice`` stacked in slice order with slice 0 at the south. It runs ``clk`` at 900 MHz and its register port on ``cfg_clk`` at 100 MHz, in ASAP7 under the 15-year automotive grade. The ports and registers are specified in the Gerfalcon-SF interface and the design in the Gerfalcon-SF specification. These notes tell you what you receive, how the block's timing is referenced, and what your chip must provide.
 
-The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Runs F-S5 and F-T6 are the fifth pass's final layouts, S-S8 and S-T10 their sign-off runs, and O-5 the own checks on them, and their figures stand in the columns headed Fifth pass.
+The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Release 1.0 is the release run R-1, one ``make signoff`` on a clean checkout of commit 284a0dc: F-S6 and F-T7 are its final layouts, S-S10 and S-T11 their sign-off runs, and O-6 the own checks on them, and their figures stand in the columns headed Release 1.0. The views of ``make views`` were built from R-1's databases.
 
 Hand-off views
 --------------
@@ -177,15 +177,15 @@ The 2% static drop allowed per rail is split into 0.4% inside a slice and 1.6% a
    * - Level
      - Budget
      - Measured
-     - Fifth pass
+     - Release 1.0
    * - slice
      - 0.4%
      - 0.244% (1.7 mV at 25.3 mW, of which the four macros take 22.4 mW), S-S1
-     - 0.27% (1.86 mV on ``VSS`` at 25.4 mW), S-S8
+     - 0.27% (1.86 mV on ``VSS`` at 25.4 mW), S-S10
    * - top
      - 1.6%
      - 37.1% on ``VDD`` and 18.9% on ``VSS`` at 212.6 mW, S-T1
-     - 1.32% (9.25 mV on ``VSS`` at 214.2 mW), S-T10
+     - 1.32% (9.25 mV on ``VSS`` at 214.4 mW), S-T11
 
 Clocks and port budgets
 -----------------------
@@ -246,33 +246,33 @@ You must balance your clock tree so that the registers of the request network, o
    * - Clock
      - Corner
      - S-T1 (ps)
-     - Fifth pass (ps)
+     - Release 1.0 (ps)
    * - ``clk``
      - SS
      - 464.6
-     - 494.9 (``make views`` on F-T6)
+     - 488.6 (``make views`` on F-T7)
    * - ``clk``
      - TT
      - 353.4
-     - 373.4
+     - 368.4
    * - ``clk``
      - FF
      - 290.0
-     - 304.5
+     - 300.1
    * - ``cfg_clk``
      - SS
      - 84.1
-     - 112.5
+     - 106.3
    * - ``cfg_clk``
      - TT
      - 62.3
-     - 86.8
+     - 81.2
    * - ``cfg_clk``
      - FF
      - 50.1
-     - 71.8
+     - 66.8
 
-Each arrival is the mean over the top's own registers of the midpoint between early and late arrival, with the grade's derates. Sign-off found the registers on port paths within 14.2 ps of that mean (S-T1; not read in the third, fourth or fifth pass). The slice's Liberty arcs contain the slice's own insertion, which is 258.9 ps at SS, 192.0 ps at TT and 153.9 ps at FF from its clock pin (S-S1). In the fifth pass the slice's registers arrive at a mean of 247.1 ps at SS (``make views`` on F-S5), and its latest register at 287.6 ps at SS, over the slice's 280 ps budget (O-5).
+Each arrival is the mean over the top's own registers of the midpoint between early and late arrival, with the grade's derates. Sign-off found the registers on port paths within 14.2 ps of that mean (S-T1; not read since). The slice's Liberty arcs contain the slice's own insertion, which is 258.9 ps at SS, 192.0 ps at TT and 153.9 ps at FF from its clock pin (S-S1). In R-1 the slice's registers arrive at a mean of 248.9 ps at SS (``make views`` on F-S6), and its latest sink at 290.0 ps at SS, over the slice's 280 ps budget (O-6).
 
 Inside the block, insertion from the ``clk`` port to any register or macro must stay within 595 ps and skew within 100 ps, measured flat across both levels.
 
@@ -282,19 +282,19 @@ Inside the block, insertion from the ``clk`` port to any register or macro must 
    * - Corner
      - Latest insertion, O-2 (ps)
      - Skew, O-2 (ps)
-     - Fifth pass
+     - Release 1.0
    * - SS
      - 550.8
      - 62.7
-     - 561.3 ps insertion, 101.8 ps skew (O-5)
+     - 555.2 ps insertion, 99.5 ps skew (O-6)
    * - TT
      - 423.7
      - 56.2
-     - 425.2 ps insertion, 70.1 ps skew (O-5)
+     - 419.0 ps insertion, 66.8 ps skew (O-6)
    * - FF
      - 350.9
      - 52.6
-     - 347.7 ps insertion, 52.7 ps skew (O-5)
+     - 341.6 ps insertion, 49.0 ps skew (O-6)
 
 Resets
 ------
@@ -330,34 +330,34 @@ The flops of each chain are stitched by placement, in bands across the short sid
      - Clock
      - Flops, O-2
      - Output, O-2
-     - Fifth pass
+     - Release 1.0
    * - 2s, for slice s
      - ``clk``
      - 870
      - not inverted
-     - 870, not inverted (O-5)
+     - 870, not inverted (O-6)
    * - 2s + 1, for slice s
      - ``clk``
      - 871
      - inverted
-     - 871, inverted (O-5)
+     - 871, inverted (O-6)
    * - 16
      - ``clk``
      - 801
      - inverted
-     - 802, not inverted (O-5)
+     - 802, not inverted (O-6)
    * - 17, 18
      - ``clk``
      - 802 each
      - not inverted
-     - 802 each, not inverted (O-5)
+     - 802 each, not inverted (O-6)
    * - 19
      - ``cfg_clk``
      - 38
      - not inverted
-     - 38, not inverted (O-5)
+     - 38, not inverted (O-6)
 
-The 20 chains hold 16,371 flops in O-2 and 16,372 in O-5, where chain 16 holds one more. The one register added since is the register file's second reset register. A load of the longest chain shifts in 871 cycles, or 8.71 us at 100 MHz. The outputs of chains 0 to 18 are ANDed with ``scan_en``, so they stay at 0 in functional operation and need no timing there. ``scan_out[19]`` follows the last register of chain 19 in every mode.
+The 20 chains hold 16,371 flops in O-2 and 16,372 in O-6, where chain 16 holds one more. The one register added since is the register file's second reset register. A load of the longest chain shifts in 871 cycles, or 8.71 us at 100 MHz. The outputs of chains 0 to 18 are ANDed with ``scan_en``, so they stay at 0 in functional operation and need no timing there. ``scan_out[19]`` follows the last register of chain 19 in every mode.
 
 Registers
 ---------
@@ -385,44 +385,48 @@ Sign-off and the read-back both load one corner a session. In ``shift``, OpenSTA
 What stays open
 ---------------
 
-The block is not signed off. Both sign-off runs are OPEN, and the open items stand in the project's pending list. The main ones are below.
+The block is not signed off. Both sign-off runs of R-1 are OPEN, and ``signoff run --release`` fails on each level (S-S11, S-T12). The open items stand in the project's pending list. The main ones are below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Last measured
-     - Fifth pass
+     - Release 1.0
    * - setup at SS
      - slice -63.8 ps (S-S1), top -64.6 ps (S-T1)
-     - met: slice +4.4 ps (S-S8), top +0.4 ps (S-T10); flat -8.1 ps (O-5)
+     - met: slice +0.9 ps (S-S10), top +8.4 ps (S-T11); flat -3.3 ps (O-6)
    * - hold
      - slice -7.4 ps (S-S1), top -5.3 ps (S-T1)
-     - met: slice +7.8 ps, top +3.0 ps (S-S8, S-T10); flat -3.6 ps at FF (O-5)
+     - met: slice +8.1 ps, top +10.3 ps (S-S10, S-T11); flat +3.4 ps at FF (O-6)
    * - router markers and shorts
      - slice 542 markers and 69 shorts (S-S1), top 3 shorts into slices (S-T1)
-     - none at either level (S-S8, S-T10)
+     - none at either level (S-S10, S-T11)
    * - deck markers in rules that stock blocks keep
      - slice 92 (S-S1), top 466 (S-T1)
-     - none at either level (S-S8, S-T10)
+     - none at either level (S-S10, S-T11)
    * - static drop at the top
      - 37.1% on ``VDD`` (S-T1), against 1.6%
-     - 1.32% (9.25 mV at 214.2 mW) (S-T10), within 1.6%
+     - 1.32% (9.25 mV at 214.4 mW) (S-T11), within 1.6%
    * - clock slew
      - slice 73.5 ps and top 66.1 ps at SS (O-2), against 60 ps
-     - slice 60.8 ps and top 65.4 ps at SS (O-5)
+     - slice 61.3 ps on one stray leaf's buffer; top 53.6 ps, within 60 ps (O-6)
    * - data transition
      - slice 507 and top 338 pins over 120 ps (S-S1, S-T1)
-     - slice 54 pins (worst 299.9 ps) and top 14 (worst 143.1 ps) at SS (S-S8, S-T10)
+     - one pin at each level, 120.6 ps at SS (S-S10, S-T11)
+   * - clock trunk below its layers
+     - slice 179.56 um, top 198.82 um (O-5)
+     - slice 184.97 um on 18 nets, top 245.74 um on 12 nets (O-6)
    * - flat skew at SS
      - 62.7 ps (O-2)
-     - 101.8 ps against 100 ps (O-5)
+     - 99.5 ps against 100 ps (O-6)
 
 Beyond these:
 
 - The kit ships ``fakeram7_64x256`` as LEF and a typical Liberty only. Its cell is empty in both GDS files, and you must merge the real memory's layout in its place. Timing through the macros rests on the typical view under a wider derate, so it is an estimate at SS and FF.
-- The top of runs F-T1 and S-T1 was laid out on the slice's global-route abstract, not its final one, which caused the 3 shorts above. F-T3, F-T5 and F-T6 are laid out on the final abstract, and their databases hold it too, so sign-off's macro check passes (S-T8, S-T10).
+- The top of runs F-T1 and S-T1 was laid out on the slice's global-route abstract, not its final one, which caused the 3 shorts above. F-T3, F-T5, F-T6 and F-T7 are laid out on the final abstract, and their databases hold it too, so sign-off's macro check passes (S-T8, S-T10, S-T11).
 - No abstract or timing model of ``sf_top`` itself is produced. You take the block from ``sf_top.gds`` and time it from ``sf_top.v``, ``sf_top.spef`` and the slice's models.
 - The constraints need ``/opt/signoff/sdc.tcl``, as described above.
 - The stages of F-S1 and F-T1 were partly run by hand. F-S2 and F-T3 were built by ``make``, with the departures listed in the third pass's record, and F-S3 and F-T5 by ``make`` targets at commit e9e7cf9, as the fourth pass's record lists.
-- F-S5 and F-T6 were built by ``make`` targets, as the fifth pass's record lists. Their grid adds the M2 end caps of the rail via stacks before routing, and both the router's check and the deck pass.
+- F-S5 and F-T6 were built by ``make`` targets, as the fifth pass's record lists. F-S6 and F-T7 were built by one ``make signoff`` on a clean checkout (R-1). Their grid adds the M2 end caps of the rail via stacks before routing, and both the router's check and the deck pass.
+- Both data transitions left open are taken under the limit by a swap of their drivers to SLVT after the ECO, from commit 3cab0ef on, which was tried on copies of R-1's layouts only (X-S21). A later build changes the views you receive.

@@ -1271,3 +1271,223 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not recorded
      - not recorded
      - fifth_pass.rst
+   * - X-S18
+     - sf_slice
+     - S-S8's slew pins read against F-S5's first and ECO routes: the ECO's own global route detoured long nets
+     - 4.4
+     - 0.0
+     - 7.8
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - X-S19
+     - sf_slice
+     - ECO of d9402a7 (one round of transition repair on its own global route) on F-S5's route, signed off on timing and electrical only (PARTIAL): 3 slew pins
+     - 0.7
+     - 0.0
+     - 6.8
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - X-S20
+     - sf_slice
+     - global route again on C-S6's tree, trunk guides by layer: four gated-clock nets on M4
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - P-S12
+     - sf_slice
+     - detailed placement, release run R-1
+     - -31.7
+     - -241.5
+     - 1.4
+     - not reached
+     - not reached
+     - 21,048
+     - 2,776.5
+     - sixth_pass.rst
+   * - C-S7
+     - sf_slice
+     - clock tree, R-1
+     - 0.2
+     - 0.0
+     - -18.0
+     - not reached
+     - not reached
+     - 22,432
+     - 2,921.6
+     - sixth_pass.rst
+   * - G-S8
+     - sf_slice
+     - global route, R-1
+     - 8.9
+     - 0.0
+     - -6.9
+     - 0
+     - not reached
+     - 23,508
+     - 3,084.1
+     - sixth_pass.rst
+   * - D-S9
+     - sf_slice
+     - detailed route, R-1, 27 min 52 s at 8 threads
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - E-S6
+     - sf_slice
+     - ECO, R-1: 132 cells in two rounds of transition repair on its own route, 127 VT swaps
+     - 0.9
+     - 0.0
+     - 8.1
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - F-S6
+     - sf_slice
+     - final layout, R-1
+     - 0.9
+     - 0.0
+     - 8.0
+     - 0
+     - 0 markers
+     - 23,851
+     - 3,135.5
+     - sixth_pass.rst
+   * - S-S10
+     - sf_slice
+     - whole sign-off on F-S6, --record, R-1: OPEN (electrical, 1 pin at 120.6 ps)
+     - 0.9
+     - 0.0
+     - 8.1
+     - 0
+     - deck clean
+     - 23,851
+     - 3,135.5
+     - sixth_pass.rst
+   * - P-T11
+     - sf_top
+     - detailed placement on F-S6's views, R-1
+     - -11.4
+     - -15.9
+     - 7.1
+     - not reached
+     - not reached
+     - 19,847
+     - 2,686.9
+     - sixth_pass.rst
+   * - C-T6
+     - sf_top
+     - clock tree, R-1
+     - 0.1
+     - 0.0
+     - -2.0
+     - not reached
+     - not reached
+     - 21,596
+     - 2,846.0
+     - sixth_pass.rst
+   * - G-T6
+     - sf_top
+     - global route, R-1
+     - 6.5
+     - 0.0
+     - -14.7
+     - 0
+     - not reached
+     - 21,900
+     - 2,888.7
+     - sixth_pass.rst
+   * - D-T6
+     - sf_top
+     - detailed route, R-1, 26 min 56 s at 8 threads
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - E-T4
+     - sf_top
+     - ECO, R-1: 32 cells in one round of transition repair on its own route, no VT swap needed
+     - 16.2
+     - 0.0
+     - 7.7
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - F-T7
+     - sf_top
+     - final layout, R-1
+     - 16.2
+     - 0.0
+     - 7.0
+     - 0
+     - 0 markers
+     - 22,445
+     - 2,939.4
+     - sixth_pass.rst
+   * - S-T11
+     - sf_top
+     - whole sign-off on F-T7, --record, R-1: OPEN (electrical, 1 pin at 120.6 ps; levels)
+     - 8.4
+     - 0.0
+     - 10.3
+     - 0
+     - deck clean
+     - 22,445
+     - 2,939.4
+     - sixth_pass.rst
+   * - O-6
+     - both
+     - own checks of R-1 on F-S6 and F-T7: utilization, flat clock tree, scan shift pass; clock slew (slice), trunk layers and flat setup fail
+     - -3.3 (flat)
+     - -11.0 (flat)
+     - 3.4 (flat, FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - sixth_pass.rst
+   * - X-S21
+     - both
+     - flow/vt_swap.tcl of 3cab0ef on copies of E-S6's and E-T4's routes: the last slew pin of each level under the limit
+     - 8.1 (slice)
+     - 0.0
+     - 8.1 (slice)
+     - 0
+     - no route
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - X-S22
+     - sf_slice
+     - trunk routed ahead of the signals inside the flow, on a copy of G-S8: main route at 1.1 million violations after 27 min, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - sixth_pass.rst

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-The design is **not signed off**. Both levels were built again in this pass with `make` on the committed flow, and sign-off now leaves only data transitions open: the slice's run S-S8 is OPEN on electrical alone (27 passed) and the top's run S-T10 is OPEN on electrical and on levels, which follows the slice (27 passed). Setup and hold pass in every mode and corner at both levels, and so do the router's check and the deck. The ECO after routing routes the whole layout again, and the second route lays out some long nets at two to three times their pin span, which leaves 54 slice pins and 14 top pins over the 120 ps transition limit. Four of the project's own checks also fail (clock slew, trunk layers, flat skew at SS, flat timing). `runs/fifth_pass.rst` says what each run showed and why. The stages ran as separate `make` targets, and the sign-off runs and own checks were started by their own command lines. `make signoff` has not been run whole on a clean checkout.
+Release 1.0 is the release run R-1: `make signoff NUM_CORES=8` on a clean clone of commit 284a0dc with an empty build folder, which built both levels from synthesis, signed each off with `--record`, and ran the project's own checks; `signoff run --release` then ran on each level of it. The design is **not signed off**. Each level misses sign-off by one data transition, 0.6 ps over the 120 ps limit (slice S-S10 and top S-T11, both SIGNOFF OPEN with 27 checks passed), and three of the project's own checks fail (clock slew in the slice by 1.3 ps, clock trunk layers at both levels, flat setup by 3.3 ps). Setup and hold pass in every mode and corner at both levels, and so do the router's check, the deck, drop, the bench, coverage and mutants. A swap of the slow nets' drivers to SLVT after the ECO (commit 3cab0ef) takes both pins under the limit on copies of R-1's layouts (X-S21), but it has not been through a whole run. `runs/sixth_pass.rst` says what each run showed.
 
 ## RTL freeze
 
@@ -12,32 +12,37 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of the fifth pass: the slice's final layout F-S5 and sign-off run S-S8, the top's final layout F-T6 and sign-off run S-T10, and `make own-checks` on those layouts (O-5). The layouts were built from the files of commit cc85cdb.
+Figures of release run R-1 (commit 284a0dc): the slice's final layout F-S6 and its sign-off run S-S10, the top's final layout F-T7 and S-T11, and the own checks O-6, all from the one `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +4.4 ps, top +0.4 ps; flat -8.1 ps (a clock gate's enable in slice 7) | S-S8, S-T10, O-5 |
-| Hold | slack >= 0 in every mode and corner | slice +7.8 ps, top +3.0 ps; flat -3.6 ps at FF, -0.8 ps at TT | S-S8, S-T10, O-5 |
-| Data transition | 120 ps | slice 54 pins over at SS (worst 299.9 ps), top 14 (worst 143.1 ps) | S-S8, S-T10 |
-| Clock transition | 60 ps at every clock pin | slice 60.8 ps at SS on 1 pin; top 65.4 ps at SS on 2 trunk buffer pins | O-5 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 101.8 ps (SS), 52.7 ps (FF), 70.1 ps (TT) | O-5 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 561.3 ps (SS), 347.7 ps (FF), 425.2 ps (TT); slice part 287.6 ps at SS against its 280 ps budget | O-5 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 179.56 um below M5 on 17 nets, top 198.82 um below M6 and one tap net without routing | O-5 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S8, S-T10 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.27% (1.86 mV on VSS at 25.4 mW); top 1.32% (9.25 mV at 214.2 mW) | S-S8, S-T10 |
-| SLVT share | at most 32% of cells at each level | slice 2.80%, top 0.46% | O-5 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-5 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S8, S-T10 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +0.9 ps, top +8.4 ps; flat -3.3 ps (a clock gate's enable in slice 0) | S-S10, S-T11, O-6 |
+| Hold | slack >= 0 in every mode and corner | slice +8.1 ps, top +10.3 ps; flat +3.4 ps at FF | S-S10, S-T11, O-6 |
+| Data transition | 120 ps | slice 1 pin over at SS (120.6 ps), top 1 pin (120.6 ps) | S-S10, S-T11 |
+| Clock transition | 60 ps at every clock pin | slice 61.3 ps at SS on 1 pin; top 53.6 ps at most (SS) | O-6 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 99.5 ps (SS), 49.0 ps (FF), 66.8 ps (TT) | O-6 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 555.2 ps (SS), 341.6 ps (FF), 419.0 ps (TT); slice part 290.0 ps at SS against its 280 ps budget | O-6 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 184.97 um below M5 on 18 nets, top 245.74 um below M6 on 12 nets | O-6 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S10, S-T11 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.27% (1.86 mV on VSS at 25.4 mW); top 1.32% (9.25 mV at 214.4 mW) | S-S10, S-T11 |
+| SLVT share | at most 32% of cells at each level | slice 3.01%, top 0.31% | O-6 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-6 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S10, S-T11 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 23,719 routed, at `PUB_DEPTH` 4 | S-S8, F-S5 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 22,385 routed | S-T10, F-T6 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 23,851 routed, at `PUB_DEPTH` 4 | S-S10, F-S6 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 22,445 routed | S-T11, F-T7 |
 
-The testbench figures come from the bench runs inside S-S8 and S-T10. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S10 and S-T11. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
-## Open
+## Signed off and open
 
-The open items stand in `signoff/pending`, one row each. The data transitions are the last sign-off class at both levels: the ECO repairs them on the first route's extraction and then routes the whole layout again, and the second route takes other long nets two to three times their pin span. A transition repair that routes only the changed nets was tried: with placement estimates it stopped in the parasitics estimator (X-S16), and without them its detailed route stalled at 28 markers (X-S17). Trunk wire still leaves its layers, and at the top the stray-register step left a register tap buffer without a load. The slice's SRAM clocks are now aimed by the slack of their read and input paths, which put one macro 50 ps early and the flat skew 1.8 ps over its limit at SS. Flat timing misses by a few picoseconds at the slices' result-queue clock gates and flags.
+Sign-off passes every check at both levels but the data transition at SS, one pin on each (S-S10, S-T11), and the top's check that its slice is signed off, which follows. Release 1.0 goes out from R-1's layouts with these items open, each in `signoff/pending` with its figure:
+
+- Data transition, one pin 0.6 ps over at each level. The ECO repaired transitions on the first route's extraction and then routed the layout again, which laid out long nets at up to 2.5 times their first length (54 slice pins in the fifth pass). It now repairs them again on its own global route, in rounds, which left one pin each. The driver swap of commit 3cab0ef is the fix for the next whole run.
+- Clock slew in the slice, 61.3 ps against 60 ps, at a stray register leaf whose feed is far.
+- Clock trunk layers, at both levels. The global router leaves some gated-clock trunk nets on M4 despite the clock layer range, and the detailed router takes others below their layers. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it.
+- Flat setup, -3.3 ps into a result-queue clock gate's enable in slices 0, 1, 2, 5 and 7, from `res_ready`.
 
 ## What is where
 
@@ -84,7 +89,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair, then a full global and detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of transition repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
