@@ -1458,6 +1458,28 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 22,445
      - 2,939.4
      - sixth_pass.rst
+   * - S-S11
+     - sf_slice
+     - signoff --release on F-S6, R-1: FAIL (electrical)
+     - 0.9
+     - 0.0
+     - 8.1
+     - 0
+     - deck clean
+     - 23,851
+     - 3,135.5
+     - sixth_pass.rst
+   * - S-T12
+     - sf_top
+     - signoff --release on F-T7, R-1: FAIL (electrical, levels)
+     - 8.4
+     - 0.0
+     - 10.3
+     - 0
+     - deck clean
+     - 22,445
+     - 2,939.4
+     - sixth_pass.rst
    * - O-6
      - both
      - own checks of R-1 on F-S6 and F-T7: utilization, flat clock tree, scan shift pass; clock slew (slice), trunk layers and flat setup fail

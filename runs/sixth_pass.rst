@@ -107,7 +107,9 @@ Drop: slice 0.211% on VDD and 0.266% on VSS (1.86 mV), top 0.898% and 1.322% (9.
 ``signoff run signoff/NAME.toml --release`` then ran on each level of R-1 at 3 cores each (S-S11, S-T12, in ``build/signoff-release``)::
 
    SIGNOFF FAIL sf_slice (not signed off): 28 passed; failed: electrical
-RELEASE_TOP_LINE
+   SIGNOFF FAIL sf_top (not signed off): 28 passed; failed: electrical, levels
+
+The release bars fail on the same items that the recorded runs left open, and on nothing else. The slice's run took 510 s to its electrical result and the top's about 60 minutes at 3 cores, beside R-2.
 
 The own checks of R-1 (O-6)::
 
