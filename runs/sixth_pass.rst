@@ -139,7 +139,14 @@ The second run (R-2), in progress
            fail pending/*: nothing fails under the pending row sf_slice:electrical: remove the row
    figures: setup_slack_ns=0.008129 hold_slack_ns=0.008145
 
-So every transition of the slice is within the limit there, and only the pending row, which still holds R-1's pin, fails. The top of R-2 was in detailed routing when this record was written, and its whole sign-off had not run.
+So every transition of the slice is within the limit there, and only the pending row, which still holds R-1's pin, fails. The top of R-2 was built on these slice views by 15:11. Its ECO ran three rounds (28 and 1 cells, then none) and its swap took 4 drivers, with ``place19437/A`` from 118.5 to 108.4 ps (setup +16.7 ps, hold +1.5 ps at FF in the ECO's own view). ``signoff run signoff/sf_top.toml --only timing,electrical -j 3`` on it (SIGNOFF FAIL, 7 passed)::
+
+   PASS  slack        30 of 30 items passed, 98 s
+   FAIL  electrical   13 of 14 items passed, 98 s
+           fail pending/*: nothing fails under the pending row sf_top:electrical: remove the row
+   figures: setup_slack_ns=0.003714 hold_slack_ns=0.007189
+
+So R-2's layouts meet every transition at both levels, with setup and hold met. Its whole sign-off was about to start when this record was written. The run stops with the session, and its sign-off with the pending list of commit 3cab0ef would fail on the stale rows in any case. So R-2 is not a signed-off run. Its build folder is kept for the next pass.
 
 Release 1.0
 -----------
@@ -149,7 +156,7 @@ The three exit criteria of the release do not all hold in R-1: sign-off has one 
 What the next pass needs
 ------------------------
 
-- A whole run with the driver swap of commit 3cab0ef (X-S21), which takes the last transition of each level under the limit on copies of R-1.
+- A whole run with the driver swap of commit 3cab0ef, with the pending rows of both levels' transitions and of the top's levels removed first: R-2's layouts meet every transition and setup and hold at both levels in sign-off's timing and electrical checks.
 - The slice's stray leaf (61.3 ps): feed it from a lower level of the tree, or split it.
 - The trunk layers: find why the global router leaves four gated-clock nets on M4 (X-S20), and why the detailed router of X-S22 kept the trunk route's obstructions.
 - Flat setup at the result-queue clock gates: 3.3 ps of margin on ``res_ready`` into the gate's enable.

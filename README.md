@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Release 1.0 is the release run R-1: `make signoff NUM_CORES=8` on a clean clone of commit 284a0dc with an empty build folder, which built both levels from synthesis, signed each off with `--record`, and ran the project's own checks; `signoff run --release` then ran on each level of it and failed on the same items (S-S11, S-T12). The design is **not signed off**. Each level misses sign-off by one data transition, 0.6 ps over the 120 ps limit (slice S-S10 and top S-T11, both SIGNOFF OPEN with 27 checks passed), and three of the project's own checks fail (clock slew in the slice by 1.3 ps, clock trunk layers at both levels, flat setup by 3.3 ps). Setup and hold pass in every mode and corner at both levels, and so do the router's check, the deck, drop, the bench, coverage and mutants. A swap of the slow nets' drivers to SLVT after the ECO (commit 3cab0ef) takes both pins under the limit on copies of R-1's layouts (X-S21), but it has not been through a whole run. `runs/sixth_pass.rst` says what each run showed.
+Release 1.0 is the release run R-1: `make signoff NUM_CORES=8` on a clean clone of commit 284a0dc with an empty build folder, which built both levels from synthesis, signed each off with `--record`, and ran the project's own checks; `signoff run --release` then ran on each level of it and failed on the same items (S-S11, S-T12). The design is **not signed off**. Each level misses sign-off by one data transition, 0.6 ps over the 120 ps limit (slice S-S10 and top S-T11, both SIGNOFF OPEN with 27 checks passed), and three of the project's own checks fail (clock slew in the slice by 1.3 ps, clock trunk layers at both levels, flat setup by 3.3 ps). Setup and hold pass in every mode and corner at both levels, and so do the router's check, the deck, drop, the bench, coverage and mutants. A swap of the slow nets' drivers to SLVT after the ECO (commit 3cab0ef) takes both pins under the limit on copies of R-1's layouts (X-S21). A second clean-checkout run on that commit (R-2) met every transition, setup and hold at both levels in sign-off's timing and electrical checks, but it stopped before its whole sign-off run. `runs/sixth_pass.rst` says what each run showed.
 
 ## RTL freeze
 
