@@ -1513,3 +1513,25 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not recorded
      - not recorded
      - sixth_pass.rst
+   * - S-S12
+     - sf_slice
+     - timing and electrical only on R-2's final slice (commit 3cab0ef), PARTIAL: every transition met, only the stale pending row fails
+     - 8.1
+     - 0.0
+     - 8.1
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - sixth_pass.rst
+   * - S-T13
+     - sf_top
+     - timing and electrical only on R-2's final top (commit 3cab0ef), PARTIAL: every transition met, only the stale pending row fails
+     - 3.7
+     - 0.0
+     - 7.2
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - sixth_pass.rst

@@ -133,13 +133,13 @@ The flat setup miss runs from ``res_ready[0]`` into the enable of slice 0's resu
 The second run (R-2), in progress
 ---------------------------------
 
-``make signoff NUM_CORES=6`` started at 12:11 on a clean clone of commit 3cab0ef, which adds the driver swap of X-S21, with an empty build folder. Its slice was built from synthesis to its views by about 13:36. Its ECO repeated R-1's three rounds (127 and 5 buffers, then none) and ended with no marker in 29.4 minutes, and the swap then took 162 cells to SLVT on failing and near-failing paths (setup -28.5 to +8.1 ps) and 14 drivers of slow transitions, the same 14 as in X-S21, with ``wire16511/A`` at 114.6 ps. ``signoff run signoff/sf_slice.toml --only timing,electrical -j 3`` on that slice (SIGNOFF FAIL, 7 passed)::
+``make signoff NUM_CORES=6`` started at 12:11 on a clean clone of commit 3cab0ef, which adds the driver swap of X-S21, with an empty build folder. Its slice was built from synthesis to its views by about 13:36. Its ECO repeated R-1's three rounds (127 and 5 buffers, then none) and ended with no marker in 29.4 minutes, and the swap then took 162 cells to SLVT on failing and near-failing paths (setup -28.5 to +8.1 ps) and 14 drivers of slow transitions, the same 14 as in X-S21, with ``wire16511/A`` at 114.6 ps. ``signoff run signoff/sf_slice.toml --only timing,electrical -j 3`` on that slice (S-S12, SIGNOFF FAIL, 7 passed)::
 
    FAIL  electrical   13 of 14 items passed, 98 s
            fail pending/*: nothing fails under the pending row sf_slice:electrical: remove the row
    figures: setup_slack_ns=0.008129 hold_slack_ns=0.008145
 
-So every transition of the slice is within the limit there, and only the pending row, which still holds R-1's pin, fails. The top of R-2 was built on these slice views by 15:11. Its ECO ran three rounds (28 and 1 cells, then none) and its swap took 4 drivers, with ``place19437/A`` from 118.5 to 108.4 ps (setup +16.7 ps, hold +1.5 ps at FF in the ECO's own view). ``signoff run signoff/sf_top.toml --only timing,electrical -j 3`` on it (SIGNOFF FAIL, 7 passed)::
+So every transition of the slice is within the limit there, and only the pending row, which still holds R-1's pin, fails. The top of R-2 was built on these slice views by 15:11. Its ECO ran three rounds (28 and 1 cells, then none) and its swap took 4 drivers, with ``place19437/A`` from 118.5 to 108.4 ps (setup +16.7 ps, hold +1.5 ps at FF in the ECO's own view). ``signoff run signoff/sf_top.toml --only timing,electrical -j 3`` on it (S-T13, SIGNOFF FAIL, 7 passed)::
 
    PASS  slack        30 of 30 items passed, 98 s
    FAIL  electrical   13 of 14 items passed, 98 s
