@@ -61,16 +61,21 @@ set outside [at_mean_arrival clk]
 
 # Leave a margin on the inputs in the flow
 # Flat timing across the hierarchy read -5.1 ps from res_ready into a result-queue clock gate's enable, where
-# the slice alone read at least +8.1 ps and the top on the slice's timing view at least +3.7 ps (own check on
-# run R-2, and O-6 on R-1 with -3.3 ps). The flow therefore repairs the slice's input paths against 20 ps
-# more input delay. The sign-off modes and the timing views, which set ::sdc_port_margin to 0, keep the
-# budgets as they stand.
+# the slice alone read +32.3 ps on the same path (run R-2, func at SS), a gap of 37.4 ps. res_ready comes from
+# a top port, so its launch shares no clock path with the capture; the likely cause is that flat timing then
+# counts the derates over the top's part of the tree, which the slice alone does not see. The flow therefore
+# repairs res_ready's paths against 40 ps more input delay, and the other inputs, which come from top
+# registers, against 20 ps.
+# The sign-off modes and the timing views, which set ::sdc_port_margin to 0, keep the budgets as they stand.
 set port_margin 0
+set result_margin 0
 if {$sdc_mode eq "flow"} {
     set port_margin 20
+    set result_margin 40
 }
 if {[info exists ::sdc_port_margin]} {
     set port_margin $::sdc_port_margin
+    set result_margin $::sdc_port_margin
 }
 
 # Shift mode ports
@@ -100,7 +105,7 @@ set_output_delay {*}$outside -min 0 [get_ports req_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 610 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
-set_input_delay {*}$outside -max [expr {610 + $port_margin}] [get_ports res_ready]
+set_input_delay {*}$outside -max [expr {610 + $result_margin}] [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 # Control from and status to the register file
