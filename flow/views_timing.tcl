@@ -96,6 +96,12 @@ read_mode [check_file $views/${level}_$mode.sdc] [list [check_file $views/$level
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name==SE"]
+
+    # Time no path from scan_en
+    # Sign-off holds scan_en at 1 in shift, so it starts no path there. Freed here, it reached scan_out[14]
+    # through the top's chain output gates with -207.0 ps (release run R-1's views), a path that shift never
+    # has. The flat timing check does the same.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Check the annotation
