@@ -1535,3 +1535,322 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not recorded
      - not recorded
      - sixth_pass.rst
+   * - S-S13
+     - sf_slice
+     - whole sign-off, --record, on R-2's final slice after the clone moved to commit 54c3992 (no flow stage redone): SIGNOFF PASS, 28 passed
+     - 8.1
+     - 0.0
+     - 8.1
+     - 0
+     - deck clean
+     - 23,851
+     - 3,135.5
+     - seventh_pass.rst
+   * - S-T14
+     - sf_top
+     - whole sign-off, --record, on R-2's final top, same resumed run: SIGNOFF PASS, 29 passed
+     - 3.7
+     - 0.0
+     - 7.2
+     - 0
+     - deck clean
+     - 22,404
+     - 2,936.9
+     - seventh_pass.rst
+   * - O-7
+     - both
+     - own checks of R-2: utilization and scan shift pass; clock slew (both levels), trunk layers, flat skew (101.2 ps at SS) and flat timing fail
+     - -5.1 (flat)
+     - -16.0 (flat)
+     - -0.06 (flat, FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - seventh_pass.rst
+   * - X-S23
+     - sf_slice
+     - clock tree stage again on a copy of R-2's placement with the stray leaf moved towards its feed: its input 66.7 to 38.5 ps
+     - 0.2
+     - 0.0
+     - -16.8
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - seventh_pass.rst
+   * - X-S24
+     - both
+     - OpenSTA reads of R-2's layouts: slice alone, top on the slice's views, flat; the views read res_ready 21.4 ps and a status output's hold 7.3 ps better than flat
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - seventh_pass.rst
+   * - X-T3
+     - sf_top
+     - route guides of R-2's top global route summed by layer: the odd root net has 38 um on M5, below the clock range
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+     - seventh_pass.rst
+   * - X-T4
+     - sf_top
+     - views read-back of R-1's views in shift at SS with the false path from scan_en of commit 8448ca4: +604.6 ps
+     - 604.6
+     - 0.0
+     - 22.4
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - seventh_pass.rst
+   * - P-S13
+     - sf_slice
+     - detailed placement, run R-3
+     - -31.7
+     - -241.5
+     - 1.4
+     - not reached
+     - not reached
+     - 21,048
+     - 2,776.5
+     - seventh_pass.rst
+   * - C-S8
+     - sf_slice
+     - clock tree, R-3 (worst clock slew 61.2 ps at the stray leaf)
+     - 0.2
+     - 0.0
+     - -18.0
+     - not reached
+     - not reached
+     - 22,432
+     - 2,921.6
+     - seventh_pass.rst
+   * - G-S9
+     - sf_slice
+     - global route, R-3
+     - 8.9
+     - 0.0
+     - -6.9
+     - 0
+     - not reached
+     - 23,508
+     - 3,084.1
+     - seventh_pass.rst
+   * - D-S10
+     - sf_slice
+     - detailed route, R-3
+     - 59.9
+     - 0.0
+     - -1.8
+     - 0
+     - 0 markers
+     - 23,851
+     - 3,135.5
+     - seventh_pass.rst
+   * - F-S7
+     - sf_slice
+     - ECO (132 cells in two rounds on its own route, 0 markers in 29.7 min, 162 cells and 14 slow drivers to SLVT) and final layout, R-3
+     - 8.1
+     - 0.0
+     - 8.0
+     - 0
+     - 0 markers
+     - 23,851
+     - 3,135.5
+     - seventh_pass.rst
+   * - S-S14
+     - sf_slice
+     - whole sign-off on F-S7, --record, R-3: SIGNOFF PASS, 28 passed
+     - 8.1
+     - 0.0
+     - 8.1
+     - 0
+     - deck clean
+     - 23,851
+     - 3,135.5
+     - seventh_pass.rst
+   * - P-T12
+     - sf_top
+     - detailed placement on F-S7's views, R-3
+     - -11.4
+     - -15.9
+     - 7.1
+     - not reached
+     - not reached
+     - 19,847
+     - 2,686.9
+     - seventh_pass.rst
+   * - C-T7
+     - sf_top
+     - clock tree, R-3
+     - 1.0
+     - 0.0
+     - -2.0
+     - not reached
+     - not reached
+     - 21,597
+     - 2,845.9
+     - seventh_pass.rst
+   * - G-T7
+     - sf_top
+     - global route, R-3
+     - 5.0
+     - 0.0
+     - -13.9
+     - 0
+     - not reached
+     - 21,913
+     - 2,889.9
+     - seventh_pass.rst
+   * - D-T7
+     - sf_top
+     - detailed route, R-3
+     - 30.6
+     - 0.0
+     - -23.0
+     - 0
+     - 0 markers
+     - 22,407
+     - 2,937.2
+     - seventh_pass.rst
+   * - F-T8
+     - sf_top
+     - ECO (31 cells in two rounds on its own route, 0 markers in 38.4 min, 2 slow drivers to SLVT) and final layout, R-3
+     - 15.7
+     - 0.0
+     - -2.1
+     - 0
+     - 0 markers
+     - 22,407
+     - 2,937.2
+     - seventh_pass.rst
+   * - S-T15
+     - sf_top
+     - whole sign-off on F-T8, --record, R-3: SIGNOFF PASS, 29 passed
+     - 0.3
+     - 0.0
+     - 4.1
+     - 0
+     - deck clean
+     - 22,407
+     - 2,937.2
+     - seventh_pass.rst
+   * - O-8
+     - both
+     - own checks of R-3: utilization, scan shift pass; slice clock slew, trunk layers, flat skew (110.3 ps at SS) and flat timing fail
+     - -3.8 (flat)
+     - -19.2 (flat)
+     - -1.3 (flat, FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - seventh_pass.rst
+   * - R-4
+     - sf_slice
+     - make signoff NUM_CORES=8 on a clean clone of 1acc69c, stopped in the slice's ECO when 0fa15db replaced it; at detailed route
+     - 103.8
+     - 0.0
+     - -9.4
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - seventh_pass.rst
+   * - P-S14
+     - sf_slice
+     - detailed placement, run R-5 (commit 0fa15db, flow margins on)
+     - -156.8
+     - -495.9
+     - 1.3
+     - not reached
+     - not reached
+     - 21,120
+     - 2,787.8
+     - seventh_pass.rst
+   * - C-S9
+     - sf_slice
+     - clock tree, R-5 (stray leaf at 42.0 ps)
+     - -26.4
+     - -43.7
+     - -10.8
+     - not reached
+     - not reached
+     - 22,505
+     - 2,934.8
+     - seventh_pass.rst
+   * - G-S10
+     - sf_slice
+     - global route, R-5
+     - 42.7
+     - 0.0
+     - -2.4
+     - 0
+     - not reached
+     - 23,575
+     - 3,095.8
+     - seventh_pass.rst
+   * - D-S11
+     - sf_slice
+     - detailed route, R-5
+     - 82.9
+     - 0.0
+     - 0.8
+     - 0
+     - 0 markers
+     - 24,026
+     - 3,165.1
+     - seventh_pass.rst
+   * - F-S8
+     - sf_slice
+     - ECO and final layout, R-5: transition repair on the ECO's own route took setup from +10.2 to -105.2 ps, the swap to -40.0 ps
+     - -40.0
+     - -40.0
+     - 3.9
+     - 0
+     - 0 markers
+     - 24,026
+     - 3,165.1
+     - seventh_pass.rst
+   * - S-S15
+     - sf_slice
+     - whole sign-off on F-S8, --record, R-5: SIGNOFF FAIL on slack, setup -40.0 ps from SRAM 2 to u_status.extra_seen
+     - -40.0
+     - -40.0
+     - 9.0
+     - 0
+     - deck clean
+     - 24,026
+     - 3,165.1
+     - seventh_pass.rst
+   * - F-T9
+     - sf_top
+     - final layout of R-5's top on F-S8's views (early derate of 0.91 on the slices' arcs in the flow; worst clock slew 76.8 ps in the flow's view)
+     - 8.6
+     - 0.0
+     - 2.9
+     - 0
+     - 0 markers
+     - 22,854
+     - 2,968.2
+     - seventh_pass.rst
+   * - S-T16
+     - sf_top
+     - whole sign-off on F-T9, --record, R-5: SIGNOFF FAIL on slack (setup -7.0 ps from req_valid[4] into core 4's request queue) and levels
+     - -7.0
+     - -12.6
+     - 9.2
+     - 0
+     - deck clean
+     - 22,854
+     - 2,968.2
+     - seventh_pass.rst

@@ -69,3 +69,100 @@ Two weaknesses read
 The flat timing check loads 1,121 drivers without parasitics ("Found 1121 unannotated drivers"). An OpenSTA session with the check's own loading of R-2's layouts (O-7's export, func at SS) listed them with ``report_parasitic_annotation -report_unannotated`` and sorted them by cell and load: 1,098 are the clock tree builder's dummy loads (``clkload*``, inverters and buffers whose output drives no pin), 1,072 of them in the slices and 26 at the top, and 23 are top input ports with no load (for example ``cfg_wdata[10]``). None drives a load, so none changes a flat figure.
 
 The read-back of the top's views in ``shift`` at SS read setup -207.0 ps on R-1's views. The full path, read with the read-back's own set-up, starts at the ``scan_en`` port (4,000 ps of input delay) and runs through the top's chain output gate (``_14115_``, AND2x4) to ``scan_out[14]``. The read-back frees ``scan_en`` so that the clock gates pass the clock, and had not also set the false path from it that the flat check sets, for the same reason: sign-off holds ``scan_en`` at 1 in shift, so it starts no path there. Commit 8448ca4 adds that false path to ``flow/views_timing.tcl``; on R-1's views the same read-back then reads +604.6 ps (X-T4).
+
+The clean-checkout run (R-3)
+----------------------------
+
+``make signoff NUM_CORES=6`` ran on a clean clone of commit 54c3992, with ``build`` linked to an empty folder, from 15:31. Commit 54c3992 has R-2's flow; only its pending list differs. R-4 and R-5 ran beside it at 8 threads. The slice was built from synthesis to its views by 16:52 and the top on those views by 18:23, and sign-off of both levels ended at 19:14. The stage figures::
+
+   slice  3_place  Setup at slow: WNS -31.7 ps    Hold at fast: WNS 1.4 ps
+          4_cts    Setup at slow: WNS 0.2 ps     Hold at fast: WNS -18.0 ps    Clock pins 2118, worst slew 61.2 ps
+          5_1_grt  Setup at slow: WNS 8.9 ps     Hold at fast: WNS -6.9 ps     no overflow
+          ECO      transition repair on its own route: round 1 127 buffers, round 2 5, round 3 none; 0 markers in
+                   29.7 minutes; 162 cells and 14 slow drivers swapped to SLVT
+          6_final  Setup at slow: WNS 8.1 ps     Hold at fast: WNS 8.0 ps      23,851 cells, 3,135.5 um2
+   top    3_place  Setup at slow: WNS -11.4 ps    Hold at fast: WNS 7.1 ps
+          4_cts    Setup at slow: WNS 1.0 ps     Hold at fast: WNS -2.0 ps
+          5_1_grt  Setup at slow: WNS 5.0 ps     Hold at fast: WNS -13.9 ps    no overflow
+          ECO      transition repair on its own route: round 1 30 cells, round 2 1, round 3 none; 0 markers in
+                   38.4 minutes; 2 slow drivers swapped to SLVT
+          6_final  Setup at slow: WNS 15.7 ps    Hold at fast: WNS -2.1 ps     22,407 cells, 2,937.2 um2
+
+The slice came out identical to R-2's (the same final netlist, byte for byte, and the same figures at every stage), as the flow repeats exactly at one thread count. The top did not: its final netlist differs from R-2's, with the same figures up to placement and different ones from the clock tree on (worst clock slew at the final stage 53.9 ps against R-2's 60.8 ps; hold at FF -2.1 ps against -0.8 ps in the flow's own view). Why the top does not repeat was not found.
+
+Sign-off, ``--record`` (S-S14, S-T15)::
+
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      figures: setup_slack_ns=0.008129 hold_slack_ns=0.008145 power_mw=25.443 die_area_um2=16528
+   SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+      figures: setup_slack_ns=0.000322 hold_slack_ns=0.004125 power_mw=214.4 die_area_um2=1.6672e+05
+
+So ``make signoff`` on a clean checkout signs off both levels. Drop: slice 0.266% (1.86 mV), top 1.322% (9.25 mV). ``runs/signoff.csv`` is the one that R-3's ``--record`` wrote.
+
+The worst setup and hold path of each level, mode and corner in S-S14 and S-T15, read from sign-off's reports (``build/signoff/NAME/timing/MODE/CORNER/``)::
+
+   sf_slice func  SS setup     +8.1 ps  u_compare_stage.stage_ptag[7]$_DFF_P_ -> u_pub.inject_armed$_SDFF_PN0_
+   sf_slice func  SS hold     +24.4 ps  u_result_queue.occupied[2]$_SDFF_PN0_ -> u_pub.g_slot[0].slot_word[144]$_DFF_P_
+   sf_slice func  TT setup   +146.5 ps  res_ready -> u_result_queue.g_entry[1].entry_data[37]$_DFF_P_
+   sf_slice func  TT hold     +13.5 ps  u_clear.clear_address[0]$_SDFFE_PN0N_ -> u_pub.g_slot[2].slot_set[5]$_DFF_P_
+   sf_slice func  FF setup   +200.5 ps  res_ready -> u_result_queue.g_entry[1].entry_data[37]$_DFF_P_
+   sf_slice func  FF hold      +8.1 ps  u_pub.g_slot[3].slot_word[12]$_DFF_P_ -> u_pub.g_slot[2].slot_word[4]$_DFF_P_
+   sf_slice shift SS setup  +5433.6 ps  rst_n -> u_result_queue.g_entry[1].u_entry_gate.u_icg
+   sf_slice shift SS hold     +24.4 ps  u_result_queue.occupied[2]$_SDFF_PN0_ -> u_pub.g_slot[0].slot_word[144]$_DFF_P_
+   sf_slice shift TT setup  +5586.9 ps  rst_n -> u_result_queue.g_entry[1].u_entry_gate.u_icg
+   sf_slice shift TT hold     +13.5 ps  u_clear.clear_address[0]$_SDFFE_PN0N_ -> u_pub.g_slot[2].slot_set[5]$_DFF_P_
+   sf_slice shift FF setup  +5668.3 ps  rst_n -> u_result_queue.g_entry[1].u_entry_gate.u_icg
+   sf_slice shift FF hold      +8.1 ps  u_pub.g_slot[3].slot_word[12]$_DFF_P_ -> u_pub.g_slot[2].slot_word[4]$_DFF_P_
+   sf_top   func  SS setup     +0.3 ps  req_valid[4] -> g_core[4].u_queue.head_target[1]$_SDFF_PN0_
+   sf_top   func  SS hold     +13.7 ps  g_slice[5].u_slice -> u_regfile.slice_value[85]$_DFF_P_
+   sf_top   func  TT setup   +158.6 ps  req_valid[0] -> g_core[0].u_queue.head_data[10]$_DFFE_PP_
+   sf_top   func  TT hold      +9.3 ps  g_slice[5].u_slice -> u_regfile.slice_value[80]$_DFF_P_
+   sf_top   func  FF setup   +228.1 ps  res_ready[6] -> g_slice[6].u_slice
+   sf_top   func  FF hold      +4.1 ps  g_slice[5].u_slice -> u_regfile.slice_value[85]$_DFF_P_
+   sf_top   shift SS setup   +604.3 ps  u_regfile.port_rdata[7]$_DFFE_PP_ -> u_cfg_port.cfg_rdata[7]$_DFFE_PP_
+   sf_top   shift SS hold     +13.7 ps  g_slice[5].u_slice -> u_regfile.slice_value[85]$_DFF_P_
+   sf_top   shift TT setup   +717.1 ps  u_regfile.port_rdata[7]$_DFFE_PP_ -> u_cfg_port.cfg_rdata[7]$_DFFE_PP_
+   sf_top   shift TT hold      +9.3 ps  g_slice[5].u_slice -> u_regfile.slice_value[80]$_DFF_P_
+   sf_top   shift FF setup   +779.5 ps  u_regfile.port_rdata[7]$_DFFE_PP_ -> u_cfg_port.cfg_rdata[7]$_DFFE_PP_
+   sf_top   shift FF hold      +4.1 ps  g_slice[5].u_slice -> u_regfile.slice_value[85]$_DFF_P_
+
+The top's worst hold at every corner is a slice's status output into the register file, the boundary that flat timing misses (below).
+
+The own checks of R-3 (O-8)::
+
+   check-utilization   PASS  slice 53.86% at floorplan; SLVT slice 3.22% (767 of 23,851), top 0.31% (70 of 22,407)
+   check-clock-slew    FAIL  slice 61.3 ps at SS, clock_stray_buffer_0/A, as in R-2; top within 60 ps at every
+                             corner, 53.9 ps at most (clk_trunk_odd_north/A)
+   check-clock-layers  FAIL  slice 18 nets, 184.97 um below M5; top 14 nets, 244.36 um below M6
+   check-clock-tree    FAIL  SS insertion 570.6 ps, skew 110.3 ps; FF 353.2 and 57.7 ps; TT 432.1 and 76.3 ps;
+                             slice part 290.0 ps at SS against its 280 ps budget
+   check-flat-timing   FAIL  func SS setup -3.8 ps (TNS -19.2 ps), hold +4.8 ps; func and shift FF hold -1.3 ps;
+                             func TT setup +134.7, hold +2.7 ps; shift SS and TT pass
+   check-scan-shift    PASS  slice 2 chains (870, 871); top 20 chains, 16,372 flops
+   sim-reset4          PASS
+
+The flat setup miss is R-2's: ``res_ready[0]`` into the enable of slice 0's result-queue clock gate ``g_entry[1]`` (-3.8 ps), and slices 6, 1 and 2 by 3.2 to 3.7 ps. The flat hold miss runs from the slices' ``stat_count`` outputs into the register file's ``slice_value`` registers (-1.3 ps on ``slice_value[64]``, -0.48 and -0.25 ps on two more), the path on which the top on the slice's views reads its worst hold (+4.1 ps at FF in S-T15). The flat skew runs from SRAM 2 of slice 6 (460.3 ps) to the top's crossbar register ``u_crossbar.g_slice[7].data_q[4]`` (570.6 ps), whose clock pin also reads the top's highest register clock slew (52.0 ps). ``make own-checks-bad`` caught all eight planted faults.
+
+``make signoff`` ended after 15,110 s (4 hours 12 minutes) with exit 2, since own checks failed. So R-3 is the first clean-checkout run whose sign-off passes at both levels, and four own checks (clock slew in the slice, trunk layers, flat skew, flat timing) keep the block from its targets.
+
+R-4 and R-5: the flow margins and the stray leaf in whole runs
+--------------------------------------------------------------
+
+R-4 was ``make signoff NUM_CORES=8`` on a clean clone of commit 1acc69c (the stray-leaf move and a 20 ps margin on every slice input), from 15:43. Its clock tree stage read the stray leaf's input at 40.6 ps and the worst clock slew at 46.4 ps (61.2 ps in R-3), and its slice routed with no marker. It was stopped at 16:48 in the slice's ECO, once X-S24 had shown that ``res_ready`` needs about 37 ps, and R-5 replaced it.
+
+R-5 was ``make signoff NUM_CORES=8`` on a clean clone of commit 0fa15db (the stray-leaf move, 40 ps on ``res_ready`` and 20 ps on the other slice inputs, and the early derate of 0.91 on the slices' arcs at the top), from 16:49. The slice's stages::
+
+   3_place  Setup at slow: WNS -156.8 ps   Hold at fast: WNS 1.3 ps
+   4_cts    Setup at slow: WNS -26.4 ps    Hold at fast: WNS -10.8 ps    stray leaf 42.0 ps at its input
+   5_1_grt  Setup at slow: WNS 42.7 ps     Hold at fast: WNS -2.4 ps     no overflow
+   ECO      after setup repair on the first route's extraction: setup +10.2 ps;
+            after transition repair on its own route (189, 7 and 2 buffers in three rounds): setup -105.2 ps,
+            TNS -1,507.0 ps; 0 markers in 26.4 minutes; 788 cells swapped to SLVT, setup -40.0 ps
+   6_final  Setup at slow: WNS -40.0 ps    Hold at fast: WNS 3.9 ps      worst clock slew 50.8 ps
+
+Sign-off of that slice (S-S15) fails on slack only::
+
+   fail setup/func/SS: -0.039965 ns (at least 0), u_sram_2.u_macro/rd_out[226] to u_status.extra_seen$_SDFF_PN0_/D;
+        1 of 4557 endpoints miss, by 0.03997 ns in all
+
+The failing path is inside the slice, from SRAM 2's read data through a chain of long-wire buffers (``wire18978`` and ``wire18977``, 63.3 ps for one stage) to a status register, so no budget margin is involved. The cause is the ECO's transition repair on its own global route, which buffers long nets for transition without timing them, and after which no setup repair runs: in R-3 the same step took setup from +10.2 to -27.5 ps, which the swap recovered, and here to -105.2 ps. R-5's top (S-T16) then fails on its slice's verdict (levels) and on setup, -7.0 ps from ``req_valid[4]`` into the request queue of core 4, the path class on which R-3's top had +0.3 ps. Since R-5's flow gives a slice that fails sign-off, commit 558f734 takes the flow back to R-3's, and the three changes stay trials until the ECO repairs setup after its transition rounds.
