@@ -3,7 +3,7 @@ Gerfalcon-SF integration notes
 
 Gerfalcon-SF is the snoop filter of the eight-core cluster. You place it as one hard block, ``sf_top``, which contains eight copies of the hardened slice ``sf_slice`` stacked in slice order with slice 0 at the south. It runs ``clk`` at 900 MHz and its register port on ``cfg_clk`` at 100 MHz, in ASAP7 under the 15-year automotive grade. The ports and registers are specified in the Gerfalcon-SF interface and the design in the Gerfalcon-SF specification. These notes tell you what you receive, how the block's timing is referenced, and what your chip must provide.
 
-The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Release 1.0 is the release run R-1, one ``make signoff`` on a clean checkout of commit 284a0dc: F-S6 and F-T7 are its final layouts, S-S10 and S-T11 their sign-off runs, and O-6 the own checks on them, and their figures stand in the columns headed Release 1.0. The views of ``make views`` were built from R-1's databases.
+The design is not signed off yet (see `What stays open`_). Every figure below names the run that measured it. Runs F-S1 and F-T1 are the final layouts of the slice and the top, S-S1 and S-T1 their sign-off runs, and O-2 the project's own checks on those layouts, all recorded in the run records. Release 1.0 is the release run R-1, one ``make signoff`` on a clean checkout of commit 284a0dc: F-S6 and F-T7 are its final layouts, S-S10 and S-T11 their sign-off runs, and O-6 the own checks on them, and their figures stand in the columns headed Release 1.0. The views of ``make views`` were built from R-1's databases. A later clean-checkout run, R-3 on commit 54c3992, passes sign-off at both levels (S-S14, S-T15) with four of the project's own checks still failing; its views were built and read back (``make views``, all 17 files from commit 5f28c24) but are not the release.
 
 Hand-off views
 --------------
@@ -60,7 +60,7 @@ Hand-off views
 
 The kit's extraction rules hold one RC model, so there is exactly one SPEF a level, and sign-off extracts with the same model at every corner. The timing models were written one corner per session from the routed slice and its SPEF, with no driving cell on the slice's inputs, so that the driver of each slice pin is timed by your session and not twice.
 
-The slice's timing models read some boundary paths better than flat timing of the same layouts does (X-S24, on R-2's layouts). Into ``res_ready`` at SS, the top on the models read +16.3 ps and flat timing -5.1 ps on the same path, and the slice alone +32.3 ps. From the slice's ``stat_count[0]`` into the top's register file at FF, the model's clock-to-output arc reads 200.8 ps where flat timing has 193.5 ps, so hold reads +7.2 ps on the models and -0.06 ps flat. If you time the block hierarchically, leave at least these margins on the slices' boundaries, or time it flat from the netlists and SPEFs, as the project's own flat check does. The flow has repaired against these figures from commit 0fa15db on (a 40 ps margin on ``res_ready`` in the slice, and an early derate of 0.91 on the slices' arcs at the top); runs before it did not.
+The slice's timing models read some boundary paths better than flat timing of the same layouts does (X-S24, on R-2's layouts). Into ``res_ready`` at SS, the top on the models read +16.3 ps and flat timing -5.1 ps on the same path, and the slice alone +32.3 ps. From the slice's ``stat_count[0]`` into the top's register file at FF, the model's clock-to-output arc reads 200.8 ps where flat timing has 193.5 ps, so hold reads +7.2 ps on the models and -0.06 ps flat. If you time the block hierarchically, leave at least these margins on the slices' boundaries, or time it flat from the netlists and SPEFs, as the project's own flat check does. Flow margins for both (a 40 ps margin on ``res_ready`` in the slice, and an early derate of 0.91 on the slices' arcs at the top) were tried in run R-5 only, whose slice failed setup for another cause, so no delivered layout carries them. On run R-3's layouts flat timing reads -3.8 ps on ``res_ready`` and -1.3 ps of hold into the register file (O-8).
 
 The manifest's commit is the newest commit whose files match the recorded inputs of every flow stage that built the view. Where none matches, it names the nearest commit and the inputs that differ. The constraint files come from the checkout, and their commit is the checkout's.
 

@@ -9,6 +9,8 @@ What changed
 - Commit 54c3992 takes the pending rows of both levels' transitions and of the top's levels out of ``signoff/pending``, since R-2's layouts meet every transition (S-S12, S-T13).
 - Commit 1acc69c: the clock repair moves a stray-register leaf part of the way towards its feed when no feed keeps its input within 45 ps (X-S23), and the slice's flow repairs its inputs against 20 ps more input delay.
 - Commit 0fa15db: the slice's flow repairs ``res_ready``'s paths against 40 ps more input delay (the other inputs stay at 20 ps), and the top's flow gives the eight slice instances' cell arcs an early derate of 0.91 in place of the grade's 0.95 (X-S24). Sign-off, the views and the own checks read the budgets and the grade unchanged: the margins are set only in the flow's reading of the SDC (``sdc_mode`` flow) and in ``flow/stage_setup.tcl``, and ``flow/abstract.tcl`` sets ``::sdc_port_margin`` to 0.
+- Commit 8448ca4: the views' read-back in ``shift`` sets the false path from ``scan_en`` that the flat check sets (X-T4).
+- Commit 558f734 takes the flow back to the flow of 54c3992 (R-3), since R-5, which carried the changes of 1acc69c and 0fa15db, ended its slice at -40.0 ps of setup (below). The head of the repository therefore builds R-3's flow, and the three changes are trials.
 
 R-2's whole sign-off (S-S13, S-T14) and own checks (O-7)
 --------------------------------------------------------
@@ -166,3 +168,13 @@ Sign-off of that slice (S-S15) fails on slack only::
         1 of 4557 endpoints miss, by 0.03997 ns in all
 
 The failing path is inside the slice, from SRAM 2's read data through a chain of long-wire buffers (``wire18978`` and ``wire18977``, 63.3 ps for one stage) to a status register, so no budget margin is involved. The cause is the ECO's transition repair on its own global route, which buffers long nets for transition without timing them, and after which no setup repair runs: in R-3 the same step took setup from +10.2 to -27.5 ps, which the swap recovered, and here to -105.2 ps. R-5's top (S-T16) then fails on its slice's verdict (levels) and on setup, -7.0 ps from ``req_valid[4]`` into the request queue of core 4, the path class on which R-3's top had +0.3 ps. Since R-5's flow gives a slice that fails sign-off, commit 558f734 takes the flow back to R-3's, and the three changes stay trials until the ECO repairs setup after its transition rounds.
+
+``make views NUM_CORES=4`` ran on R-3's databases after its clone moved to commit 5f28c24, which changes only records, the pending list and the views' read-back script (the flow files equal 54c3992's). It took 2 minutes 27 seconds and passed: both GDS files read in KLayout, the eight merged slices equal the slice's GDS on 13 layers, and the manifest lists 17 files, each from commit 5f28c24, the newest commit whose files match every stage's recorded inputs. The mean ``clk`` arrival at the top's registers is 493.6, 372.0 and 302.8 ps at SS, TT and FF, ``cfg_clk``'s 106.3, 81.2 and 66.7 ps, and the slice's 248.9 ps at SS. The read-back of the top in ``shift`` at SS now reads setup +604.3 ps, with the false path of commit 8448ca4. The views of release 1.0 remain R-1's; these are R-3's, in R-3's build folder, and were not handed off.
+
+What the next pass needs
+------------------------
+
+- Setup repair after the ECO's transition rounds on its own global route, which took setup from +10.2 to -105.2 ps in R-5 (and to -27.5 ps in R-3, which the swap recovered). Then the changes of 1acc69c and 0fa15db again, in a whole run.
+- The top's clock: why it does not repeat at one thread count (R-2 and R-3 differ from the clock tree on), why the global router puts the odd root net on M5 (X-T3), and the crossbar register leaf that sets the flat skew (110.3 ps) with 52.0 ps of clock slew.
+- The setup margin of the top's request inputs: ``req_valid[4]`` into core 4's request queue read +0.3 ps in R-3 and -7.0 ps in R-5.
+- R-5's own checks, which were still running when this record was written: they show whether the margins take the flat misses away.
