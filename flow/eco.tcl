@@ -150,29 +150,42 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$route_args -allow_congestion
 
-# Repair transitions on the new global route
+# Repair on the new global route
 # The new global route lays some long nets out at up to two and a half times their first route's length
 # (F-S5: net17974 81.0 um in the first route and 181.3 um after this one, for 75.7 um of pin span), which
 # the repair above, reading the first route's extraction, could not see: sign-off found 54 pins over the
-# transition limit (S-S8). So transitions are repaired again on the new route's estimate, as the global
-# route stage does, and the nets that this changes are routed again incrementally. One round left 3 pins
-# over (129.4 ps at worst), on nets that the round itself made and that its incremental route then laid out
-# at nearly twice their pin span (net18953: 124.3 um for 68 um), so rounds repeat, up to three, until
-# repair changes nothing on the route that the last round left.
-set places [record_places]
-for {set round 1} {$round <= 3} {incr round} {
+# transition limit (S-S8). So the layout is repaired again on the new route's estimate, as the global route
+# stage does, and the nets that this changes are routed again incrementally. One round left 3 pins over
+# (129.4 ps at worst), on nets that the round itself made and that its incremental route then laid out at
+# nearly twice their pin span (net18953: 124.3 um for 68 um), so rounds repeat, up to four, until a round
+# changes nothing on the route that the last round left. Transition repair alone took setup from +10.2 to
+# -105.2 ps in run R-5 (whose slice then failed sign-off at -40.0 ps after the swap) and to -27.5 ps in run
+# R-3, since it buffers the long nets without timing them. So each round repairs setup at the slow corner
+# first, then hold at the fast and typical corners, and transitions and capacitance last, so that a round's
+# last repair is the one against the transition limit.
+proc repair_on_route {round margin} {
     estimate_parasitics -global_routing
     set before [record_places]
+    repair_timing -setup -setup_margin $margin -repair_tns $::env(TNS_END_PERCENT) -verbose
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
     if {[record_places] eq $before} {
-        puts "ECO: transition repair round $round on the new global route changed nothing"
-        break
+        puts "ECO: repair round $round on the new global route changed nothing"
+        return 0
     }
     global_route -start_incremental
     legalize_new_cells $before
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_repair.rpt
-    puts "ECO: transition repair round $round on the new global route:\
+    puts "ECO: repair round $round on the new global route:\
         [expr {[dict size [record_places]] - [dict size $before]}] cells added"
+    report_slack "after repair round $round on the new global route"
+    return 1
+}
+set places [record_places]
+estimate_parasitics -global_routing
+report_slack "on the new global route"
+for {set round 1} {$round <= 4} {incr round} {
+    if {![repair_on_route $round $eco_margin]} break
 }
 set added 0
 foreach inst [$block getInsts] {
@@ -180,9 +193,9 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
-puts "ECO: $added cells added by transition repair on the new global route"
+puts "ECO: $added cells added by repair on the new global route"
 estimate_parasitics -global_routing
-report_slack "after transition repair on the new global route"
+report_slack "after repair on the new global route"
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
