@@ -60,10 +60,13 @@ proc insert_before {inst pin master name rows} {
 }
 
 set slice_pins [lmap name $::slices {format "%s/clk" $name}]
-set taps [lsort -dictionary [lmap inst [$block getInsts] {
+# Order the taps by name
+# Sorting the instance handles themselves ordered the taps by memory address, so the top's tree came out
+# different from run to run at one thread count.
+set taps [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {![string match clk_registers_tap_* [$inst getName]]} continue
-    set inst
-}]]
+    $inst getName
+}]] {$block findInst $name}]
 set tap_registers [dict create]
 foreach tap $taps {
     dict set tap_registers [$tap getName] [registers_below [[$tap findITerm Y] getNet]]
