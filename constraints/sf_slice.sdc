@@ -59,6 +59,25 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Leave a margin on the inputs in the flow
+# Flat timing across the hierarchy read -5.1 ps from res_ready into a result-queue clock gate's enable, where
+# the slice alone read +32.3 ps on the same path (run R-2, func at SS), a gap of 37.4 ps. res_ready comes from
+# a top port, so its launch shares no clock path with the capture; the likely cause is that flat timing then
+# counts the derates over the top's part of the tree, which the slice alone does not see. The flow therefore
+# repairs res_ready's paths against 40 ps more input delay, and the other inputs, which come from top
+# registers, against 20 ps.
+# The sign-off modes and the timing views, which set ::sdc_port_margin to 0, keep the budgets as they stand.
+set port_margin 0
+set result_margin 0
+if {$sdc_mode eq "flow"} {
+    set port_margin 20
+    set result_margin 40
+}
+if {[info exists ::sdc_port_margin]} {
+    set port_margin $::sdc_port_margin
+    set result_margin $::sdc_port_margin
+}
+
 # Shift mode ports
 # In shift every port gets 40% of the 10 ns period each way.
 if {$sdc_mode eq "shift"} {
@@ -74,7 +93,7 @@ if {$sdc_mode eq "shift"} {
 # The top's crossbar register beside the slice launches req_*. Its clock-to-output and the wire across the
 # west column take about 200 ps at SS. That side gets half the period, which leaves the input stage 523 ps.
 set request_inputs [get_ports {req_valid req_core[*] req_data[*]}]
-set_input_delay {*}$outside -max 555 $request_inputs
+set_input_delay {*}$outside -max [expr {555 + $port_margin}] $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max 555 [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
@@ -86,14 +105,14 @@ set_output_delay {*}$outside -min 0 [get_ports req_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 610 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
-set_input_delay {*}$outside -max 610 [get_ports res_ready]
+set_input_delay {*}$outside -max [expr {610 + $result_margin}] [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 # Control from and status to the register file
 # The register file in the top's west column drives ctl_* from its registers and samples stat_* through its
 # read multiplexer. Each side gets half the period.
 set control_inputs [get_ports {ctl_enable ctl_clear_log ctl_clear_count ctl_inject}]
-set_input_delay {*}$outside -max 555 $control_inputs
+set_input_delay {*}$outside -max [expr {555 + $port_margin}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set status_outputs [get_ports {stat_ready stat_log[*] stat_count[*]}]
 set_output_delay {*}$outside -max 555 $status_outputs

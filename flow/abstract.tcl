@@ -16,6 +16,8 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # Read the constraints without port drivers
 # write_timing_model adds the clock port's driving cell to every arc, which would hide hold at the top.
 set ::sdc_port_drivers 0
+# The views keep the port budgets without the flow's input margin.
+set ::sdc_port_margin 0
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PROJECT_ROOT)/flow/stage_setup.tcl

@@ -373,6 +373,18 @@ proc gate_above {inst} {
     return [$inst getName]
 }
 
+# Read the loads of a net and their worst slew
+proc load_pins {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+proc load_slew {pins} {
+    tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
 # Move stray registers
 # The tree builder now and then leaves a few registers on a leaf buffer far from them, whose wire breaks the
 # clock slew limit once routed. Such a register moves to the nearest leaf under the same gate within 15 um.
@@ -466,9 +478,36 @@ foreach leaf $leaves {
         }
         if {$slew <= $::clock_feed_slew} break
     }
+    # Move the leaf towards its feed while the feed's wire is too long
+    # The four result-queue registers at the slice's east edge got a leaf 100 um from the trunk that fed it,
+    # whose input read 66.7 ps at placement and 61.3 ps routed (runs F-S6, O-6). Where no feed keeps the
+    # input within the budget, the leaf moves part of the way from its registers to the feed's nearest pin,
+    # so that it splits the distance between its input wire and its output wire, and the position with the
+    # lowest slew on either side is kept.
+    set feed_point [lrange [nearest_pin $best $spot] 1 2]
     [$buffer findITerm A] connect $best
+    set placed $spot
+    if {$best_slew > $::clock_feed_slew} {
+        set best_worst [tcl::mathfunc::max $best_slew [load_slew [load_pins $net]]]
+        foreach fraction {0.25 0.4 0.5 0.6} {
+            set trial [list [expr {round([lindex $spot 0] + $fraction * ([lindex $feed_point 0] - [lindex $spot 0]))}] \
+                [expr {round([lindex $spot 1] + $fraction * ([lindex $feed_point 1] - [lindex $spot 1]))}]]
+            place_near $buffer {*}$trial
+            estimate_parasitics -placement
+            set in_slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
+            set worst [tcl::mathfunc::max $in_slew [load_slew [load_pins $net]]]
+            puts [format "Clock repair: new leaf %.2f of the way to its feed reads %.1f ps at its input, %.1f ps worst" \
+                $fraction $in_slew $worst]
+            if {$worst < $best_worst} {
+                set best_worst $worst
+                set best_slew $in_slew
+                set placed $trial
+            }
+        }
+        place_near $buffer {*}$placed
+    }
     puts [format "Clock repair: %d registers of %s on a new leaf fed from %s, %.1f um away, %.1f ps at its input" \
-        [llength $strays] [$inst getName] [$best getName] [reach $best $spot] $best_slew]
+        [llength $strays] [$inst getName] [$best getName] [distance $placed $feed_point] $best_slew]
     incr added
 }
 
@@ -497,17 +536,6 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-
-proc load_pins {net} {
-    lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-}
-
-proc load_slew {pins} {
-    tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]
-}
 
 # Size the clock gates
 # A gate whose loads see more than the limit less a margin for routing at the slow corner moves up a size.

@@ -10,6 +10,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Each stage reads an SDC that write_sdc made, which keeps neither the derates nor the transition limits.
 source $::env(CONSTRAINTS_DIR)/grade.tcl
 
+# Time the slices' outputs early at the top
+# The slice's timing view gives its clock-to-output arcs a few ps more than flat timing of the same layouts:
+# the min arc from clk to stat_count[0] read 200.8 ps at FF on the view and 193.5 ps flat, and flat hold
+# missed by 0.06 ps into the register file where the top on the view read +7.2 ps (run R-2). The top's flow
+# therefore gives the slice instances' cell arcs an early derate of 0.91 in place of the grade's 0.95, about
+# 8 ps less on such an arc, so that hold repair leaves the margin that flat timing needs. Sign-off and the
+# own checks read the grade alone.
+if {$::env(DESIGN_NAME) eq "sf_top"} {
+    set slice_cells [get_cells -quiet g_slice*]
+    if {[llength $slice_cells] != 8} {
+        error "stage setup: found [llength $slice_cells] slice instances at the top, not 8"
+    }
+    set_timing_derate -early -cell_delay 0.91 $slice_cells
+}
+
 # Estimate clock wires on the trunk layer
 # The clock keeps the platform's layer values, against which the tree and its balancing were tuned.
 set_wire_rc -clock -layer [lindex [dict get $::clock_trunk_layers $::env(DESIGN_NAME)] 0]
