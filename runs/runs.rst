@@ -1854,3 +1854,201 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 22,854
      - 2,968.2
      - seventh_pass.rst
+   * - P-S15
+     - sf_slice
+     - detailed placement, run R-6 (commit 9dc3405, flow margins on; equal to P-S14)
+     - -156.8
+     - -495.9
+     - 1.3
+     - not reached
+     - not reached
+     - 21,120
+     - 2,787.8
+     - eighth_pass.rst
+   * - C-S10
+     - sf_slice
+     - clock tree, R-6 (stray leaf at 42.0 ps)
+     - -26.4
+     - -43.7
+     - -10.8
+     - not reached
+     - not reached
+     - 22,505
+     - 2,934.8
+     - eighth_pass.rst
+   * - G-S11
+     - sf_slice
+     - global route, R-6
+     - 42.7
+     - 0.0
+     - -2.4
+     - 0
+     - not reached
+     - 23,575
+     - 3,095.8
+     - eighth_pass.rst
+   * - D-S12
+     - sf_slice
+     - detailed route, R-6 (read before the ECO rewrote the route report; setup and hold as in D-S11)
+     - 82.9
+     - 0.0
+     - 0.8
+     - 0
+     - 0 markers
+     - not read
+     - not read
+     - eighth_pass.rst
+   * - F-S9
+     - sf_slice
+     - ECO and final layout, R-6: repair rounds on the ECO's own route took setup from -69.5 to +10.5 ps, +7.1 ps extracted; worst clock slew 52.3 ps
+     - 7.1
+     - 0.0
+     - 3.3
+     - 0
+     - 0 markers
+     - 24,049
+     - 3,169.7
+     - eighth_pass.rst
+   * - S-S16
+     - sf_slice
+     - sign-off on F-S9, --only timing,electrical, own --out: SIGNOFF PARTIAL, 8 passed (slack and electrical pass)
+     - 7.1
+     - 0.0
+     - 8.3
+     - 0
+     - not run
+     - 24,049
+     - 3,169.7
+     - eighth_pass.rst
+   * - P-S16
+     - sf_slice
+     - detailed placement, run R-7 (commit f115be6, no flow margins; equal to R-3's)
+     - -31.7
+     - -241.5
+     - 1.4
+     - not reached
+     - not reached
+     - 21,048
+     - 2,776.5
+     - eighth_pass.rst
+   * - C-S11
+     - sf_slice
+     - clock tree, R-7
+     - 0.2
+     - 0.0
+     - -18.0
+     - not reached
+     - not reached
+     - 22,432
+     - 2,921.6
+     - eighth_pass.rst
+   * - G-S12
+     - sf_slice
+     - global route, R-7
+     - 8.9
+     - 0.0
+     - -6.9
+     - 0
+     - not reached
+     - 23,508
+     - 3,084.1
+     - eighth_pass.rst
+   * - F-S10
+     - sf_slice
+     - ECO and final layout, R-7: repair rounds took setup from -9.2 to +12.2 ps on the ECO's route, -6.3 ps extracted, +7.5 ps after the swap; worst clock slew 61.1 ps
+     - 7.5
+     - 0.0
+     - 6.6
+     - 0
+     - 0 markers
+     - 23,861
+     - 3,136.8
+     - eighth_pass.rst
+   * - P-T13
+     - sf_top
+     - detailed placement, R-6 on F-S9's views
+     - 33.6
+     - 0.0
+     - -1.9
+     - not reached
+     - not reached
+     - 19,685
+     - 2,671.2
+     - eighth_pass.rst
+   * - C-T8
+     - sf_top
+     - clock tree, R-6 (worst clock slew 60.9 ps, 5 pins over 60 ps in the flow's estimate)
+     - 3.3
+     - 0.0
+     - 2.1
+     - not reached
+     - not reached
+     - 21,467
+     - 2,832.7
+     - eighth_pass.rst
+   * - G-T8
+     - sf_top
+     - global route, R-6
+     - 58.2
+     - 0.0
+     - -20.8
+     - 0
+     - not reached
+     - 21,746
+     - 2,871.0
+     - eighth_pass.rst
+   * - P-T14
+     - sf_top
+     - detailed placement, R-7 on F-S10's views
+     - 26.2
+     - 0.0
+     - 7.2
+     - not reached
+     - not reached
+     - 19,841
+     - 2,683.8
+     - eighth_pass.rst
+   * - C-T9
+     - sf_top
+     - clock tree, R-7 (worst clock slew 60.4 ps, 4 pins over 60 ps in the flow's estimate)
+     - -0.3
+     - -0.3
+     - 1.0
+     - not reached
+     - not reached
+     - 21,662
+     - 2,847.4
+     - eighth_pass.rst
+   * - G-T9
+     - sf_top
+     - global route, R-7
+     - 50.4
+     - 0.0
+     - -22.1
+     - 0
+     - not reached
+     - 22,013
+     - 2,892.0
+     - eighth_pass.rst
+   * - X-S25
+     - sf_slice
+     - own checks of F-S9 by hand (make with CHECK_DIR and CHECK_RESULTS set, one thread): clock slew passes at every mode and corner, 52.3 ps at SS; trunk layers fail, 172.51 um below M5 on 15 nets
+     - 7.1
+     - 0.0
+     - 3.3
+     - 0
+     - 0 markers
+     - 24,049
+     - 3,169.7
+     - eighth_pass.rst
+   * - D-T8
+     - sf_top
+     - detailed route, R-6 (1 h 12 min at 8 threads)
+     - 67.6
+     - 0.0
+     - -14.7
+     - 0
+     - 0 markers
+     - 21,746
+     - 2,871.0
+     - eighth_pass.rst

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels from a clean checkout: run R-3, `make signoff NUM_CORES=6` on a clean clone of commit 54c3992 with an empty build folder, built both levels from synthesis and gave SIGNOFF PASS for `sf_slice` (S-S14, 28 checks passed) and for `sf_top` (S-T15, 29 passed), each run with `--record`. The block does **not yet meet all its targets**: four of the project's own checks fail on R-3's layouts (clock slew in the slice, 61.3 ps against 60 ps on one pin; clock trunk layers at both levels; flat clock skew, 110.3 ps against 100 ps at SS; flat timing, setup -3.8 ps and hold -1.3 ps across the slice boundary), and each stands in `signoff/pending` with its cause. The flow at the head of the repository is R-3's flow. `runs/seventh_pass.rst` says what each run of this pass showed.
+Sign-off passes at both levels from a clean checkout: run R-3, `make signoff NUM_CORES=6` on a clean clone of commit 54c3992 with an empty build folder, built both levels from synthesis and gave SIGNOFF PASS for `sf_slice` (S-S14, 28 checks passed) and for `sf_top` (S-T15, 29 passed), each run with `--record`. The block does **not yet meet all its targets**: four of the project's own checks fail on R-3's layouts (clock slew in the slice, 61.3 ps against 60 ps on one pin; clock trunk layers at both levels; flat clock skew, 110.3 ps against 100 ps at SS; flat timing, setup -3.8 ps and hold -1.3 ps across the slice boundary), and each stands in `signoff/pending` with its cause. The flow at the head of the repository is newer than R-3's and has not been through a whole sign-off run. Its ECO repairs setup and hold on its own global route before transitions (commit 61175d8), the top's clock balance orders its taps by name (commit f115be6), and the stray-leaf move and the boundary margins are back in the flow (commit 9dc3405). Run R-6, `make signoff NUM_CORES=8` on a clean clone of 9dc3405, routed the slice with setup +7.1 ps and hold +8.3 ps in a partial sign-off and a worst clock slew of 52.3 ps, which the own clock slew check passes (X-S25, run by hand), and routed the top with no marker; the top's ECO and the whole sign-off had not run when this was written. `runs/seventh_pass.rst` and `runs/eighth_pass.rst` say what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -41,10 +41,10 @@ The testbench figures come from the bench runs inside S-S14 and S-T15. Sign-off'
 
 Sign-off passes every check at both levels (S-S14, S-T15). These own checks fail on R-3's layouts, each in `signoff/pending` with its figure and cause:
 
-- Clock slew in the slice, 61.3 ps against 60 ps, at a stray register leaf whose feed is 100 um away. Moving the leaf part of the way to its feed took its input to 38.5 ps at the clock tree stage (X-S23), but the run that carried it (R-5) lost setup in its ECO, so the change is not in the flow yet.
+- Clock slew in the slice, 61.3 ps against 60 ps, at a stray register leaf whose feed is 100 um away. Moving the leaf part of the way to its feed is in the flow again (commit 9dc3405), and the own check passes on R-6's slice at 52.3 ps (X-S25), but no whole sign-off run has carried it yet.
 - Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it.
 - Flat clock skew at SS, 110.3 ps: from an SRAM clock pin in slice 6 (460.3 ps) to a crossbar register of the top (570.6 ps). R-2's top, built by the same flow, read 101.2 ps, and R-1's 99.5 ps.
-- Flat timing: setup -3.8 ps from `res_ready` into a result-queue clock gate's enable, and hold -1.3 ps at FF from the slices' `stat_*` outputs into the register file. The slice's timing views read these boundaries 21 ps (setup) and 7.3 ps (hold) better than flat timing (X-S24); flow margins for both were tried in R-5.
+- Flat timing: setup -3.8 ps from `res_ready` into a result-queue clock gate's enable, and hold -1.3 ps at FF from the slices' `stat_*` outputs into the register file. The slice's timing views read these boundaries 21 ps (setup) and 7.3 ps (hold) better than flat timing (X-S24); flow margins for both are in the flow again (commit 9dc3405), and flat timing has not yet read a layout built with them.
 
 ## What is where
 
