@@ -76,7 +76,15 @@ At global route both tops read large hold misses at FF, which the ECO repairs, a
 
 R-3's top read -13.9 ps of hold at the same stage. R-7 has no early derate on the slices' arcs, so the derate is not what makes the difference. Its cause was not read.
 
-R-6's top routed with no marker in 1 hour 12 minutes at 8 threads (D-T8): setup +67.6 ps and hold -14.7 ps (TNS -6,705.1 ps) at FF in the flow's report before the ECO, worst clock slew 22.6 ps. Its ECO started at 00:44.
+R-6's top routed with no marker in 1 hour 12 minutes at 8 threads (D-T8): setup +67.6 ps and hold -14.7 ps (TNS -6,705.1 ps) at FF in the flow's report before the ECO, worst clock slew 22.6 ps. Its ECO started at 00:44. Its lines at SS (and FF for hold), from ``logs/asap7/sf_top/base/5_4_eco.log``::
+
+   ECO before at fast: setup WNS 225.2 ps, TNS 0.0 ps, hold WNS -8.5 ps, TNS -67.9 ps      (extracted)
+   ECO after hold repair at fast: hold WNS 10.0 ps; at slow: setup WNS 11.4 ps
+   ECO on the new global route at slow: setup WNS -13.3 ps, TNS -93.5 ps
+   ECO: repair round 1 on the new global route: 15 cells added                          setup WNS 12.4 ps
+   ECO: repair round 2 on the new global route changed nothing
+
+So on the extracted route the top's hold miss before the ECO was -8.5 ps, not the -14.7 to -20.8 ps of the flow's earlier estimates, and the rounds took the new route's setup loss back in one round. The ECO's detailed route was in its first optimization passes at 01:20, when this record was closed, and the stop ends it.
 
 Own checks of R-6's slice (X-S25)
 ---------------------------------
