@@ -72,7 +72,17 @@ foreach tap $taps {
     dict set tap_registers [$tap getName] [registers_below [[$tap findITerm Y] getNet]]
 }
 set register_pins [concat {*}[dict values $tap_registers]]
-set target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
+
+# Correct the estimate
+# The placement estimate reads the trunk's long wires slower than extraction of the routed top does, and the
+# register branch, whose length is mostly buffers, nearly as extraction does. On run R-6's top at SS, this
+# stage's estimate read the slices' pins at 286.6 ps and the registers at a mean of 563.4 ps, 2.0 ps before
+# the slices' pins plus their insertion; extraction of the routed top read 244.8 and 545.8 ps, and flat
+# timing put the registers 27.2 ps after the slices' registers (mean 518.6 ps), which made the flat skew
+# 105.5 ps and cost 25 ps on paths from the top's registers into the slices. The target is therefore
+# 29 ps before the estimate's slice registers.
+set estimate_correction 29.0
+set target [expr {[mean_arrival $slice_pins] + $slice_insertion - $estimate_correction}]
 
 # Match the taps
 # The tree builder gives each tap a tree of its own, and a tap with more registers gets more levels.
@@ -145,16 +155,17 @@ dict for {name pins} $tap_registers {
 puts "Top clock: $delayed buffers in front of early registers"
 
 # Lengthen the register branch
-# Buffers go in after the branch's head until the top's registers reach the slices' mean arrival.
+# Buffers go in after the branch's head until the top's registers are within half a buffer (about 25 ps
+# each) of the target.
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set spine [$block findInst clk_registers_spine]
 set added 0
-while {[mean_arrival $register_pins] < $target - 15.0 && $added < 16} {
+while {[mean_arrival $register_pins] < $target - 12.5 && $added < 16} {
     incr added
     insert_before $spine A $delay_master clk_registers_delay_$added $added
     estimate_parasitics -placement
 }
-puts [format "Top clock: %d tap buffers, %d delay buffers, registers at %.1f ps against %.1f ps (slice pins %.1f ps plus %.1f ps)" \
-    $matched $added [mean_arrival $register_pins] $target [mean_arrival $slice_pins] $slice_insertion]
+puts [format "Top clock: %d tap buffers, %d delay buffers, registers at %.1f ps against %.1f ps (slice pins %.1f ps plus %.1f ps less %.1f ps)" \
+    $matched $added [mean_arrival $register_pins] $target [mean_arrival $slice_pins] $slice_insertion $estimate_correction]
 
 source $::env(PROJECT_ROOT)/flow/clock_repair.tcl
