@@ -69,7 +69,13 @@ foreach slice $slices {
     puts [format "  %-20s top %6.1f ps, slice %6.1f ps (budget %.0f each), spread %5.1f ps over %d sinks" \
         $name $top_part $slice_part $slice_budget_ps $slice_spread [llength $inside]]
 }
-set top_sinks [lmap item $arrivals {expr {[string first / [lindex $item 1]] < 0 ? [lindex $item 0] : [continue]}}]
+# The top's own sinks are those outside every slice; their flattened names keep one slash, before the pin.
+set slice_names [lmap slice $slices {get_full_name $slice}]
+set top_sinks [lmap item $arrivals {
+    set name [lindex $item 1]
+    if {[lsearch -exact $slice_names [lindex [split $name /] 0]] >= 0} continue
+    lindex $item 0
+}]
 if {[llength $top_sinks]} {
     puts [format "  %-22s %d sinks from %6.1f to %6.1f ps" "top's own registers" [llength $top_sinks] \
         [tcl::mathfunc::min {*}$top_sinks] [tcl::mathfunc::max {*}$top_sinks]]
