@@ -2052,3 +2052,168 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - 21,746
      - 2,871.0
      - eighth_pass.rst
+   * - E-T5
+     - sf_top
+     - ECO, R-6 (resumed at 2efb496, 71 min at 8 threads): hold -8.5 to +10.0 ps at FF on the first route's extraction; one setup round on its own route (15 cells, -13.3 to +12.4 ps); 4 transition drivers swapped to SLVT
+     - 18.2
+     - 0.0
+     - 6.5
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - ninth_pass.rst
+   * - F-T10
+     - sf_top
+     - final layout of R-6's top on F-S9's views; worst clock slew 55.2 ps; registers 125.4 to 569.8 ps at SS, mean 550.0 ps
+     - 18.2
+     - 0.0
+     - 5.7
+     - 0
+     - 0 markers
+     - 22,022
+     - 2,899.3
+     - ninth_pass.rst
+   * - S-S17
+     - sf_slice
+     - whole sign-off on F-S9, --record, R-6: SIGNOFF PASS, 28 passed (919 s)
+     - 7.1
+     - 0.0
+     - 8.3
+     - 0
+     - pass
+     - 24,049
+     - 3,169.7
+     - ninth_pass.rst
+   * - S-T17
+     - sf_top
+     - whole sign-off on F-T10, --record, R-6: SIGNOFF PASS, 29 passed (2,861 s)
+     - 18.2
+     - 0.0
+     - 4.6
+     - 0
+     - pass
+     - 22,022
+     - 2,899.3
+     - ninth_pass.rst
+   * - O-9
+     - both
+     - own checks of R-6: utilization, clock slew (slice 52.3 ps, top 55.2 ps), scan shift and reset pass; trunk layers, flat skew (112.7 ps at SS) and flat timing fail
+     - -30.2 (flat)
+     - -53.8 (flat)
+     - -7.4 (flat)
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - ninth_pass.rst
+   * - X-T5
+     - sf_top
+     - flat clock tree check on F-S9 and R-6's routed top before its ECO, by hand: skew 105.5 ps; top registers 27.2 ps after the slices' registers; the placement estimate overstates the trunk by 41.8 ps and the branch by 17.6 ps
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - ninth_pass.rst
+   * - X-S26
+     - sf_slice
+     - OpenSTA on F-S9's export: setup requirement of rst_n 244.3 ps with the grade's derates, 204.1 ps without, the view's figure; the views carry no derate
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers
+     - 24,049
+     - 3,169.7
+     - ninth_pass.rst
+   * - C-T10
+     - sf_top
+     - clock tree, R-8 (591f56d, on F-S9's views, 6 threads): 6 delay buffers, registers 566.9 ps against 567.5 ps in the balance; flops to 552.2 ps, mean 532.4 ps; worst clock slew 60.9 ps, 5 pins over (estimate)
+     - 0.1
+     - 0.0
+     - 2.1
+     - not reached
+     - not reached
+     - 21,341
+     - 2,823.2
+     - ninth_pass.rst
+   * - G-T10
+     - sf_top
+     - global route, R-8
+     - 59.9
+     - 0.0
+     - -17.4
+     - 0
+     - not reached
+     - 21,629
+     - 2,861.4
+     - ninth_pass.rst
+   * - D-T9
+     - sf_top
+     - detailed route, R-8 (1 h 20 min at 6 threads)
+     - 48.3
+     - 0.0
+     - -13.1
+     - 0
+     - 0 markers
+     - 21,867
+     - 2,888.5
+     - ninth_pass.rst
+   * - E-T6
+     - sf_top
+     - ECO, R-8 (71.45 min at 6 threads): hold -8.7 to +10.0 ps at FF; rounds on its own route: 41, 1 and 0 cells, setup -9.1 to +10.0 ps; 7 transition drivers swapped to SLVT
+     - 10.5
+     - 0.0
+     - 7.9
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - ninth_pass.rst
+   * - F-T11
+     - sf_top
+     - final layout of R-8's top on F-S9's views; worst clock slew 55.5 ps; registers 125.7 to 539.9 ps at SS, mean 523.7 ps
+     - 10.5
+     - 0.0
+     - 7.5
+     - 0
+     - 0 markers
+     - 21,867
+     - 2,888.5
+     - ninth_pass.rst
+   * - S-S18
+     - sf_slice
+     - whole sign-off on F-S9 in R-8's clone, by hand with the recipe's command (-j 4, --record): SIGNOFF PASS, 28 passed
+     - 7.1
+     - 0.0
+     - 8.3
+     - 0
+     - pass
+     - 24,049
+     - 3,169.7
+     - ninth_pass.rst
+   * - S-T18
+     - sf_top
+     - whole sign-off on F-T11, by hand with the recipe's command (-j 7, --record): SIGNOFF FAIL on levels alone, since it ran side by side with the slice's and the slice's own run was not there yet; 28 passed (drc 3,571 s); power and IR counted the slices without their run
+     - 12.2
+     - 0.0
+     - 6.4
+     - 0
+     - pass
+     - 21,867
+     - 2,888.5
+     - ninth_pass.rst
+   * - O-10
+     - both
+     - own checks of R-8 by hand (make -k -j 2 CHECK_THREADS=2 own-checks sim-reset4): utilization, clock slew (slice 52.3 ps, top 55.5 ps), flat skew (89.7 ps at SS), scan shift and reset pass; trunk layers and flat timing (func setup at SS) fail
+     - -26.5 (flat)
+     - -2,586.1 (flat)
+     - 7.6 (flat)
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+     - ninth_pass.rst

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels from a clean checkout: run R-3, `make signoff NUM_CORES=6` on a clean clone of commit 54c3992 with an empty build folder, built both levels from synthesis and gave SIGNOFF PASS for `sf_slice` (S-S14, 28 checks passed) and for `sf_top` (S-T15, 29 passed), each run with `--record`. The block does **not yet meet all its targets**: four of the project's own checks fail on R-3's layouts (clock slew in the slice, 61.3 ps against 60 ps on one pin; clock trunk layers at both levels; flat clock skew, 110.3 ps against 100 ps at SS; flat timing, setup -3.8 ps and hold -1.3 ps across the slice boundary), and each stands in `signoff/pending` with its cause. The flow at the head of the repository is newer than R-3's and has not been through a whole sign-off run. Its ECO repairs setup and hold on its own global route before transitions (commit 61175d8), the top's clock balance orders its taps by name (commit f115be6), and the stray-leaf move and the boundary margins are back in the flow (commit 9dc3405). Run R-6, `make signoff NUM_CORES=8` on a clean clone of 9dc3405, routed the slice with setup +7.1 ps and hold +8.3 ps in a partial sign-off and a worst clock slew of 52.3 ps, which the own clock slew check passes (X-S25, run by hand), and routed the top with no marker; the top's ECO and the whole sign-off had not run when this was written. `runs/seventh_pass.rst` and `runs/eighth_pass.rst` say what each run showed.
+Sign-off passes at both levels. Run R-6, `make signoff NUM_CORES=8` on a clean clone of commit 9dc3405 with an empty build folder, begun in one pass and taken up again in the next in the same folder (only the top's ECO, which the stop had ended, ran again), gave SIGNOFF PASS for `sf_slice` (S-S17, 28 checks passed) and for `sf_top` (S-T17, 29 passed), each with `--record`. Run R-8 then rebuilt the top from its clock tree stage on commit 591f56d, which aims the top's registers at the slices' registers, in a clone whose build folder began as a copy of R-6's, so that its slice is R-6's byte for byte; its slice's sign-off passed again (S-S18), and its top's (S-T18) passed every check but levels. That check needs the slice's own run to have finished first, as `signoff help levels` says, and the two ran side by side. A rerun of the top's sign-off after the slice's (S-T19) was still running when this was written. R-8 is not a clean-checkout run. The block does **not yet meet all its targets**: two of the project's own checks fail on R-8's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass on R-8. `runs/eighth_pass.rst` and `runs/ninth_pass.rst` say what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,37 +14,37 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-3 (commit 54c3992): the slice's final layout F-S7 and its sign-off run S-S14, the top's final layout F-T8 and S-T15, and the own checks O-8, all from the one `make signoff`.
+Figures of run R-8 (commit 591f56d): the slice's final layout F-S9 (R-6's, byte for byte) and its sign-off run S-S18, the top's final layout F-T11 and S-T18, and the own checks O-10, all in R-8's clone. R-6's whole clean-checkout run gave the same slice figures (S-S17) and the top figures in `runs/ninth_pass.rst` (S-T17, O-9). S-T18 failed only on levels (above), so its figures stand here, except its power and IR drop, which counted the slices without their own run and are taken from S-T17.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +8.1 ps, top +0.3 ps; flat -3.8 ps (TNS -19.2 ps) into a result-queue clock gate's enable from `res_ready` | S-S14, S-T15, O-8 |
-| Hold | slack >= 0 in every mode and corner | slice +8.1 ps, top +4.1 ps; flat -1.3 ps at FF from the slices' status outputs into the register file | S-S14, S-T15, O-8 |
-| Data transition | 120 ps | met at both levels | S-S14, S-T15 |
-| Clock transition | 60 ps at every clock pin | slice 61.3 ps at SS on 1 pin (a stray register leaf); top 53.9 ps at most (SS) | O-8 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 110.3 ps (SS), 57.7 ps (FF), 76.3 ps (TT) | O-8 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 570.6 ps (SS), 353.2 ps (FF), 432.1 ps (TT); slice part 290.0 ps at SS against its 280 ps budget | O-8 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 184.97 um below M5 on 18 nets, top 244.36 um below M6 on 14 nets | O-8 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S14, S-T15 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.27% (1.86 mV on VSS at 25.4 mW); top 1.32% (9.25 mV at 214.4 mW) | S-S14, S-T15 |
-| SLVT share | at most 32% of cells at each level | slice 3.22%, top 0.31% | O-8 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-8 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S14, S-T15 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S18, S-T18, O-10 |
+| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S18, S-T18, O-10 |
+| Data transition | 120 ps | met at both levels | S-S18, S-T18 |
+| Clock transition | 60 ps at every clock pin | slice 52.3 ps, top 55.5 ps at most (SS) | O-10 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 89.7 ps (SS), 53.8 ps (FF), 66.7 ps (TT) | O-10 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 549.0 ps (SS), 347.4 ps (FF), 420.8 ps (TT); slice part 291.6 ps at SS against its 280 ps budget | O-10 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 172.51 um below M5 on 15 nets, top 326.46 um below M6 on 18 nets | O-10 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S18, S-T18 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.6 mW, R-6) | S-S18, S-T17 |
+| SLVT share | at most 32% of cells at each level | slice 4.97%, top 0.38% | O-10 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-10 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S18, S-T18 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 23,851 routed, at `PUB_DEPTH` 4 | S-S14, F-S7 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 22,407 routed | S-T15, F-T8 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 24,049 routed, at `PUB_DEPTH` 4 | S-S18, F-S9 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T18, F-T11 |
 
-The testbench figures come from the bench runs inside S-S14 and S-T15. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S18 and S-T18. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-Sign-off passes every check at both levels (S-S14, S-T15). These own checks fail on R-3's layouts, each in `signoff/pending` with its figure and cause:
+Sign-off passes every check at both levels in R-6 (S-S17, S-T17), and in R-8 at the slice (S-S18) and at the top on every check but levels (S-T18, see above). These own checks fail on R-8's layouts, each in `signoff/pending` with its figure and cause:
 
-- Clock slew in the slice, 61.3 ps against 60 ps, at a stray register leaf whose feed is 100 um away. Moving the leaf part of the way to its feed is in the flow again (commit 9dc3405), and the own check passes on R-6's slice at 52.3 ps (X-S25), but no whole sign-off run has carried it yet.
-- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it.
-- Flat clock skew at SS, 110.3 ps: from an SRAM clock pin in slice 6 (460.3 ps) to a crossbar register of the top (570.6 ps). R-2's top, built by the same flow, read 101.2 ps, and R-1's 99.5 ps.
-- Flat timing: setup -3.8 ps from `res_ready` into a result-queue clock gate's enable, and hold -1.3 ps at FF from the slices' `stat_*` outputs into the register file. The slice's timing views read these boundaries 21 ps (setup) and 7.3 ps (hold) better than flat timing (X-S24); flow margins for both are in the flow again (commit 9dc3405), and flat timing has not yet read a layout built with them.
+- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it. The ECO routes the whole layout again, clock nets included, which made the top's figure larger (326.46 um in R-8, 244.36 um in R-3).
+- Flat timing: setup -26.5 ps at SS from the `res_ready` ports into the slices' result-queue registers. Two causes were found (X-S26 and R-8 in `runs/ninth_pass.rst`): the slices' timing views are written without the grade's derates, so the top reads every slice input's setup requirement short (by 40 ps on `rst_n`), and the top's port budgets stand at its registers' mean arrival, so aiming the registers earlier made the top's hold repair add delay on the `res_ready` paths that flat timing then reads as a setup miss. Neither is fixed in the flow yet. R-6, before the registers were moved, read setup -30.2 ps and hold -7.4 ps flat.
+
+Flat skew passes on R-8 (89.7 ps at SS against 112.7 ps in R-6), but R-8 is not a clean-checkout run, so its row stays in `signoff/pending` until one reads the same. The clock slew class, which failed in R-3, passes at every mode and corner in R-6 and R-8.
 
 ## What is where
 
@@ -91,7 +91,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of transition repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
