@@ -9,8 +9,8 @@ What changed
 - Commit 591f56d: the top's clock balance aims its register branch 29 ps before the slices' pins plus the slice's own mean insertion, and adds delay buffers only while the registers are more than half a buffer (12.5 ps) short of that target (it was 15 ps). The reason is X-T5 below: the placement estimate that the balance reads overstates the slice trunk's long wires by 24 ps more than the register branch, so the routed top's registers came out 27.2 ps after the slices' registers.
 - Commit b129959: the flat clock tree check prints the span of the top's own sinks. The line was never printed, since the check took a sink name without a slash for the top's, and every flattened sink name keeps the slash before its pin. The verdict is unchanged.
 
-R-6 completed: SIGNOFF PASS at both levels on the head's flow
--------------------------------------------------------------
+R-6 completed: SIGNOFF PASS at both levels on the eighth pass's flow
+--------------------------------------------------------------------
 
 R-6 is ``make signoff NUM_CORES=8`` on a clean clone of 9dc3405, begun in the eighth pass (``eighth_pass.rst``). It was in the top's ECO when the eighth pass ended, which ended the run. At 02:05 its clone was moved to 2efb496, which changes only records, README, ``doc/integration.rst`` and ``signoff/pending``, none of them a stage input, and ``make signoff NUM_CORES=8`` ran again in the same folder. The stage hashes matched, so only the top's ECO, which had no done stamp, ran again, followed by the top's final stage, both sign-off runs with ``--record``, the own checks, the four-state reset run and the bad-input runs. So the flow of R-6 ran from a clean clone and an empty folder, across two passes.
 
@@ -33,7 +33,7 @@ The top's final layout F-T10 has 22,022 cells (2,899.3 um2), setup +18.2 ps and 
    SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record            (S-T17, 2,861 s)
       figures: setup_slack_ns=0.018244 hold_slack_ns=0.004569 cell_area_um2=2899.3 power_mw=214.56 die_area_um2=166720
 
-So the head's flow (the ECO's setup rounds, the tap order, the stray-leaf move and the boundary margins) signs off both levels. The own checks of the same layouts (O-9)::
+So the flow of 9dc3405 (the ECO's setup rounds, the tap order, the stray-leaf move and the boundary margins) signs off both levels. The own checks of the same layouts (O-9)::
 
    check-utilization   PASS  slice 53.86% at floorplan; SLVT slice 4.97% (1,196 of 24,049), top 0.94% (206 of 22,022)
    check-clock-slew    PASS  slice 52.3 ps at SS (46.7 FF, 47.7 TT); top 55.2 ps at SS (54.7 FF, 53.8 TT); both modes
@@ -41,11 +41,12 @@ So the head's flow (the ECO's setup rounds, the tap order, the stray-leaf move a
    check-clock-tree    FAIL  SS insertion 569.8 ps, skew 112.7 ps, from slice 6's SRAM 2 (457.1 ps) to the crossbar
                              register g_slice[0].data_q[34] (569.8 ps); FF skew 62.0 ps and TT 80.0 ps pass
    check-flat-timing   FAIL  func SS setup -30.2 ps (TNS -53.8 ps) from the top's reset register into slice 7's
-                             result-queue gate enable; func FF hold -7.4 ps (TNS -328.4 ps), func SS -3.6 ps and
-                             func TT -3.7 ps, all from req_data ports into the top's request queues; shift passes
-                             at every corner (hold +1.0 ps at FF)
+                             result-queue gate enable; func FF hold -7.4 ps (TNS -328.4 ps, worst from req_data[131]),
+                             func SS -3.6 ps and func TT -3.7 ps, into the top's request queues; shift passes at
+                             every corner (hold +1.0 ps at FF)
    check-scan-shift    PASS  slice 2 chains, 1,741 flops; top 20 chains, 16,372 flops
    sim-reset4          PASS
+   own-checks-bad      all 8 cases caught (each check fails on its planted fault)
 
 So the slice's clock slew, which failed in R-3 (61.3 ps), passes in a whole run. The flat classes got worse than R-3's (skew 110.3 ps, setup -3.8 ps, hold -1.3 ps); the next two sections give the causes found.
 
@@ -67,14 +68,14 @@ So the top's registers sat 27.2 ps after the slices' registers. The clock balanc
 
 The trunk to the slices runs over five long wires, each ending at a buffer whose input slew the estimate reads at 55 to 60 ps where extraction gives 41 to 47 ps, so each of those buffers is slower in the estimate. The register branch is mostly buffers side by side, which the estimate reads within 0.1 ps. Together with the 5.2 ps between the slice's own mean insertion and the flat one (273.6 ps), the balance aimed the registers 29 ps too late, which commit 591f56d takes off. No single clock wire value brings both ends of the estimate onto extraction: resistance 8.0e-3 and capacitance 0.14 put the pins at 244.6 ps but the registers at 526.1 ps.
 
-The same late registers cost the flat setup path: the top's reset register launches at 548.1 ps where the slices' gates capture at about 354 ps after their pins.
+The same late registers cost the flat setup path: the top's reset register launches at 548.1 ps, and the slices' result-queue gates, early in the slice's tree, capture at about 354 ps, about 109 ps after their pins.
 
 After the ECO, the final layout reads the slices' pins at 249.2 to 255.0 ps and the latest top register at 569.8 ps, against 243.6 to 246.2 ps and 557.0 ps before it. The ECO takes every signal wire away and routes the layout again (``flow/eco.tcl``), clock nets included, and its route is slower on the clock than the first: the top's trunk layer figure grew from 244.36 um (R-3) to 310.25 um on 19 nets. The ECO's route of the clock was not read further.
 
 Why the flat setup path misses (X-S26)
 --------------------------------------
 
-The top reads the reset path into slice 7 at +18.2 ps on the slice's view (library setup time of ``rst_n`` 204.1 ps, SS view), and flat timing reads it at -30.2 ps. An OpenSTA session on R-6's exported slice alone, with the func constraints and ``rst_n`` at an input delay of 0, read the worst setup path from ``rst_n`` into the result-queue gate enable at a slack of 833.7 ps with the grade's derates, which is a setup requirement of 244.3 ps at the pin, and at 873.9 ps with every derate set to 1.0, which is 204.1 ps, the view's figure to the tenth. So ``write_timing_model`` writes the slice's views without the grade's derates, and every setup and hold requirement at a slice input is read at the top without them. On ``rst_n``, whose path inside the slice is 341 ps long, that is 40 ps, twice the flow's 20 ps input margin, and the margin does not reach it anyway, since it tightens the slice's own paths and the view then shrinks with them. This also answers the 37.4 ps of X-S24 (``seventh_pass.rst``). The clock-to-output arcs are derated at the top as cell arcs of the slice instances, so the outputs are not short in the same way. No fix is in the flow yet: the views could be written with the derates folded in, or the top's flow could derate the slice instances' checks.
+The top reads the reset path into slice 7 at +18.2 ps on the slice's view (library setup time of ``rst_n`` 204.1 ps, SS view), and flat timing reads it at -30.2 ps. An OpenSTA session on R-6's exported slice alone, with the func constraints and ``rst_n`` at an input delay of 0, read the worst setup path from ``rst_n`` into the result-queue gate enable at a slack of 833.7 ps with the grade's derates, which is a setup requirement of 244.3 ps at the pin, and at 873.9 ps with every derate set to 1.0, which is 204.1 ps, the view's figure to the tenth. So ``write_timing_model`` writes the slice's views without the grade's derates, and every setup and hold requirement at a slice input is read at the top without them. On ``rst_n``, whose path inside the slice is 341 ps long, that is 40 ps, twice the flow's 20 ps input margin, and the margin does not reach it anyway, since it tightens the slice's own paths and the view then shrinks with them. The clock-to-output arcs are cell arcs of the slice instances, which the top's grade derates, so by reasoning the outputs are not short in the same way; that was not timed. No fix is in the flow yet: the views could be written with the derates folded in, or the top's flow could derate the slice instances' checks.
 
 R-8: the top again from its clock tree, with the new balance
 ------------------------------------------------------------
@@ -122,7 +123,7 @@ The own checks (O-10)::
    check-scan-shift    PASS  slice 2 chains, 1,741 flops; top 20 chains, 16,372 flops
    sim-reset4          PASS
 
-So the balance takes the flat skew from 112.7 to 89.7 ps at SS, and the latest sink is now inside a slice, not at the top. Flat hold passes at every corner (R-6: -7.4 ps at FF from ``req_data`` into the top's queues), since the top's registers now capture nearer the ports' launch at the flat mean arrival. Flat setup fails on a new class, from the ``res_ready`` ports into the slices' result-queue registers. Along ``res_ready[5]`` the top's layout has four hold buffers and its input buffer in R-8 against two and the input buffer in R-6, about 45 ps more at SS. The port budgets stand at the top's mean register arrival, which moved 26.9 ps earlier with the registers (528.95 ps against 555.81 ps at SS, read on the exports of O-9 and O-10), while the slices' pins stayed, so the top's hold repair at FF saw 27 ps less hold slack on each port path into a slice. Flat timing launches the ports at the flat mean (528.7 ps), where the same delay is a setup miss inside the slice. The slice alone reads the worst setup requirement of ``res_ready`` at 102.7 ps with the derates and 66.6 ps without them, the view's figure, so X-S26's missing derates cost 36 ps here too. Inside the slice, flat timing also puts that result-queue register's clock 40 ps earlier after the slice's pin than the slice alone does (179.0 ps after slice 5's pin at 255.4 ps, against 219.3 ps after the slice's clock port); that was not explained.
+So the balance takes the flat skew from 112.7 to 89.7 ps at SS, and the latest sink is now inside a slice, not at the top. Flat hold passes at every corner (R-6: -7.4 ps at FF from ``req_data`` into the top's queues), since the top's registers now capture nearer the ports' launch at the flat mean arrival. Flat setup fails on a new class, from the ``res_ready`` ports into the slices' result-queue registers. Along ``res_ready[5]`` the top's layout has four hold buffers and its input buffer in R-8 against two and the input buffer in R-6, about 45 ps more at SS. The port budgets stand at the top's mean register arrival, which moved 26.9 ps earlier with the registers (528.95 ps against 555.81 ps at SS, read on the exports of O-9 and O-10), while the slices' pins stayed, so the top's hold repair saw less hold slack on each port path into a slice, by that shift at SS and less at FF. Flat timing launches the ports at the flat mean (528.7 ps), where the same delay is a setup miss inside the slice. The slice alone reads the worst setup requirement of ``res_ready`` at 102.7 ps with the derates and 66.6 ps without them, the view's figure, so X-S26's missing derates cost 36 ps here too. Flat timing also puts that register's capture clock 179.0 ps after slice 5's pin as timed late (255.4 ps), where the slice alone has 219.3 ps after its clock port. By arithmetic, not timed: the capture clock is timed early, and with the grade's cell derates (0.95 early, 1.11 late) the top's trunk reads about 37 ps shorter early than late, which is most of that difference. This is the derate over the top's part of the tree that X-S24 (``seventh_pass.rst``) named as the likely cause of its 37.4 ps between the slice alone and flat timing.
 
 What was not done
 -----------------
@@ -130,7 +131,7 @@ What was not done
 - No ``make signoff`` from an empty folder has run on 591f56d. R-8 rebuilt only the top, from its clock tree stage, in a folder copied from R-6, and its sign-off and own checks ran by hand in the clone.
 - The bad-input runs (``make own-checks-bad``) ran on R-6's layouts (all eight cases caught) and not on R-8's. The trunk layer case is caught on a slice that already fails the check, so on these layouts it shows only that the check still fails with more wire planted.
 - ``signoff run --release`` and ``make views`` were not run in this pass.
-- The two flat timing causes have no fix in the flow. Each needs a rebuild of both levels: folding the derates into the slice's views changes the views the top is built on, and derating the slice instances' checks in the top's flow changes ``flow/stage_setup.tcl``, which every stage of both levels hashes.
+- The two flat timing causes have no fix in the flow. Folding the derates into the slice's views changes the slice's abstract stage and every top stage after it. Derating the slice instances' checks in the top's flow changes ``flow/stage_setup.tcl``, which every stage of both levels hashes.
 - The ECO's new route of the clock nets (the top's slices' pins 5 to 10 ps later, and more trunk wire below M6) was seen but not read further.
 - Whether the top's hold repair needs the extra delay on the ``res_ready`` paths in its own view was read on one port only (``res_ready[5]``: two hold buffers in R-6, four in R-8).
 
