@@ -109,7 +109,12 @@ Sign-off and own checks of R-8::
       figures: setup_slack_ns=0.012213 hold_slack_ns=0.006354 power_mw=10.702 ir_drop_pct=0.635
       levels: sf_slice: no run of its own has judged this GDS
 
-The top's sign-off failed on levels because it ran side by side with the slice's: ``signoff help levels`` says to run a hardened block whole, then the top, and the check looks for the block's own run with a PASS on the same GDS, which was not there yet when the top's run began. For the same reason the top's power check counted the slices without their own run's power, 10.7 mW in place of about 214 mW, and its IR drop (0.64%) is not a figure of the block. Every other check passed, with setup +12.2 ps and hold +6.4 ps. This was an error in how the runs were started, not a fault of the layout. ``make signoff`` runs the two in order. The top's sign-off ran again after the slice's had passed (S-T19, ``signoff run signoff/sf_top.toml -j 13 --record --out build/signoff-top-2``, from 07:00) and was still running when this record was written. ``runs/signoff.csv`` is therefore R-6's, from S-S17 and S-T17.
+The top's sign-off failed on levels because it ran side by side with the slice's: ``signoff help levels`` says to run a hardened block whole, then the top, and the check looks for the block's own run with a PASS on the same GDS, which was not there yet when the top's run began. For the same reason the top's power check counted the slices without their own run's power, 10.7 mW in place of about 214 mW, and its IR drop (0.64%) is not a figure of the block. Every other check passed, with setup +12.2 ps and hold +6.4 ps. This was an error in how the runs were started, not a fault of the layout. ``make signoff`` runs the two in order. The top's sign-off ran again after the slice's had passed (S-T19, ``signoff run signoff/sf_top.toml -j 13 --record --out build/signoff-top-2``, from 07:00)::
+
+   SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record              (S-T19, drc 2,166 s)
+      figures: setup_slack_ns=0.012213 hold_slack_ns=0.006354 power_mw=214.54 ir_drop_pct=1.324
+
+So R-8's layouts are signed off at both levels (S-S18, S-T19). ``runs/signoff.csv`` is the one that their ``--record`` wrote.
 
 The own checks (O-10)::
 

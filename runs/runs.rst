@@ -2217,3 +2217,14 @@ Each row is one run that decided something. Figures are at the slow corner (SS, 
      - not recorded
      - not recorded
      - ninth_pass.rst
+   * - S-T19
+     - sf_top
+     - whole sign-off on F-T11 again, after S-S18 had passed (-j 13, --record, own --out): SIGNOFF PASS, 29 passed
+     - 12.2
+     - 0.0
+     - 6.4
+     - 0
+     - pass
+     - 21,867
+     - 2,888.5
+     - ninth_pass.rst

@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels. Run R-6, `make signoff NUM_CORES=8` on a clean clone of commit 9dc3405 with an empty build folder, begun in one pass and taken up again in the next in the same folder (only the top's ECO, which the stop had ended, ran again), gave SIGNOFF PASS for `sf_slice` (S-S17, 28 checks passed) and for `sf_top` (S-T17, 29 passed), each with `--record`. Run R-8 then rebuilt the top from its clock tree stage on commit 591f56d, which aims the top's registers at the slices' registers, in a clone whose build folder began as a copy of R-6's, so that its slice is R-6's byte for byte; its slice's sign-off passed again (S-S18), and its top's (S-T18) passed every check but levels. That check needs the slice's own run to have finished first, as `signoff help levels` says, and the two ran side by side. A rerun of the top's sign-off after the slice's (S-T19) was still running when this was written. R-8 is not a clean-checkout run. The block does **not yet meet all its targets**: two of the project's own checks fail on R-8's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass on R-8. `runs/eighth_pass.rst` and `runs/ninth_pass.rst` say what each run showed.
+Sign-off passes at both levels. Run R-6, `make signoff NUM_CORES=8` on a clean clone of commit 9dc3405 with an empty build folder, begun in one pass and taken up again in the next in the same folder (only the top's ECO, which the stop had ended, ran again), gave SIGNOFF PASS for `sf_slice` (S-S17, 28 checks passed) and for `sf_top` (S-T17, 29 passed), each with `--record`. Run R-8 then rebuilt the top from its clock tree stage on commit 591f56d, which aims the top's registers at the slices' registers, in a clone whose build folder began as a copy of R-6's, so that its slice is R-6's byte for byte; its slice's sign-off passed again (S-S18), and its top's (S-T18) passed every check but levels. That check needs the slice's own run to have finished first, as `signoff help levels` says, and the two ran side by side. A rerun of the top's sign-off after the slice's gave SIGNOFF PASS (S-T19, 29 passed, with `--record`). R-8 is not a clean-checkout run. The block does **not yet meet all its targets**: two of the project's own checks fail on R-8's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass on R-8. `runs/eighth_pass.rst` and `runs/ninth_pass.rst` say what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,32 +14,32 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-8 (commit 591f56d): the slice's final layout F-S9 (R-6's, byte for byte) and its sign-off run S-S18, the top's final layout F-T11 and S-T18, and the own checks O-10, all in R-8's clone. R-6's whole clean-checkout run gave the same slice figures (S-S17) and the top figures in `runs/ninth_pass.rst` (S-T17, O-9). S-T18 failed only on levels (above), so its figures stand here, except its power and IR drop, which counted the slices without their own run and are taken from S-T17.
+Figures of run R-8 (commit 591f56d): the slice's final layout F-S9 (R-6's, byte for byte) and its sign-off run S-S18, the top's final layout F-T11 and its sign-off run S-T19, and the own checks O-10, all in R-8's clone. R-6's whole clean-checkout run gave the same slice figures (S-S17) and the top figures in `runs/ninth_pass.rst` (S-T17, O-9).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S18, S-T18, O-10 |
-| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S18, S-T18, O-10 |
-| Data transition | 120 ps | met at both levels | S-S18, S-T18 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S18, S-T19, O-10 |
+| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S18, S-T19, O-10 |
+| Data transition | 120 ps | met at both levels | S-S18, S-T19 |
 | Clock transition | 60 ps at every clock pin | slice 52.3 ps, top 55.5 ps at most (SS) | O-10 (`make check-clock-slew`) |
 | Clock skew, flat | at most 100 ps | 89.7 ps (SS), 53.8 ps (FF), 66.7 ps (TT) | O-10 (`make check-clock-tree`) |
 | Insertion from the `clk` port, flat | at most 595 ps | 549.0 ps (SS), 347.4 ps (FF), 420.8 ps (TT); slice part 291.6 ps at SS against its 280 ps budget | O-10 (`make check-clock-tree`) |
 | Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 172.51 um below M5 on 15 nets, top 326.46 um below M6 on 18 nets | O-10 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S18, S-T18 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.6 mW, R-6) | S-S18, S-T17 |
+| Routing and drc | no marker | none at either level | S-S18, S-T19 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.5 mW) | S-S18, S-T19 |
 | SLVT share | at most 32% of cells at each level | slice 4.97%, top 0.38% | O-10 (`make check-utilization`) |
 | Slice starting utilization | 54% | 53.86% at floorplan | O-10 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S18, S-T18 |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S18, S-T19 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
 | Slice size | about 22,000 cells | 16,990 after synthesis, 24,049 routed, at `PUB_DEPTH` 4 | S-S18, F-S9 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T18, F-T11 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T19, F-T11 |
 
-The testbench figures come from the bench runs inside S-S18 and S-T18. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S18 and S-T19. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-Sign-off passes every check at both levels in R-6 (S-S17, S-T17), and in R-8 at the slice (S-S18) and at the top on every check but levels (S-T18, see above). These own checks fail on R-8's layouts, each in `signoff/pending` with its figure and cause:
+Sign-off passes every check at both levels in R-6 (S-S17, S-T17) and in R-8 (S-S18, S-T19). These own checks fail on R-8's layouts, each in `signoff/pending` with its figure and cause:
 
 - Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it. The ECO routes the whole layout again, clock nets included, which made the top's figure larger (326.46 um in R-8, 244.36 um in R-3).
 - Flat timing: setup -26.5 ps at SS from the `res_ready` ports into the slices' result-queue registers. Two causes were found (X-S26 and R-8 in `runs/ninth_pass.rst`): the slices' timing views are written without the grade's derates, so the top reads every slice input's setup requirement short (by 40 ps on `rst_n`), and the top's port budgets stand at its registers' mean arrival, so aiming the registers earlier made the top's hold repair add delay on the `res_ready` paths that flat timing then reads as a setup miss. Neither is fixed in the flow yet. R-6, before the registers were moved, read setup -30.2 ps and hold -7.4 ps flat.
