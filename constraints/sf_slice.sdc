@@ -66,16 +66,29 @@ set outside [at_mean_arrival clk]
 # counts the derates over the top's part of the tree, which the slice alone does not see. The flow therefore
 # repairs res_ready's paths against 40 ps more input delay, and the other inputs, which come from top
 # registers, against 20 ps.
+# res_ready also gets a hold margin of 40 ps in the flow. The top launches it from its port at the top's
+# mean register arrival and reaches the slice pin through a few buffers, so at FF it arrives before the
+# slice's own registers and the top's hold repair padded the shared net ahead of the pin: 28 hold buffers on
+# the 8 res_ready pins of run R-8 and none on any other slice input, each of which costs setup on
+# res_ready's long path into the result queue, where flat timing missed by 26.5 ps. With the margin the
+# slice pads res_ready's short paths itself. On trial X-T9 (slice and top to global route, on views that
+# carry the derates) the views' hold requirement at FF was about 44 ps below that of R-8's final slice, the
+# top placed 16 hold buffers there, its setup into res_ready read +45.8 ps at global route against +11.4 ps
+# on R-8's final slice without the margin (X-T7), and the slice's own worst setup at global route stayed at
+# +42.7 ps, as in run R-9.
 # The sign-off modes and the timing views, which set ::sdc_port_margin to 0, keep the budgets as they stand.
 set port_margin 0
 set result_margin 0
+set result_hold_margin 0
 if {$sdc_mode eq "flow"} {
     set port_margin 20
     set result_margin 40
+    set result_hold_margin 40
 }
 if {[info exists ::sdc_port_margin]} {
     set port_margin $::sdc_port_margin
     set result_margin $::sdc_port_margin
+    set result_hold_margin $::sdc_port_margin
 }
 
 # Shift mode ports
@@ -106,7 +119,7 @@ set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -max 610 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 set_input_delay {*}$outside -max [expr {610 + $result_margin}] [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_input_delay {*}$outside -min [expr {0 - $result_hold_margin}] [get_ports res_ready]
 
 # Control from and status to the register file
 # The register file in the top's west column drives ctl_* from its registers and samples stat_* through its
