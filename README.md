@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels. Run R-6, `make signoff NUM_CORES=8` on a clean clone of commit 9dc3405 with an empty build folder, begun in one pass and taken up again in the next in the same folder (only the top's ECO, which the stop had ended, ran again), gave SIGNOFF PASS for `sf_slice` (S-S17, 28 checks passed) and for `sf_top` (S-T17, 29 passed), each with `--record`. Run R-8 then rebuilt the top from its clock tree stage on commit 591f56d, which aims the top's registers at the slices' registers, in a clone whose build folder began as a copy of R-6's, so that its slice is R-6's byte for byte; its slice's sign-off passed again (S-S18), and its top's (S-T18) passed every check but levels. That check needs the slice's own run to have finished first, as `signoff help levels` says, and the two ran side by side. A rerun of the top's sign-off after the slice's gave SIGNOFF PASS (S-T19, 29 passed, with `--record`). R-8 is not a clean-checkout run. The block does **not yet meet all its targets**: two of the project's own checks fail on R-8's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass on R-8. `runs/eighth_pass.rst` and `runs/ninth_pass.rst` say what each run showed.
+Sign-off passes at both levels in a whole clean run. Run R-9, `make signoff NUM_CORES=12` on a clean clone of commit 8c74a83 with an empty build folder, ran from end to end in one pass and gave SIGNOFF PASS for `sf_slice` (S-S19, 28 checks passed) and for `sf_top` (S-T20, 29 passed), each with `--record`. Its layouts are those of R-8 (`runs/ninth_pass.rst`) to the byte in netlist and DEF. The block does **not yet meet all its targets**, so it is not signed off: two of the project's own checks fail on R-9's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass. Commits f541c72 and f5faa0c, after R-9, change the flow for the flat setup class (the slice's timing views now carry the grade's derates, and the slice pads `res_ready`'s short paths itself); they were judged at global route only, and no whole run has been made on them. `runs/tenth_pass.rst` says what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,37 +14,37 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-8 (commit 591f56d): the slice's final layout F-S9 (R-6's, byte for byte) and its sign-off run S-S18, the top's final layout F-T11 and its sign-off run S-T19, and the own checks O-10, all in R-8's clone. R-6's whole clean-checkout run gave the same slice figures (S-S17) and the top figures in `runs/ninth_pass.rst` (S-T17, O-9).
+Figures of run R-9 (commit 8c74a83, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S11 and its sign-off run S-S19, the top's final layout F-T12 and its sign-off run S-T20, and the own checks O-11, all made by that one make command. R-8's layouts and figures were the same (S-S18, S-T19, O-10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S18, S-T19, O-10 |
-| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S18, S-T19, O-10 |
-| Data transition | 120 ps | met at both levels | S-S18, S-T19 |
-| Clock transition | 60 ps at every clock pin | slice 52.3 ps, top 55.5 ps at most (SS) | O-10 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 89.7 ps (SS), 53.8 ps (FF), 66.7 ps (TT) | O-10 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 549.0 ps (SS), 347.4 ps (FF), 420.8 ps (TT); slice part 291.6 ps at SS against its 280 ps budget | O-10 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 172.51 um below M5 on 15 nets, top 326.46 um below M6 on 18 nets | O-10 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S18, S-T19 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.5 mW) | S-S18, S-T19 |
-| SLVT share | at most 32% of cells at each level | slice 4.97%, top 0.38% | O-10 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-10 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S18, S-T19 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S19, S-T20, O-11 |
+| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S19, S-T20, O-11 |
+| Data transition | 120 ps | met at both levels | S-S19, S-T20 |
+| Clock transition | 60 ps at every clock pin | slice 52.3 ps, top 55.5 ps at most (SS) | O-11 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 89.7 ps (SS), 53.8 ps (FF), 66.7 ps (TT) | O-11 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 549.0 ps (SS), 347.4 ps (FF), 420.8 ps (TT); slice part 291.6 ps at SS against its 280 ps budget | O-11 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 172.51 um below M5 on 15 nets, top 326.46 um below M6 on 18 nets | O-11 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S19, S-T20 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.5 mW) | S-S19, S-T20 |
+| SLVT share | at most 32% of cells at each level | slice 4.97%, top 0.38% | O-11 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-11 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S19, S-T20 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 24,049 routed, at `PUB_DEPTH` 4 | S-S18, F-S9 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T19, F-T11 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 24,049 routed, at `PUB_DEPTH` 4 | S-S19, F-S11 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T20, F-T12 |
 
-The testbench figures come from the bench runs inside S-S18 and S-T19. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S19 and S-T20. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-Sign-off passes every check at both levels in R-6 (S-S17, S-T17) and in R-8 (S-S18, S-T19). These own checks fail on R-8's layouts, each in `signoff/pending` with its figure and cause:
+Sign-off passes every check at both levels in R-9 (S-S19, S-T20), as it did in R-6 and R-8. These own checks fail on R-9's layouts, each in `signoff/pending` with its figure and cause:
 
-- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it. The ECO routes the whole layout again, clock nets included, which made the top's figure larger (326.46 um in R-8, 244.36 um in R-3).
-- Flat timing: setup -26.5 ps at SS from the `res_ready` ports into the slices' result-queue registers. Two causes were found (X-S26 and R-8 in `runs/ninth_pass.rst`): the slices' timing views are written without the grade's derates, so the top reads every slice input's setup requirement short (by 40 ps on `rst_n`), and the top's port budgets stand at its registers' mean arrival, so aiming the registers earlier made the top's hold repair add delay on the `res_ready` paths that flat timing then reads as a setup miss. Neither is fixed in the flow yet. R-6, before the registers were moved, read setup -30.2 ps and hold -7.4 ps flat.
+- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it. The routing stage already fails the check (R-8 before its ECO: slice 131.47 um, top 262.16 um), and the ECO, which routes the whole layout again, clock nets included, adds about a quarter (172.51 and 326.46 um).
+- Flat timing: setup -26.5 ps at SS from the `res_ready` ports into the slices' result-queue registers. Two causes were found: the slices' timing views were written without the grade's derates (X-S26, X-S27), so the top read every slice input's setup requirement short (by 36.1 ps on `res_ready` and 40.2 ps on `rst_n`), and the top padded the shared `res_ready` nets with hold buffers (28 on the 8 pins in R-8), which also delay the long path inside the slice. Commit f541c72 folds the derates into the views and commit f5faa0c lets the slice pad `res_ready`'s short paths; on trial X-T9 to global route the top's setup into `res_ready` read +45.8 ps with 16 hold buffers. Neither change has been through a whole run.
 
-Flat skew passes on R-8 (89.7 ps at SS against 112.7 ps in R-6), but R-8 is not a clean-checkout run, so its row stays in `signoff/pending` until one reads the same. The clock slew class, which failed in R-3, passes at every mode and corner in R-6 and R-8.
+Flat skew passes in R-9 (89.7 ps at SS, 53.8 ps at FF, 66.7 ps at TT), a clean-checkout run, as it did in R-8, so its row has left `signoff/pending`. The clock slew class passes at every mode and corner in R-6, R-8 and R-9.
 
 ## What is where
 
