@@ -60,7 +60,7 @@ Hand-off views
 
 The kit's extraction rules hold one RC model, so there is exactly one SPEF a level, and sign-off extracts with the same model at every corner. The timing models were written one corner per session from the routed slice and its SPEF, with no driving cell on the slice's inputs, so that the driver of each slice pin is timed by your session and not twice.
 
-The slice's timing models read some boundary paths better than flat timing of the same layouts does (X-S24, on R-2's layouts). Into ``res_ready`` at SS, the top on the models read +16.3 ps and flat timing -5.1 ps on the same path, and the slice alone +32.3 ps. From the slice's ``stat_count[0]`` into the top's register file at FF, the model's clock-to-output arc reads 200.8 ps where flat timing has 193.5 ps, so hold reads +7.2 ps on the models and -0.06 ps flat. If you time the block hierarchically, leave at least these margins on the slices' boundaries, or time it flat from the netlists and SPEFs, as the project's own flat check does. Flow margins for both (a 40 ps margin on ``res_ready`` in the slice, and an early derate of 0.91 on the slices' arcs at the top) are in the flow from commit 9dc3405 on. Run R-5 carried them and its slice failed setup for another cause, and run R-6 carried them to a slice that meets setup and hold, but no delivered layout carries them yet. On run R-3's layouts flat timing reads -3.8 ps on ``res_ready`` and -1.3 ps of hold into the register file (O-8). One cause was found later (X-S26, on R-6's slice): the timing models are written without the grade's derates, so each setup and hold requirement at a slice input is read without them. On ``rst_n`` at SS the model gives 204.1 ps, and the slice alone with the derates needs 244.3 ps. In a hierarchical run, scale the models' input checks by the grade's derates, or time the boundary flat. From commit f541c72 on, the slice's abstract stage does this itself: after writing each model it times every data input from the slice's clock port with the grade and with every derate at 1.0, and adds the difference to that input's setup and hold constraints (on R-6's slice 21.3 to 46.8 ps of setup at SS, 40.2 ps on ``rst_n`` and 36.1 ps on ``res_ready``, and 15.4 to 19.0 ps of hold at FF; X-S27). No delivered layout has been built on such models yet. Run R-6 carries the flow margins. Its layouts read -30.2 ps of setup and -7.4 ps of hold flat (O-9), and R-8's and R-9's, which are the same layouts, read -26.5 ps of setup from ``res_ready`` and pass hold (O-10, O-11).
+The slice's timing models read some boundary paths better than flat timing of the same layouts does (X-S24, on R-2's layouts). Into ``res_ready`` at SS, the top on the models read +16.3 ps and flat timing -5.1 ps on the same path, and the slice alone +32.3 ps. From the slice's ``stat_count[0]`` into the top's register file at FF, the model's clock-to-output arc reads 200.8 ps where flat timing has 193.5 ps, so hold reads +7.2 ps on the models and -0.06 ps flat. If you time the block hierarchically, leave at least these margins on the slices' boundaries, or time it flat from the netlists and SPEFs, as the project's own flat check does. Flow margins for both (a 40 ps margin on ``res_ready`` in the slice, and an early derate of 0.91 on the slices' arcs at the top) are in the flow from commit 9dc3405 on. Run R-5 carried them and its slice failed setup for another cause, and run R-6 carried them to a slice that meets setup and hold, but no delivered layout carries them yet. On run R-3's layouts flat timing reads -3.8 ps on ``res_ready`` and -1.3 ps of hold into the register file (O-8). One cause was found later (X-S26, on R-6's slice): the timing models are written without the grade's derates, so each setup and hold requirement at a slice input is read without them. On ``rst_n`` at SS the model gives 204.1 ps, and the slice alone with the derates needs 244.3 ps. In a hierarchical run, scale the models' input checks by the grade's derates, or time the boundary flat. From commit f541c72 on, the slice's abstract stage does this itself: after writing each model it times every data input from the slice's clock port with the grade and with every derate at 1.0, and adds the difference to that input's setup and hold constraints (on R-6's slice 21.3 to 46.8 ps of setup at SS, 40.2 ps on ``rst_n`` and 36.1 ps on ``res_ready``, and 15.4 to 19.0 ps of hold at FF; X-S27). Run R-6 carries the flow margins. Its layouts read -30.2 ps of setup and -7.4 ps of hold flat (O-9), and R-8's and R-9's, which are the same layouts, read -26.5 ps of setup from ``res_ready`` and pass hold (O-10, O-11). Run R-10 (commit a4fb6df) is the first whose top was built on such models, with the slice's flow also repairing hold on ``res_ready`` against an input 40 ps early (commit f5faa0c). Its layouts read +5.2 ps of setup and +8.0 ps of hold flat in function (O-13), and no boundary path is the worst. R-10 is not a release, so no delivered layout carries this yet.
 
 The manifest's commit is the newest commit whose files match the recorded inputs of every flow stage that built the view. Where none matches, it names the nearest commit and the inputs that differ. The constraint files come from the checkout, and their commit is the checkout's.
 

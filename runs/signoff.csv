@@ -4,35 +4,35 @@ sf_slice,bench_latency_cycles,5
 sf_slice,bench_requests_per_clock,4
 sf_slice,bench_workload_end_ns,5013.9
 sf_slice,bench_workload_start_ns,569.9
-sf_slice,cell_area_um2,3169.68
+sf_slice,cell_area_um2,3167.07
 sf_slice,core_area_um2,15945
 sf_slice,die_area_um2,16528.1
 sf_slice,excepted_endpoints,4
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.008274
+sf_slice,hold_slack_ns,0.008029
 sf_slice,multicycles,17
 sf_slice,period_ns,1.111
-sf_slice,power_mw,25.4796
-sf_slice,setup_slack_ns,0.007082
+sf_slice,power_mw,25.4623
+sf_slice,setup_slack_ns,0.005207
 sf_slice,synth_cells,16990
 sf_slice,timed_endpoints,9304
-sf_slice,wire_length_um,344438
+sf_slice,wire_length_um,339835
 sf_top,bench_cycles,6231
 sf_top,bench_latency_cycles,5
 sf_top,bench_requests_per_clock,4
 sf_top,bench_workload_end_ns,5013.9
 sf_top,bench_workload_start_ns,569.9
-sf_top,cell_area_um2,2888.53
+sf_top,cell_area_um2,2906.36
 sf_top,core_area_um2,164559
 sf_top,die_area_um2,166719
 sf_top,excepted_endpoints,182
 sf_top,exceptions,8
-sf_top,hold_slack_ns,0.006354
+sf_top,hold_slack_ns,0.004461
 sf_top,max_delays_ns,1
 sf_top,multicycles,17
 sf_top,period_ns,1.111
-sf_top,power_mw,214.539
-sf_top,setup_slack_ns,0.012213
+sf_top,power_mw,214.479
+sf_top,setup_slack_ns,0.019917
 sf_top,synth_cells,13936
 sf_top,timed_endpoints,11783
-sf_top,wire_length_um,310693
+sf_top,wire_length_um,309623

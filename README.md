@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels in a whole clean run. Run R-9, `make signoff NUM_CORES=12` on a clean clone of commit 8c74a83 with an empty build folder, ran from end to end in one pass and gave SIGNOFF PASS for `sf_slice` (S-S19, 28 checks passed) and for `sf_top` (S-T20, 29 passed), each with `--record`. Its layouts are those of R-8 (`runs/ninth_pass.rst`) to the byte in netlist and DEF. The block does **not yet meet all its targets**, so it is not signed off: two of the project's own checks fail on R-9's layouts (clock trunk layers at both levels; flat timing, setup -26.5 ps at SS from the `res_ready` ports into the slices), and each stands in `signoff/pending` with its cause. Flat skew (89.7 ps at SS), flat hold and clock slew pass. Commits f541c72 and f5faa0c, after R-9, change the flow for the flat setup class (the slice's timing views now carry the grade's derates, and the slice pads `res_ready`'s short paths itself); they were judged at global route only, and no whole run has been made on them. `runs/tenth_pass.rst` says what each run showed.
+Sign-off passes at both levels in a whole clean run. Run R-10, `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder, gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The block does **not yet meet all its targets**, so it is not signed off: the project's clock trunk layer check fails at both levels on R-10's layouts, and it stands in `signoff/pending` with its figures and cause after four different approaches missed it. Every other own check passes on R-10's layouts, flat timing among them (setup +5.2 ps at SS, hold +8.0 ps at FF). `runs/eleventh_pass.rst` says what each run showed and which figures came from the make command itself.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,37 +14,36 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-9 (commit 8c74a83, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S11 and its sign-off run S-S19, the top's final layout F-T12 and its sign-off run S-T20, and the own checks O-11, all made by that one make command. R-8's layouts and figures were the same (S-S18, S-T19, O-10).
+Figures of run R-10 (commit a4fb6df, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S12 and its sign-off run S-S20, the top's final layout F-T13 and its sign-off run S-T21, all made by that one make command, and the own checks O-13, which ran by hand on R-10's final databases with the committed scripts while the make command was still in its sign-off runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +7.1 ps, top +12.2 ps; flat -26.5 ps (TNS -2,586.1 ps) from the `res_ready` ports into the slices' result-queue registers | S-S19, S-T20, O-11 |
-| Hold | slack >= 0 in every mode and corner | slice +8.3 ps, top +6.4 ps; flat +7.6 ps at FF (func), +6.1 ps (shift) | S-S19, S-T20, O-11 |
-| Data transition | 120 ps | met at both levels | S-S19, S-T20 |
-| Clock transition | 60 ps at every clock pin | slice 52.3 ps, top 55.5 ps at most (SS) | O-11 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 89.7 ps (SS), 53.8 ps (FF), 66.7 ps (TT) | O-11 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 549.0 ps (SS), 347.4 ps (FF), 420.8 ps (TT); slice part 291.6 ps at SS against its 280 ps budget | O-11 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 172.51 um below M5 on 15 nets, top 326.46 um below M6 on 18 nets | O-11 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S19, S-T20 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.21% (1.46 mV at 25.5 mW); top 1.32% (9.27 mV at 214.5 mW) | S-S19, S-T20 |
-| SLVT share | at most 32% of cells at each level | slice 4.97%, top 0.38% | O-11 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-11 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S19, S-T20 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +5.2 ps, top +19.9 ps; flat +5.2 ps | S-S20, S-T21, O-13 |
+| Hold | slack >= 0 in every mode and corner | slice +8.0 ps, top +4.5 ps; flat +8.0 ps at FF (func), +5.5 ps at FF (shift) | S-S20, S-T21, O-13 |
+| Data transition | 120 ps | met at both levels | S-S20, S-T21 |
+| Clock transition | 60 ps at every clock pin | slice 53.2 ps, top 52.7 ps at most (SS) | O-13 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 83.8 ps (SS), 48.4 ps (FF), 61.1 ps (TT) | O-13 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 542.4 ps (SS), 342.1 ps (FF), 415.0 ps (TT); slice part 287.3 ps at SS against its 280 ps budget | O-13 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 166.88 um below M5 on 10 nets, top 216.01 um below M6 on 17 nets | O-13 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S20, S-T21 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.26 mV at 214.5 mW) | S-S20, S-T21 |
+| SLVT share | at most 32% of cells at each level | slice 4.18%, top 0.62% | O-13 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-13 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S20, S-T21 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 24,049 routed, at `PUB_DEPTH` 4 | S-S19, F-S11 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,867 routed | S-T20, F-T12 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 24,032 routed, at `PUB_DEPTH` 4 | S-S20, F-S12 |
+| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,921 routed | S-T21, F-T13 |
 
-The testbench figures come from the bench runs inside S-S19 and S-T20. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S20 and S-T21. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-Sign-off passes every check at both levels in R-9 (S-S19, S-T20), as it did in R-6 and R-8. These own checks fail on R-9's layouts, each in `signoff/pending` with its figure and cause:
+Sign-off passes every check at both levels in R-10 (S-S20, S-T21), as it did in R-6, R-8 and R-9. One own check fails on R-10's layouts and stands in `signoff/pending` with its figures and cause:
 
-- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. Routing the trunk ahead of the signals, alone (X-S8) and within the flow (X-S22), did not close it. The routing stage already fails the check (R-8 before its ECO: slice 131.47 um, top 262.16 um), and the ECO, which routes the whole layout again, clock nets included, adds about a quarter (172.51 and 326.46 um).
-- Flat timing: setup -26.5 ps at SS from the `res_ready` ports into the slices' result-queue registers. Two causes were found: the slices' timing views were written without the grade's derates (X-S26, X-S27), so the top read every slice input's setup requirement short (by 36.1 ps on `res_ready` and 40.2 ps on `rst_n`), and the top padded the shared `res_ready` nets with hold buffers (28 on the 8 pins in R-8), which also delay the long path inside the slice. Commit f541c72 folds the derates into the views and commit f5faa0c lets the slice pad `res_ready`'s short paths; on trial X-T9 to global route the top's setup into `res_ready` read +45.8 ps with 16 hold buffers. Neither change has been through a whole run.
+- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. The routing stage already fails the check (R-8 before its ECO: slice 131.47 um, top 262.16 um), and the ECO, which routes the whole layout again, clock nets included, adds about a quarter. Four approaches missed it: the global route's clock layer range, the trunk routed ahead of the signals alone (X-S8) and within the flow (X-S22), and the trunk alone routed again on the routed slice (X-S30, which left 107.40 um and changed 111 other nets' wires).
 
-Flat skew passes in R-9 (89.7 ps at SS, 53.8 ps at FF, 66.7 ps at TT), a clean-checkout run, as it did in R-8, so its row has left `signoff/pending`. The clock slew class passes at every mode and corner in R-6, R-8 and R-9.
+Flat timing passes in R-10 (setup +5.2 ps at SS, hold +8.0 ps at FF), where R-9 read -26.5 ps of setup from the `res_ready` ports into the slices. The slices' timing views now carry the grade's derates (commit f541c72), and the slice pads `res_ready`'s short paths itself (commit f5faa0c), so the top put 8 hold buffers on the `res_ready` nets instead of 28. The flat_timing row has left `signoff/pending`. Flat skew, clock slew, utilization, scan shift and the four-state reset run pass too.
 
 ## What is where
 
