@@ -41,7 +41,16 @@ The make command runs the own checks after both sign-off runs, which would have 
    check-scan-shift    PASS  slice 2 chains, 1,741 flops; top 20 chains, 16,372 flops
    sim-reset4          PASS  (BENCH PASS, 1 passed, 0 failed)
 
-The only failing check is the trunk layer check. The make command's own run of the same checks (O-14) had started at 19:21, after the top's sign-off, and was still running when these records were committed, so its lines are not in this record. The scripts, the databases and the constraints that it reads are those of O-13.
+The only failing check is the trunk layer check. The make command's own run of the same checks (O-14) started at 19:21, after the top's sign-off, and had got this far when these records were committed at 20:05::
+
+   check-utilization   PASS
+   check-clock-slew    PASS  every level, mode and corner (12 runs)
+   check-clock-layers  FAIL  slice 10 nets, 166.88 um below M5; top 17 nets, 216.01 um below M6
+   check-clock-tree    PASS  skew 83.8 ps at SS, 48.4 ps at FF, 61.1 ps at TT
+   check-flat-timing   func SS setup +5.2 ps, hold +17.1 ps; func FF setup +228.2 ps, hold +8.0 ps; func TT setup
+                       +166.8 ps, hold +11.8 ps; the shift runs were still running
+
+Each figure so far equals O-13's. The shift runs of flat timing, the scan shift, ``sim-reset4`` and the bad-input runs of the make command had not run when the records were committed, so for these the figures are O-13's (and O-12's for the bad inputs).
 
 Flat setup at the slice boundary
 --------------------------------
@@ -93,7 +102,7 @@ On R-10's layouts the check reads 166.88 um below M5 on 10 nets in the slice and
 Not done, and weaknesses
 ------------------------
 
-- R-10's make command had not ended when this pass's records were committed. Its own checks were running and its bad-input runs had not started, so its exit status is not recorded. By the recipe it fails, since the trunk layer check fails.
+- R-10's make command had not ended when this pass's records were committed. Its own checks were in the shift runs of flat timing and its bad-input runs had not started, so its exit status is not recorded. By the recipe it fails, since the trunk layer check fails.
 - X-S30 compared the other nets' wires shape by shape, but did not extract or time the changed nets.
 - ``signoff run --release`` and ``make views`` were not run in this pass.
 
