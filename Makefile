@@ -37,9 +37,11 @@ signoff-early: slice-place top-synth
 
 # Rebuild every level to GDS and sign it off
 # Both sign-off runs and every own check run even when one of them fails, and the target fails after.
+# The own checks and the bad-input runs share the cores, CHECK_THREADS (4) threads to a run.
+CHECK_JOBS = $(shell n=$$(( $(NUM_CORES) / 4 )); [ $$n -ge 1 ] || n=1; echo $$n)
 signoff: flow-all
 	@status=0; \
 	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) -k own-checks sim-reset4 own-checks-bad || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) own-checks sim-reset4 own-checks-bad || status=1; \
 	exit $$status

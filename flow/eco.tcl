@@ -9,6 +9,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Keep the clock trunk
+# The trunk was routed on its own layers by the trunk route stage (flow/trunk_route.tcl). The ECO's
+# route keeps its wires: they are not taken away, and their guides are cleared ahead of the detailed
+# route, which then leaves a net without guides as it is. Before this, the ECO's full route added about a
+# quarter to the trunk's low wire (run R-8). The repairs do not touch clock nets.
+source $::env(PROJECT_ROOT)/scripts/check_common.tcl
+set trunk [clock_trunk_nets $block]
+set trunk_names [dict create]
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    list [$wire length] [$wire count]
+}
+foreach net $trunk {
+    dict set trunk_names [$net getName] [wire_signature $net]
+}
+puts "ECO: [llength $trunk] trunk nets keep their wires"
+
 proc report_slack {label} {
     foreach scene $::env(CORNERS) {
         puts [format "ECO %s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $scene \
@@ -142,7 +162,7 @@ puts "ECO: $changed_cells cells new, moved or resized, $swapped swapped to anoth
 # from scratch, every signal wire is taken away, and the router routes the whole layout again, as the
 # routing stages do.
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $trunk_names [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
     }
 }
@@ -203,8 +223,19 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+foreach net $trunk {
+    $net clearGuides
+}
 set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $report -verbose 1 {*}$route_args
+set moved {}
+foreach net $trunk {
+    if {[wire_signature $net] ne [dict get $trunk_names [$net getName]]} {
+        lappend moved [$net getName]
+    }
+}
+puts "ECO: [expr {[llength $trunk] - [llength $moved]}] of [llength $trunk] trunk nets kept their wires\
+    through the route[expr {[llength $moved] ? ", changed: [lrange $moved 0 4]" : ""}]"
 set stream [open $report]
 set markers [llength [regexp -all -inline {violation type} [read $stream]]]
 close $stream

@@ -51,19 +51,23 @@ SLICE_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_
 SLICE_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/sf_slice/clock.tcl \
 	$(FLOW_ROOT)/flow/clock_repair.tcl
 SLICE_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
-SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
+TRUNK_INPUTS = $(FLOW_ROOT)/flow/trunk_route.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/scripts/check_common.tcl
+SLICE_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(TRUNK_INPUTS)
+SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/detail_route_trunk.tcl
 SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
 	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
-	$(FLOW_ROOT)/flow/typ_corner.tcl
+	$(FLOW_ROOT)/flow/typ_corner.tcl $(FLOW_ROOT)/scripts/check_common.tcl
 SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
 TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
 	$(FLOW_ROOT)/flow/sf_top/clock_balance.tcl $(FLOW_ROOT)/flow/clock_repair.tcl
 TOP_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
-TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl
+TOP_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(TRUNK_INPUTS)
+TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
+	$(FLOW_ROOT)/flow/detail_route_trunk.tcl
 TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
 	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
-	$(FLOW_ROOT)/flow/typ_corner.tcl
+	$(FLOW_ROOT)/flow/typ_corner.tcl $(FLOW_ROOT)/scripts/check_common.tcl
 TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
@@ -86,6 +90,7 @@ $(eval $(call flow_hash,slice-floorplan,$(SLICE_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,slice-place,$(SLICE_PLACE_INPUTS)))
 $(eval $(call flow_hash,slice-cts,$(SLICE_CTS_INPUTS)))
 $(eval $(call flow_hash,slice-grt,$(SLICE_GRT_INPUTS)))
+$(eval $(call flow_hash,slice-trunk,$(SLICE_TRUNK_INPUTS)))
 $(eval $(call flow_hash,slice-route,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call flow_hash,slice-eco,$(SLICE_ECO_INPUTS)))
 $(eval $(call flow_hash,slice-final,$(SLICE_FINAL_INPUTS)))
@@ -95,6 +100,7 @@ $(eval $(call flow_hash,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,top-place,$(TOP_PLACE_INPUTS)))
 $(eval $(call flow_hash,top-cts,$(TOP_CTS_INPUTS)))
 $(eval $(call flow_hash,top-grt,$(TOP_GRT_INPUTS)))
+$(eval $(call flow_hash,top-trunk,$(TOP_TRUNK_INPUTS)))
 $(eval $(call flow_hash,top-route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call flow_hash,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
@@ -133,8 +139,15 @@ $(FLOW_STAMPS)/slice-grt.done: $(FLOW_STAMPS)/slice-grt.hash $(FLOW_STAMPS)/slic
 	$(call flow_report,sf_slice,5_1_grt)
 	@touch $@
 
-$(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.hash $(FLOW_STAMPS)/slice-grt.done
-	$(call flow_orfs,sf_slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The clock trunk is routed alone ahead of the detailed route (flow/trunk_route.tcl), which then reads its
+# database.
+$(FLOW_STAMPS)/slice-trunk.done: $(FLOW_STAMPS)/slice-trunk.hash $(FLOW_STAMPS)/slice-grt.done
+	$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk
+	@touch $@
+
+$(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.hash $(FLOW_STAMPS)/slice-trunk.done
+	$(call flow_orfs,sf_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route_trunk.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(call flow_orfs,sf_slice) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_report,sf_slice,5_route)
 	@touch $@
 
@@ -208,8 +221,15 @@ $(FLOW_STAMPS)/top-grt.done: $(FLOW_STAMPS)/top-grt.hash $(FLOW_STAMPS)/top-cts.
 	$(call flow_report,sf_top,5_1_grt)
 	@touch $@
 
-$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-route.hash $(FLOW_STAMPS)/top-grt.done
-	$(call flow_orfs,sf_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The clock trunk is routed alone ahead of the detailed route (flow/trunk_route.tcl), which then reads its
+# database.
+$(FLOW_STAMPS)/top-trunk.done: $(FLOW_STAMPS)/top-trunk.hash $(FLOW_STAMPS)/top-grt.done
+	$(call flow_orfs,sf_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk
+	@touch $@
+
+$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-route.hash $(FLOW_STAMPS)/top-trunk.done
+	$(call flow_orfs,sf_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route_trunk.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(call flow_orfs,sf_top) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_report,sf_top,5_route)
 	@touch $@
 
@@ -249,10 +269,10 @@ slice-check: $(FLOW_STAMPS)/slice-place.done
 top-check: $(FLOW_STAMPS)/top-place.done
 	$(call flow_check,sf_top)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
-slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract: %: $(FLOW_STAMPS)/%.done
-top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final: %: $(FLOW_STAMPS)/%.done
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-trunk slice-route slice-eco slice-final slice-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-trunk top-route top-eco top-final
+slice-synth slice-floorplan slice-place slice-cts slice-grt slice-trunk slice-route slice-eco slice-final slice-abstract: %: $(FLOW_STAMPS)/%.done
+top-synth top-floorplan top-place top-cts top-grt top-trunk top-route top-eco top-final: %: $(FLOW_STAMPS)/%.done
 
 .PHONY: FORCE
 FORCE:

@@ -18,36 +18,8 @@ set lowest [[$tech findLayer [lindex $permitted 0]] getRoutingLevel]
 set highest [[$tech findLayer [lindex $permitted end]] getRoutingLevel]
 
 # Find the trunk nets
-# The trunk is the net from each clock port and every net driven by a clock buffer or inverter that
-# drives no register or macro clock pin itself. Nets driven by leaf buffers and clock gates are left out.
-set network [clock_network]
-set loads [dict create]
-foreach entry $network {
-    lassign $entry pin class driver
-    if {$pin ne $driver} {
-        dict lappend loads [get_full_name $driver] $class
-    }
-}
-set trunk {}
-foreach entry $network {
-    lassign $entry pin class driver
-    if {$pin ne $driver} continue
-    set name [get_full_name $pin]
-    set classes [expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]
-    if {$class eq "root" || ($class in {buffer inverter} && "register" ni $classes && "macro" ni $classes)} {
-        if {$class eq "root"} {
-            set net [[$block findBTerm $name] getNet]
-        } else {
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$net eq "NULL"} continue
-        }
-        if {$net eq "NULL" || $net eq ""} {
-            check_fail "no database net behind $name"
-        }
-        lappend trunk $net
-    }
-}
-puts "Clock layers: [llength $trunk] trunk nets of [llength [dict keys $loads]] clock nets"
+set trunk [clock_trunk_nets $block]
+puts "Clock layers: [llength $trunk] trunk nets of $::clock_net_count clock nets"
 if {![llength $trunk]} {
     check_fail "no trunk net found"
 }

@@ -142,6 +142,43 @@ proc clock_network {} {
     return $found
 }
 
+# Find the clock trunk nets
+# The trunk is the net from each clock port and every net driven by a clock buffer or inverter that
+# drives no register or macro clock pin itself. Nets driven by leaf buffers and clock gates are left out.
+# Returns the database nets, and leaves the number of clock nets in ::clock_net_count. The trunk layer
+# check and the flow's trunk route both take the trunk from here.
+proc clock_trunk_nets {block} {
+    set network [clock_network]
+    set loads [dict create]
+    foreach entry $network {
+        lassign $entry pin class driver
+        if {$pin ne $driver} {
+            dict lappend loads [get_full_name $driver] $class
+        }
+    }
+    set ::clock_net_count [llength [dict keys $loads]]
+    set trunk {}
+    foreach entry $network {
+        lassign $entry pin class driver
+        if {$pin ne $driver} continue
+        set name [get_full_name $pin]
+        set classes [expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]
+        if {$class eq "root" || ($class in {buffer inverter} && "register" ni $classes && "macro" ni $classes)} {
+            if {$class eq "root"} {
+                set net [[$block findBTerm $name] getNet]
+            } else {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net eq "NULL"} continue
+            }
+            if {$net eq "NULL" || $net eq ""} {
+                check_fail "no database net behind $name"
+            }
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
 # Read both levels flat
 # The top's netlist is linked with the slice's, and each slice instance gets the slice's parasitics by
 # its path. Returns the slice instances.

@@ -25,3 +25,6 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+# The clock trunk is routed alone on its own layers ahead of the detailed route (flow/trunk_route.tcl);
+# 0 leaves it to the detailed route.
+export TRUNK_ROUTE = 1

@@ -28,6 +28,9 @@ export SKIP_REPORT_METRICS = 1
 # The same set-up runs again before detailed routing, where it sets the range back to M7.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+# The clock trunk is routed alone on its own layers ahead of the detailed route (flow/trunk_route.tcl);
+# 0 leaves it to the detailed route.
+export TRUNK_ROUTE = 1
 
 # Final layout
 # The slices' own GDS is merged into the top's, so that the decks see every shape.

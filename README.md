@@ -4,7 +4,9 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels in a whole clean run. Run R-10, `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder, gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The block does **not yet meet all its targets**, so it is not signed off: the project's clock trunk layer check fails at both levels on R-10's layouts, and it stands in `signoff/pending` with its figures and cause after four different approaches missed it. Every other own check passes on R-10's layouts, flat timing among them (setup +5.2 ps at SS, hold +8.0 ps at FF). `runs/eleventh_pass.rst` says what each run showed and which figures came from the make command itself.
+Sign-off passes at both levels in a whole clean run. Run R-10, `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder, gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The block does **not yet meet all its targets**, so it is not signed off: the project's clock trunk layer check fails at both levels on R-10's layouts, and it stands in `signoff/pending` with its figures and cause. Every other own check passes on R-10's layouts, flat timing among them (setup +5.2 ps at SS, hold +8.0 ps at FF). `runs/eleventh_pass.rst` says what each run showed and which figures came from the make command itself.
+
+The flow now routes the clock trunk as a stage of its own (`flow/trunk_route.tcl`), a fifth approach to the trunk layers, tried on copies of R-10's databases and not yet in a whole run. In the slice it leaves 8.32 um below M5 on 3 nets, where R-10 has 166.88 um on 10, and the detailed route and the ECO keep its wires (X-S31, X-S32); a slice built that way passed every sign-off check but one, with two data transitions over the limit after the ECO (X-S34). `runs/twelfth_pass.rst` records these runs and the top's.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -54,7 +56,7 @@ Flat timing passes in R-10 (setup +5.2 ps at SS, hold +8.0 ps at FF), where R-9 
 | `model/` | Python reference model, its checks, and the Murphi protocol and pipeline models |
 | `tests/cases/` | directed vectors from the reference model and the Murphi counterexample cases |
 | `constraints/` | grade set-up script and the SDC of each level, by mode |
-| `flow/` | ORFS configuration and hooks of each level: floorplan, pins, macros, power grid, scan, clock trees, routing layers, hold ECO, bump feed points |
+| `flow/` | ORFS configuration and hooks of each level: floorplan, pins, macros, power grid, scan, clock trees, routing layers, clock trunk route, hold ECO, bump feed points |
 | `scripts/` | CI steps, the floorplan check, the project's own sign-off checks and their bad inputs |
 | `signoff/` | sign-off configuration of each level, the locked limits, the top's bump feed points and the open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
@@ -80,17 +82,17 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make bench` | every testbench run in Verilator |
 | `make model` | both Murphi models (outside CI, about 7 minutes) |
 | `make slice-place`, `make top-place` | each level through detailed placement in `build/flow` |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | the slice's clock tree, global route, detailed route, final layout with GDS, and its timing and layout views |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | the same stages of the top, on the slice's views |
+| `make slice-cts`, `slice-grt`, `slice-trunk`, `slice-route`, `slice-final`, `slice-abstract` | the slice's clock tree, global route, clock trunk route, detailed route, final layout with GDS, and its timing and layout views |
+| `make top-cts`, `top-grt`, `top-trunk`, `top-route`, `top-final` | the same stages of the top, on the slice's views |
 | `make flow-all` | every level to GDS in order, and the top's bump feed points |
-| `make signoff` | `flow-all`, then a whole `signoff run` of each level with `--record`, the project's own checks, the four-state reset run and the bad-input runs |
+| `make signoff` | `flow-all`, then a whole `signoff run` of each level with `--record`, the project's own checks, the four-state reset run and the bad-input runs (these last three side by side, four threads each) |
 | `make own-checks` | the project's own checks on the final layouts (below) |
 | `make own-checks-bad` | each own check once on a deliberately bad input; passes only if every check fails there |
 | `make views` | the hand-off views in `build/views`, each read back once, with a manifest |
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, guides on the trunk layers with a stack at each pin, the layers below blocked outside a window round each trunk pin, then a repair pass with them open), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
