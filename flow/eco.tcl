@@ -13,9 +13,13 @@ set start [clock seconds]
 # The trunk was routed on its own layers by the trunk route stage (flow/trunk_route.tcl). The ECO's
 # route keeps its wires: they are not taken away, and their guides are cleared ahead of the detailed
 # route, which then leaves a net without guides as it is. Before this, the ECO's full route added about a
-# quarter to the trunk's low wire (run R-8). The repairs do not touch clock nets.
+# quarter to the trunk's low wire (run R-8). The repairs do not touch clock nets. A level that leaves its
+# trunk to the detailed route (TRUNK_ROUTE 0) has its trunk routed again here with the rest, as before.
 source $::env(PROJECT_ROOT)/scripts/check_common.tcl
-set trunk [clock_trunk_nets $block]
+set trunk {}
+if {$::env(TRUNK_ROUTE)} {
+    set trunk [clock_trunk_nets $block]
+}
 set trunk_names [dict create]
 proc wire_signature {net} {
     set wire [$net getWire]

@@ -2,8 +2,9 @@
 #
 # Routes the clock trunk alone on its own layers between the global and the detailed route, in a session of
 # its own, and writes 5_1_grt_trunk.odb for the main detailed route. The global router gives its clock
-# layer range only to nets that it takes for non-leaf clocks, and it laid some trunk nets along M4 (up to
-# 49.4 um on one slice net in run R-10), which the detailed router kept. Here the trunk nets, taken by the
+# layer range only to nets that it takes for non-leaf clocks, and even so it laid some trunk nets along M4
+# where the M6 straps take a whole row of its grid (up to 49.4 um on one slice net in run R-10, X-S33),
+# which the detailed router kept. Here the trunk nets, taken by the
 # trunk layer check's own rule, get guides on the trunk layers with a stack at each pin, every layer below
 # the trunk layers is blocked outside a window round each trunk pin, and the detailed router routes those
 # nets alone. The obstructions are then taken away and the trunk nets' guides cleared, so that the main

@@ -62,4 +62,53 @@ X-S34 ran the platform's final stage (``do-finish``, ``do-gds``, 2 threads) on X
            fail slew/func/SS: 2 pins over; worst wire18582/A 0.1372 ns (at most 0.12), place11618/A 0.1289 ns (at most 0.12)
    figures: setup_slack_ns=0.00561 hold_slack_ns=0.008551 cell_area_um2=3166 power_mw=25.467 die_area_um2=16528
 
-Routing, drc, lvs, slack and the rest pass with the trunk as the trunk route laid it. The two pins over the transition limit are the loads of two long nets that the ECO's detailed route laid mostly on M2 and M3: ``net19305`` (driver ``wire19306``, BUFx12f SLVT) runs 92.6 um for a pin span of 79.7 um, 80.4 um of it on M2 and M3, and ``net15850`` (``wire15851``, BUFx12 SLVT) 99.7 um for 74.5 um. The ECO's swap saw both (``wire18582/A from 139.3 to 137.2 ps``, ``place11618/A from 131.7 to 128.9 ps``) but their drivers were already on SLVT. This is the class that R-1 left open (long nets that the ECO's route lays longer or lower than its global route), which R-10 happened to pass. Whether the fixed trunk wires, or the 14 passes that the ECO's route spent at 2 markers, pushed these two nets onto M2 and M3 was not found. The ECO has no repair after its detailed route other than the swap, so a release built with the trunk stage can miss sign-off on such a pin.
+Routing, drc, lvs, slack and the rest pass with the trunk as the trunk route laid it. The two pins over the transition limit are the loads of two long nets that the ECO's detailed route laid mostly on M2 and M3: ``net19305`` (driver ``wire19306``, BUFx12f SLVT) runs 92.6 um for a pin span of 79.7 um, 80.4 um of it on M2 and M3, and ``net15850`` (``wire15851``, BUFx12 SLVT) 99.7 um for 74.5 um. The ECO's swap saw both (``wire18582/A from 139.3 to 137.2 ps``, ``place11618/A from 131.7 to 128.9 ps``) but their drivers were already on SLVT. This is the class that R-1 left open (long nets that the ECO's route lays longer or lower than its global route), which R-10 happened to pass. Whether the fixed trunk wires, or the 14 passes that the ECO's route spent at 2 markers, pushed these two nets onto M2 and M3 was not found. The ECO has no repair after its detailed route other than the swap, so a release built with the trunk stage can miss sign-off on such a pin. ``runs/sf_slice_route_xs32.png`` is this layout, drawn from its ``6_final.def`` by ``flow/layout_image.py`` with the final stage's settings.
+
+The trunk route at the top (X-T11)
+----------------------------------
+
+At the top the trunk layers are M6 and M7, so the stage blocks M2 to M5. Every version ran on copies of R-10's top global route. The router spends its first passes on the whole die whatever the number of nets: the first pass of the trunk alone took 27.9 minutes at 4 threads (1 h 49 min of CPU), about what the first pass of R-10's whole detailed route took (2 h 10 min of CPU at 12 threads)::
+
+   version                                              threads  markers         time        below M6        above M7
+   lifted guides (X-S31 c)                                 4      545 after the first pass, stopped
+   every pair of windows cut (X-S31 e)                     7      stopped in its first pass
+   one cell's input and output cut (X-S31 f)               6      stopped in its second pass
+   d (fin)                                                 7      2 after 20 passes, the stage failed
+   g (fin2)                                                8      0               49.0 min     6.68 um          305.3 um on M8
+   committed (fin3)                                      10      263 after 7 passes, 191 of them shorts on M6
+
+Version d left two markers for 20 passes, a short and a spacing against the VSS and VDD M6 straps at (37.24, 201.02) um on ``clknet_0_clk_registers_tap_1_out``: a stack that starts under a pair of M6 straps (0.288 um each, 0.096 um apart) cannot reach a free M6 track within a 0.5 um window. Version g stretches the windows on M5, the layer below the trunk, a further 0.5 um along M5, so that such a stack can step out from under the pair; it ended clean. It left only 6.68 um below M6 (R-10: 216.01 um on 17 nets), but the check failed on 25 nets because the trunk took 305.3 um of M8. The layer set-up (``flow/route_layers.tcl``) names M8 as the top layer whenever the global router reports no routes, which is meant for the global route only, and with the other nets' guides set aside the router reports none. The committed stage answers that test from the guides it has just laid, as the detailed-route wrapper does, and the range stays M2 to M7 (its log reads ``Route layers: signals M2-M7, clock trunk M6-M7``). Without M8 the top's trunk route does not end clean: 1,257 markers after the first pass, 400, 336, 313, 273, 267 and 263 after the next six, 191 of the last ones shorts on M6. Each slice's abstract blocks M6 over its whole area (the reason for the M8 set-up of the global route), so over the slices the trunk has M7 alone, and with M2 to M5 blocked outside the pin windows the trunk nets that cross slices have no legal path across. This was read from the marker table and the layer set-up, not from the markers' places, which were not drawn. So the top's layout settings set ``TRUNK_ROUTE = 0``: its trunk stage passes the global route on unchanged, its detailed route routes the trunk with the signals, and its ECO routes the trunk again with the rest, all as in R-10. The stage stays on in the slice. At the time of these records fin3 was still running towards its 20th pass.
+
+The trunk rule in one place
+---------------------------
+
+The trunk layer check's rule for the trunk nets moved, unchanged, into ``clock_trunk_nets`` in ``scripts/check_common.tcl``, which the check, the trunk route stage and the ECO now all read. The changed check, run by hand on R-10's final databases, reads what O-13 read: 166.88 um below M5 on 10 of 48 trunk nets in the slice and 216.01 um below M6 on 17 of 78 at the top. ``make bad-clock-layers`` on R-10's layouts (1 thread, a folder of its own) still fails on its planted M3 segment: ``FAIL: 11 trunk nets leave M5-M6, 186.88 um of wire below it outside stubs``. That case still runs on a slice that already fails the check, as listed before.
+
+Own checks side by side in make signoff
+---------------------------------------
+
+The last step of ``make signoff`` now runs ``$(MAKE) -k -j $(CHECK_JOBS) own-checks sim-reset4 own-checks-bad``, with ``CHECK_JOBS`` the thread count over four (3 at 12 threads), so that the own checks, the reset run and the bad-input runs share the cores instead of running one after another (45 minutes in R-10's make command). Each run keeps its 4 threads and its own folder; the bad-input cases already had folders of their own. O-15 tested the step as ``make -k -j 3 own-checks sim-reset4 own-checks-bad CHECK_THREADS=1 CHECK_RESULTS=<R-10's results>`` on a copy of the working tree that commit 4efb7eb holds (same scripts and Makefile), with an empty build folder, at low priority beside the trials. It took 49 minutes and exited 2, on the trunk layer check alone, as the recipe should::
+
+   check-utilization   PASS
+   check-clock-layers  FAIL  slice 10 nets, 166.88 um below M5; top 17 nets, 216.01 um below M6
+   check-clock-slew    PASS  every level, mode and corner
+   check-clock-tree    PASS  slow, fast, typ
+   check-flat-timing   PASS  func and shift at slow, fast and typ
+   check-scan-shift    PASS  slice 2 chains, 1,741 flops; top 20 chains, 16,372 flops
+   sim-reset4          PASS  (BENCH PASS)
+   own-checks-bad      8 of 8 caught; clock-tree case: insertion 596.9 ps over 595 ps, skew 303.2 ps over 100 ps
+
+Each verdict is O-13's, and the three side by side gave no clash of folders. This is also the first time the whole own-check and bad-input step ran from one make command on R-10's layouts; R-10's own make command was stopped in it.
+
+Time of a whole run with the stage
+----------------------------------
+
+With the stage on in the slice only, a whole run gains the slice's trunk route, 5 to 13 minutes at 3 to 7 threads here. At the top a trunk route took 49 minutes at 8 threads (fin2), most of it in the router's first two passes over the whole die, which a whole run with the top's stage on would add too. The slice's detailed route after it ended in fewer passes than R-10's (13 and 14 against 20). The slice's ECO took 86.9 minutes at 8 threads on a shared machine (R-10: 40.2 at 12), of which 14 passes at 2 markers. R-10's whole make command took 5 h 36 min at 12 threads, so a whole run with the stage will take longer, which the next session has to plan for from its start.
+
+Left open
+---------
+
+- Trunk layers: 3 slice nets (8.32 um) at leaf buffers among their clock gates; the fix is at placement (padding round the leaf buffers that drive gates, or their places), not tried. At the top the stage is off: the trunk nets that cross slices need a legal path with M6 blocked over the slices, for example windows or a corridor on M5 along the channels, or a trunk plan that keeps to M7 over the slices; not tried.
+- Two data transitions over the limit in X-S34's slice after the ECO (137.2 and 128.9 ps at SS), on long nets that the ECO's route laid on M2 and M3; whether the fixed trunk caused them was not found.
+- No whole run carries the stage yet: release 1.1 (issue section 2) was not run in this pass, since a clean ``make signoff`` with the stage did not fit in what was left of it after the trials.
+- The slice's ECO on version d's route (X-S31 ``fin``) was stopped in its detailed route to give the cores to the top's trunk route; its figures are not recorded.

@@ -29,8 +29,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 # The clock trunk is routed alone on its own layers ahead of the detailed route (flow/trunk_route.tcl);
-# 0 leaves it to the detailed route.
-export TRUNK_ROUTE = 1
+# 0 leaves it to the detailed route. At the top the trunk route on M6 and M7 with M2 to M5 blocked did not
+# end clean (X-T11: 263 markers after 7 passes, 191 of them shorts on M6, where the slices' abstracts block
+# M6 over their whole area), so the top's trunk is routed with the signals until that is solved.
+export TRUNK_ROUTE = 0
 
 # Final layout
 # The slices' own GDS is merged into the top's, so that the decks see every shape.

@@ -6,7 +6,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 Sign-off passes at both levels in a whole clean run. Run R-10, `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder, gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The block does **not yet meet all its targets**, so it is not signed off: the project's clock trunk layer check fails at both levels on R-10's layouts, and it stands in `signoff/pending` with its figures and cause. Every other own check passes on R-10's layouts, flat timing among them (setup +5.2 ps at SS, hold +8.0 ps at FF). `runs/eleventh_pass.rst` says what each run showed and which figures came from the make command itself.
 
-The flow now routes the clock trunk as a stage of its own (`flow/trunk_route.tcl`), a fifth approach to the trunk layers, tried on copies of R-10's databases and not yet in a whole run. In the slice it leaves 8.32 um below M5 on 3 nets, where R-10 has 166.88 um on 10, and the detailed route and the ECO keep its wires (X-S31, X-S32); a slice built that way passed every sign-off check but one, with two data transitions over the limit after the ECO (X-S34). `runs/twelfth_pass.rst` records these runs and the top's.
+The flow now routes the clock trunk as a stage of its own (`flow/trunk_route.tcl`), a fifth approach to the trunk layers, tried on copies of R-10's databases and not yet in a whole run. In the slice it leaves 8.32 um below M5 on 3 nets, where R-10 has 166.88 um on 10, and the detailed route and the ECO keep its wires (X-S31, X-S32); a slice built that way passed every sign-off check but one, with two data transitions over the limit after the ECO (X-S34). At the top the stage did not end clean and is off. `runs/twelfth_pass.rst` records these runs.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -43,7 +43,7 @@ The testbench figures come from the bench runs inside S-S20 and S-T21. Sign-off'
 
 Sign-off passes every check at both levels in R-10 (S-S20, S-T21), as it did in R-6, R-8 and R-9. One own check fails on R-10's layouts and stands in `signoff/pending` with its figures and cause:
 
-- Clock trunk layers, at both levels. The global router leaves some trunk nets below their layers despite the clock layer range (X-S20 in the slice, X-T3 for the top's odd root net), and the detailed router takes others below. The routing stage already fails the check (R-8 before its ECO: slice 131.47 um, top 262.16 um), and the ECO, which routes the whole layout again, clock nets included, adds about a quarter. Four approaches missed it: the global route's clock layer range, the trunk routed ahead of the signals alone (X-S8) and within the flow (X-S22), and the trunk alone routed again on the routed slice (X-S30, which left 107.40 um and changed 111 other nets' wires).
+- Clock trunk layers, at both levels. On R-10's layouts the slice has 166.88 um below M5 on 10 nets and the top 216.01 um below M6 on 17. The global router leaves some trunk nets below the clock layer range where the trunk layer's straps take a whole row of its grid (X-S33), and the detailed route and the ECO take more below. The trunk route stage of this pass, the fifth approach, leaves 8.32 um on 3 nets in the slice on R-10's global route (X-S31), and the detailed route and the ECO keep its wires (X-S32). The last three nets are leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route as before (X-T11). No whole run has carried the stage yet.
 
 Flat timing passes in R-10 (setup +5.2 ps at SS, hold +8.0 ps at FF), where R-9 read -26.5 ps of setup from the `res_ready` ports into the slices. The slices' timing views now carry the grade's derates (commit f541c72), and the slice pads `res_ready`'s short paths itself (commit f5faa0c), so the top put 8 hold buffers on the `res_ready` nets instead of 28. The flat_timing row has left `signoff/pending`. Flat skew, clock slew, utilization, scan shift and the four-state reset run pass too.
 
@@ -92,7 +92,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, guides on the trunk layers with a stack at each pin, the layers below blocked outside a window round each trunk pin, then a repair pass with them open), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, guides on the trunk layers with a stack at each pin, the layers below blocked outside a window round each trunk pin, then a repair pass with them open), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, then threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
