@@ -77,7 +77,7 @@ At the top the trunk layers are M6 and M7, so the stage blocks M2 to M5. Every v
    g (fin2)                                                8      0               49.0 min     6.68 um          305.3 um on M8
    committed (fin3)                                      10      263 after 7 passes, 191 of them shorts on M6
 
-Version d left two markers for 20 passes, a short and a spacing against the VSS and VDD M6 straps at (37.24, 201.02) um on ``clknet_0_clk_registers_tap_1_out``: a stack that starts under a pair of M6 straps (0.288 um each, 0.096 um apart) cannot reach a free M6 track within a 0.5 um window. Version g stretches the windows on M5, the layer below the trunk, a further 0.5 um along M5, so that such a stack can step out from under the pair; it ended clean. It left only 6.68 um below M6 (R-10: 216.01 um on 17 nets), but the check failed on 25 nets because the trunk took 305.3 um of M8. The layer set-up (``flow/route_layers.tcl``) names M8 as the top layer whenever the global router reports no routes, which is meant for the global route only, and with the other nets' guides set aside the router reports none. The committed stage answers that test from the guides it has just laid, as the detailed-route wrapper does, and the range stays M2 to M7 (its log reads ``Route layers: signals M2-M7, clock trunk M6-M7``). Without M8 the top's trunk route does not end clean: 1,257 markers after the first pass, 400, 336, 313, 273, 267 and 263 after the next six, 191 of the last ones shorts on M6. Each slice's abstract blocks M6 over its whole area (the reason for the M8 set-up of the global route), so over the slices the trunk has M7 alone, and with M2 to M5 blocked outside the pin windows the trunk nets that cross slices have no legal path across. This was read from the marker table and the layer set-up, not from the markers' places, which were not drawn. So the top's layout settings set ``TRUNK_ROUTE = 0``: its trunk stage passes the global route on unchanged, its detailed route routes the trunk with the signals, and its ECO routes the trunk again with the rest, all as in R-10. The stage stays on in the slice. At the time of these records fin3 was still running towards its 20th pass.
+Version d left two markers for 20 passes, a short and a spacing against the VSS and VDD M6 straps at (37.24, 201.02) um on ``clknet_0_clk_registers_tap_1_out``: a stack that starts under a pair of M6 straps (0.288 um each, 0.096 um apart) cannot reach a free M6 track within a 0.5 um window. Version g stretches the windows on M5, the layer below the trunk, a further 0.5 um along M5, so that such a stack can step out from under the pair; it ended clean. It left only 6.68 um below M6 (R-10: 216.01 um on 17 nets), but the check failed on 25 nets because the trunk took 305.3 um of M8. The layer set-up (``flow/route_layers.tcl``) names M8 as the top layer whenever the global router reports no routes, which is meant for the global route only, and with the other nets' guides set aside the router reports none. The committed stage answers that test from the guides it has just laid, as the detailed-route wrapper does, and the range stays M2 to M7 (its log reads ``Route layers: signals M2-M7, clock trunk M6-M7``). Without M8 the top's trunk route does not end clean: 1,257 markers after the first pass, 400, 336, 313, 273, 267 and 263 after the next six, 191 of the last ones shorts on M6. Each slice's abstract blocks M6 over its whole area (the reason for the M8 set-up of the global route), so over the slices the trunk has M7 alone, and with M2 to M5 blocked outside the pin windows the trunk nets that cross slices have no legal path across. This was read from the marker table and the layer set-up, not from the markers' places, which were not drawn. So the top's layout settings set ``TRUNK_ROUTE = 0``: its trunk stage passes the global route on unchanged, its detailed route routes the trunk with the signals, and its ECO routes the trunk again with the rest, all as in R-10. The stage stays on in the slice. fin3 read 243 markers after its 15th to 17th passes and 293 after its 20th, and was stopped just before the stage would have failed on them. A check of the top's path with the stage off (variant ``off``, 2 and 8 threads) ran the stage, which wrote the global route on unchanged, and started the detailed route through the wrapper (``Route: 22872 nets with guides``, ``Route layers: signals M2-M7, clock trunk M6-M7``); that route was stopped in its first pass to give the cores to CI, so it has no figures.
 
 The trunk rule in one place
 ---------------------------
