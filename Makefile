@@ -36,12 +36,23 @@ signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)
 
 # Rebuild every level to GDS and sign it off
-# Both sign-off runs and every own check run even when one of them fails, and the target fails after.
-# The own checks and the bad-input runs share the cores, CHECK_THREADS (4) threads to a run.
+# The top is synthesized while the slice is routed, the slice is signed off while the top is laid out, and
+# the top is signed off beside the own checks. Both sign-off runs and every own check run even when one of
+# them fails, and the target fails after. The own checks and the bad-input runs share the cores,
+# CHECK_THREADS (4) threads to a run.
 CHECK_JOBS = $(shell n=$$(( $(NUM_CORES) / 4 )); [ $$n -ge 1 ] || n=1; echo $$n)
-signoff: flow-all
-	@status=0; \
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES) --record || status=1; \
-	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES) --record || status=1; \
+SIGNOFF_LOGS = build/signoff-logs
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) -j 2 slice-abstract top-synth || status=1; \
+	echo "signoff: sf_slice, log in $(SIGNOFF_LOGS)/sf_slice.log"; \
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) flow-all || status=1; \
+	wait $$slice || status=1; \
+	cat $(SIGNOFF_LOGS)/sf_slice.log; \
+	echo "signoff: sf_top, log in $(SIGNOFF_LOGS)/sf_top.log"; \
+	$(SIGNOFF) run signoff/sf_top.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k -j $(CHECK_JOBS) own-checks sim-reset4 own-checks-bad || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/sf_top.log; \
 	exit $$status

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source $::env(PROJECT_ROOT)/flow/typ_corner.tcl
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -43,19 +44,6 @@ proc report_slack {label} {
     }
 }
 
-# Extract a layout in a session of its own
-# Extraction in this session rewrote every wire, after which the router read 300,000 markers, and its
-# slack disagreed with sign-off's (hold by 15 ps, setup by 140 ps). The SPEF read for each corner agrees.
-proc read_parasitics {odb spef} {
-    set ::env(ECO_EXTRACT_DB) $odb
-    set ::env(ECO_EXTRACT_SPEF) $spef
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-        $::env(PROJECT_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
-    foreach scene $::env(CORNERS) {
-        read_spef -corner $scene $spef
-    }
-}
-
 # Annotate the routed wires
 # Placement estimates are set as the source first and the SPEF read over them, so that every unchanged net
 # keeps its extracted parasitics while a net that repair changes is estimated again. With no source set,
@@ -66,17 +54,7 @@ read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco
 report_slack before
 
 # Record every cell's place and every net's pins
-proc record_places {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $places
-}
 set places [record_places]
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
 set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
@@ -106,23 +84,6 @@ report_slack "after setup repair"
 repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -verbose
 report_slack "after repair"
 
-# Legalize the new and resized cells
-# Every cell that is where it was and as it was stays locked, so that the rest of the layout and its
-# timing stay as they were.
-proc legalize_new_cells {places} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-        if {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 legalize_new_cells $places
@@ -262,3 +223,12 @@ puts "ECO: $markers markers left, [expr {([clock seconds] - $start) / 60.0}] min
 # repair_timing stopped in the global router's callback (run X-S12).
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(PROJECT_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr
+
+# Repair transitions on the routed layout
+# The repair runs in a session of its own on the swapped layout (flow/slew_repair.tcl) and writes
+# 5_route.odb only where it routes clean at no cost in slack. Where it stops, the layout stays as routed
+# and sign-off judges its transitions.
+if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(PROJECT_ROOT)/flow/slew_repair.tcl >@ stdout 2>@ stderr} message]} {
+    puts "ECO: WARNING the transition repair stopped, 5_route.odb stays as routed: $message"
+}

@@ -55,8 +55,9 @@ TRUNK_INPUTS = $(FLOW_ROOT)/flow/trunk_route.tcl $(FLOW_ROOT)/flow/route_layers.
 SLICE_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(TRUNK_INPUTS)
 SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/detail_route_trunk.tcl
 SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
-	$(FLOW_ROOT)/flow/typ_corner.tcl $(FLOW_ROOT)/scripts/check_common.tcl
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
+	$(FLOW_ROOT)/scripts/check_common.tcl
 SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
 SLICE_ABSTRACT_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/config.mk $(FLOW_ROOT)/flow/abstract.tcl
 TOP_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/sf_top/clock.tcl \
@@ -66,8 +67,9 @@ TOP_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(TRUNK_INP
 TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
 	$(FLOW_ROOT)/flow/detail_route_trunk.tcl
 TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
-	$(FLOW_ROOT)/flow/typ_corner.tcl $(FLOW_ROOT)/scripts/check_common.tcl
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
+	$(FLOW_ROOT)/scripts/check_common.tcl
 TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
 TOP_SYNTH_INPUTS = $(FLOW_RTL) $(TOP_CONSTRAINTS) $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/config.mk $(FLOW_ROOT)/flow/scan_swap.tcl \
@@ -108,8 +110,9 @@ $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 # Repair after routing
 # The ECO of flow/eco.tcl runs between detailed routing and the final stage. It repairs transition,
 # capacitance, hold and setup on the routed database and routes the whole layout again in detail from the
-# global routes, since an incremental route of the changed nets stalled (run E-S2). FLOW_ECO= (empty) leaves
-# it out.
+# global routes, since an incremental route of the changed nets stalled (run E-S2). Transitions still over
+# the limit after that route are repaired on the routed layout by flow/slew_repair.tcl, which routes only
+# the nets it changes. FLOW_ECO= (empty) leaves the ECO out.
 FLOW_ECO ?= 1
 FLOW_LAST_ROUTE = $(if $(FLOW_ECO),eco,route)
 

@@ -53,16 +53,33 @@ puts "Trunk route: [llength $trunk] trunk nets of $::clock_net_count clock nets"
 
 # Set the other nets' guides aside
 # Nets without guides are not routed, so the other nets' guides are recorded and cleared for the trunk
-# route and laid again after it.
-set saved {}
-set saved_count 0
-foreach net [$block getNets] {
-    if {[dict exists $trunk_names [$net getName]]} continue
+# route and laid again after it. The trunk's own global routes are kept too, for a trunk net that this
+# route leaves to the main route.
+proc saved_guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
             [$guide isJumper] [$guide isConnectedToTerm]]
     }
+    return $guides
+}
+proc lay_guides {net guides} {
+    foreach guide $guides {
+        lassign $guide layer via box congested jumper term
+        set made [odb::dbGuide_create $net $layer $via $box $congested]
+        $made setIsJumper $jumper
+        $made setIsConnectedToTerm $term
+    }
+}
+set saved {}
+set saved_count 0
+set trunk_guides [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $trunk_names [$net getName]]} {
+        dict set trunk_guides [$net getName] [saved_guides $net]
+        continue
+    }
+    set guides [saved_guides $net]
     if {[llength $guides]} {
         lappend saved $net $guides
         incr saved_count [llength $guides]
@@ -311,28 +328,65 @@ set markers [count_markers $report]
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
-set unrouted {}
+foreach {net guides} $saved {
+    lay_guides $net $guides
+}
+
+# Leave the trunk nets that did not route clean to the main route
+# A net without wires, or named in a marker, loses its wires here and gets its global route back, so that
+# the main detailed route routes it with the signals. A marker that names no trunk net leaves the whole
+# trunk to the main route. The trunk layer check then reports what those nets lay below the trunk layers.
+set dropped [dict create]
 foreach net $trunk {
     if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-    $net clearGuides
-}
-foreach {net guides} $saved {
-    foreach guide $guides {
-        lassign $guide layer via box congested jumper term
-        set made [odb::dbGuide_create $net $layer $via $box $congested]
-        $made setIsJumper $jumper
-        $made setIsConnectedToTerm $term
+        dict set dropped [$net getName] "no wires"
     }
 }
-if {[llength $unrouted]} {
-    error "trunk route: [llength $unrouted] trunk nets left without wires, for example [lrange $unrouted 0 2]"
+set plain_names [dict create]
+foreach net $trunk {
+    dict set plain_names [string map {\\ {}} [$net getName]] [$net getName]
 }
-if {$markers} {
-    error "trunk route: $markers markers left on the trunk, see $report"
+set stream [open $report]
+set unnamed 0
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line - sources]} continue
+    set named 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+        regsub {^net:} [string map {\\ {}} $source] {} name
+        if {[dict exists $plain_names $name]} {
+            dict set dropped [dict get $plain_names $name] "in a marker"
+            set named 1
+        }
+    }
+    if {!$named} {
+        incr unnamed
+    }
 }
-puts "Trunk route: [llength $trunk] trunk nets routed with no marker,\
+close $stream
+if {$unnamed || ($markers && ![dict size $dropped])} {
+    puts "Trunk route: WARNING $markers markers, $unnamed of them on no trunk net, so the whole trunk is left\
+        to the main route, see $report"
+    set dropped [dict create]
+    foreach net $trunk {
+        dict set dropped [$net getName] "whole trunk left"
+    }
+}
+foreach net $trunk {
+    if {[dict exists $dropped [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        lay_guides $net [dict get $trunk_guides [$net getName]]
+    } else {
+        $net clearGuides
+    }
+}
+if {[dict size $dropped]} {
+    puts "Trunk route: WARNING [dict size $dropped] of [llength $trunk] trunk nets left to the main route\
+        after $markers markers: [lrange [dict keys $dropped] 0 9]"
+}
+puts "Trunk route: [expr {[llength $trunk] - [dict size $dropped]}] trunk nets routed with no marker,\
     [format %.1f [expr {([clock seconds] - $start) / 60.0}]] minutes"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_trunk.odb

@@ -33,8 +33,7 @@ module sf_cfg_port (
   assign start = cfg_req & ~port_request & ~cfg_ack & ~acknowledged;
   assign finish = port_request & ~cfg_ack & acknowledged;
 
-  // Keep the request up until cfg_req falls. A clk reset that wipes a finished
-  // write then still finds the request and repeats the write after the reset.
+  // Keep the request up until cfg_req falls
   assign release_request = port_request & cfg_ack & ~cfg_req;
 
   always_ff @(posedge cfg_clk) begin

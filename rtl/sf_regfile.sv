@@ -31,6 +31,7 @@ module sf_regfile
   logic request_seen;
   logic capture;
   logic access;
+  logic answered;
   logic write;
   logic held_write;
   logic [7:0] held_addr;
@@ -111,8 +112,20 @@ module sf_regfile
   // The access is not gated by the reset, which reaches this logic from the far end of the stack. Every
   // register that a write changes is reset with priority, and a read that overlaps a reset may return the
   // value from before it.
-  assign access = request_gathered & ~port_ack;
+  assign access = request_gathered & ~port_ack & ~answered;
   assign write = access & held_write;
+
+  // Remember the answered request until it falls
+  // A reset clears port_ack but not this flag, so a request held across the reset is acknowledged again
+  // without a second access. port_rdata then stays as the cfg_clk side may already be taking it, and a
+  // write done before the reset is lost with the other register values.
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      answered <= 1'b0;
+    end else if (access) begin
+      answered <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -143,8 +143,8 @@ proc clock_network {} {
 }
 
 # Find the clock trunk nets
-# The trunk is the net from each clock port and every net driven by a clock buffer or inverter that
-# drives no register or macro clock pin itself. Nets driven by leaf buffers and clock gates are left out.
+# The trunk is the net from each clock port and every net driven by a clock buffer, inverter or clock gate
+# that drives no register or macro clock pin itself. Nets that drive such a pin are leaf nets.
 # Returns the database nets, and leaves the number of clock nets in ::clock_net_count. The trunk layer
 # check and the flow's trunk route both take the trunk from here.
 proc clock_trunk_nets {block} {
@@ -163,7 +163,7 @@ proc clock_trunk_nets {block} {
         if {$pin ne $driver} continue
         set name [get_full_name $pin]
         set classes [expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]
-        if {$class eq "root" || ($class in {buffer inverter} && "register" ni $classes && "macro" ni $classes)} {
+        if {$class eq "root" || ($class in {buffer inverter gate} && "register" ni $classes && "macro" ni $classes)} {
             if {$class eq "root"} {
                 set net [[$block findBTerm $name] getNet]
             } else {

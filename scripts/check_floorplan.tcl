@@ -51,6 +51,22 @@ proc scan_loads {net} {
     return $found
 }
 
+# Tell whether a net comes from a port through buffers
+proc from_port {net name} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $name}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUFx* [[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Follow a net through buffers, and the scan_en gate of a gated chain, to a port
 proc reaches_port {net name} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $name} {
@@ -60,7 +76,13 @@ proc reaches_port {net name} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUFx* [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $name]} {
+        set master [[$inst getMaster] getName]
+        set through [string match BUFx* $master]
+        if {[string match AND2x* $master]} {
+            set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+            set through [from_port [$other getNet] scan_en]
+        }
+        if {$through && [reaches_port [[$inst findITerm Y] getNet] $name]} {
             return 1
         }
     }
@@ -387,7 +409,7 @@ check {[dict size $visited] == [llength $scan_flops]} \
     "the chains hold all [llength $scan_flops] scan flops ([dict size $visited])"
 
 if {$failures} {
-    puts "Floorplan check: $failures failed"
+    puts "FAIL: floorplan check, $failures failed"
     exit 1
 }
-puts "Floorplan check: all passed"
+puts "PASS: floorplan check, all passed"

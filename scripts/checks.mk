@@ -30,10 +30,29 @@ check_summary = status=0; for log in $(1); do \
 	  case "$$verdict" in PASS*) ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-.PHONY: own-checks check-clock-slew check-clock-layers check-clock-tree check-flat-timing check-utilization check-scan-shift
+.PHONY: own-checks check-floorplan check-clock-slew check-clock-layers check-clock-tree check-flat-timing check-utilization \
+	check-scan-shift
 
 # Run every own check
-own-checks: check-utilization check-clock-slew check-clock-layers check-clock-tree check-flat-timing check-scan-shift
+own-checks: check-floorplan check-utilization check-clock-slew check-clock-layers check-clock-tree check-flat-timing \
+	check-scan-shift
+
+# Floorplan and scan targets of each placed level
+define floorplan_run
+$(CHECK_DIR)/floorplan/3_place/$(1).log: $(CHECK_RESULTS)/$(1)/base/2_floorplan.odb $(CHECK_RESULTS)/$(1)/base/3_place.odb \
+	flow/$(1)/config.mk scripts/check_floorplan.tcl
+	@mkdir -p $$(@D)
+	@echo "check-floorplan: $(1)"
+	@CHECK_CONFIG=flow/$(1)/config.mk CHECK_FLOORPLAN=$(CHECK_RESULTS)/$(1)/base/2_floorplan.odb \
+	  CHECK_PLACED=$(CHECK_RESULTS)/$(1)/base/3_place.odb \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl $(call check_tee,$$@)
+endef
+FLOORPLAN_LOGS := $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/floorplan/3_place/$(level).log)
+$(foreach level,$(CHECK_LEVELS),$(eval $(call floorplan_run,$(level))))
+
+check-floorplan: $(FLOORPLAN_LOGS)
+	@echo "check-floorplan: 3_place, floorplan and scan targets"
+	@$(call check_summary,$^)
 
 # Export a level's netlist and parasitics
 $(CHECK_DIR)/export/%/$(CHECK_STAGE)/parasitics.txt: $(CHECK_RESULTS)/%/base/$(CHECK_STAGE).odb scripts/export_level.tcl $(CHECK_COMMON)
@@ -150,7 +169,7 @@ BAD_DIR := build/ownbad
 BAD_INPUTS ?= $(CHECK_RESULTS)
 BAD_STAGE ?= $(CHECK_STAGE)
 BAD_RTL ?= rtl
-BAD_CASES := utilization-core utilization-slvt clock-slew clock-layers clock-tree flat-timing scan-shift reset4
+BAD_CASES := floorplan utilization-core utilization-slvt clock-slew clock-layers clock-tree flat-timing scan-shift reset4
 
 bad_results = $(BAD_DIR)/$(1)/results
 bad_checks = $(BAD_DIR)/$(1)/checks
@@ -187,6 +206,12 @@ own-checks-bad: $(addprefix bad-,$(BAD_CASES))
 	  case "$$verdict" in FAIL*) result=caught ;; PASS*) result=MISSED; status=1 ;; *) result="NOT RUN"; status=1 ;; esac; \
 	  printf '  %-7s %-18s %-46s %s\n' "$$result" "$$check" "$$input" "$$verdict"; \
 	done; exit $$status
+
+# Top with two links of a gated chain swapped
+bad-floorplan:
+	@export BAD_CHAIN=16 && $(call bad_plant,floorplan,sf_top,3_place.odb,scripts/bad/swapped_scan_links.tcl) && \
+	  $(call bad_make,floorplan) $(call bad_checks,floorplan)/floorplan/3_place/sf_top.log || true
+	@$(call bad_record,floorplan,check-floorplan,top chain 16 with two links swapped,$(call bad_checks,floorplan)/floorplan/3_place/sf_top.log)
 
 # Slice floorplan with a larger core
 bad-utilization-core:

@@ -2,6 +2,23 @@
 
 `timescale 1ns/1ps
 
+// Register port crossing records
+// The crossing checkers of tb/checks/sf_port_crossing_check.sv, bound into the register port in the
+// project's own bench build, fill these in. The bench also builds without them.
+package sf_crossing;
+  bit cfg_bound = 1'b0;
+  bit clk_bound = 1'b0;
+  bit judging = 1'b0;
+  bit record = 1'b0;
+  int failures = 0;
+  int rdata_loads = 0;
+  int access_copies = 0;
+  realtime rdata_steady = 0.0;
+  realtime port_ack_rises [$];
+  realtime acknowledged_rises [$];
+  event request_seen_rise;
+endpackage
+
 module sf_top_tb;
 
   // Request opcodes
@@ -152,6 +169,7 @@ module sf_top_tb;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
   int errors = 0;
+  int error_limit = ERROR_LIMIT;
   int input_mode = MODE_RANDOM;
   bit armed = 1'b0;
   bit judging = 1'b0;
@@ -274,7 +292,7 @@ module sf_top_tb;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL: cycle %0d: %s", cycle, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $finish;
     end
@@ -282,6 +300,11 @@ module sf_top_tb;
 
   task automatic finish_run();
     $display("bench: %0d requests, %0d results, %0d cycles, %0d errors", accepted_total, results_total, cycle, errors);
+    errors += sf_crossing::failures;
+    if (sf_crossing::cfg_bound && sf_crossing::clk_bound) begin
+      $display("bench: %0d loads of cfg_rdata and %0d copies of the held access checked at the port crossing",
+               sf_crossing::rdata_loads, sf_crossing::access_copies);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -390,7 +413,7 @@ module sf_top_tb;
     enable_base = 8'hFF;
     enable_value = 8'hFF;
 
-    // A register write caught by the reset is done again afterwards.
+    // A register write caught by the reset either takes effect after it or is lost.
     if (cfg_busy && cfg_write_pending && cfg_index_pending == REG_ENABLE) begin
       enable_windows.push_back('{cycle, -1, 8'hFF, cfg_data_pending[7:0]});
       cfg_reset_caught = 1'b1;
@@ -761,6 +784,12 @@ module sf_top_tb;
   // Record the acknowledge at the port
   always @(posedge cfg_ack) ack_rise_time = $realtime;
   always @(negedge cfg_ack) ack_fall_time = $realtime;
+
+  // Pass the judging window to the crossing checkers
+  initial forever begin
+    sf_crossing::judging = cfg_judging && judging;
+    @(cfg_judging or judging);
+  end
 
   // Randomize register inputs before reset
   always @(negedge cfg_clk) begin
@@ -2648,6 +2677,90 @@ module sf_top_tb;
     check_reset_requests("requests after both resets taken at edge 68");
   endtask
 
+  // Read ENABLE, 0x0F, with rst_n first sampled low an offset of clk edges from the read's access edge
+  // The access edge is taken as the third edge after request_seen rises, which is where the register
+  // file does the access when no reset comes between.
+  task automatic read_over_reset(int length, int offset, output bit crossed);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    realtime answer_after_reset;
+    realtime steady;
+    int loads;
+    bit done;
+    string source;
+    string place;
+    place = offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
+    reg_write(REG_ENABLE, 32'h0000_000F);
+    cfg_stretch = $urandom_range(999) * clk_period / 1000.0;
+    sf_crossing::port_ack_rises.delete();
+    sf_crossing::acknowledged_rises.delete();
+    loads = sf_crossing::rdata_loads;
+    fork
+      begin
+        cfg_begin(1'b0, REG_ENABLE, $urandom);
+        cfg_finish(rdata, done);
+      end
+      begin
+        @(sf_crossing::request_seen_rise);
+        repeat (offset + 2) @(negedge clk);
+        reset_clk(length, REQUESTS_NONE);
+      end
+    join
+    loads = sf_crossing::rdata_loads - loads;
+    steady = sf_crossing::rdata_steady;
+    wait_ready();
+    reg_read(REG_ENABLE, readback);
+    close_enable_window(readback[7:0]);
+
+    // Find which acknowledge the cfg_clk side took
+    answer_after_reset = -1.0;
+    foreach (sf_crossing::port_ack_rises[i]) begin
+      if (answer_after_reset < 0.0 && sf_crossing::port_ack_rises[i] > reset_end_time) answer_after_reset = sf_crossing::port_ack_rises[i];
+    end
+    crossed = sf_crossing::acknowledged_rises.size() > 0 && (answer_after_reset < 0.0 || sf_crossing::acknowledged_rises[0] < answer_after_reset);
+    source = crossed ? "from before" : "after";
+    $display("cfgreset: %2d-cycle rst_n from edge %s of the access, acknowledge %s the reset, read returned %h, port_rdata steady %0.3f ns at the load, ENABLE then reads %h",
+             length, place, source, rdata, steady, readback);
+
+    // Check the read, its handshake and the reset value
+    if (!done) fail($sformatf("cfgreset: read with a %0d-cycle rst_n from edge %s did not complete its handshake", length, place));
+    if (loads != 1) fail($sformatf("cfgreset: cfg_rdata loaded %0d times in one read", loads));
+    if (rdata != 32'h0000_000F && rdata != 32'h0000_00FF) begin
+      fail($sformatf("cfgreset: read with a %0d-cycle rst_n from edge %s returned %h, expected 0000000f or 000000ff", length, place, rdata));
+    end
+    if (readback != 32'h0000_00FF) fail($sformatf("cfgreset: ENABLE reads %h after rst_n, expected 000000ff", readback));
+  endtask
+
+  // Reads that overlap rst_n, over every legal reset length up to 24 cycles
+  task automatic test_cfg_reset();
+    int cases;
+    int crossed_count;
+    bit crossed;
+    if (!sf_crossing::cfg_bound || !sf_crossing::clk_bound) begin
+      fail("cfgreset needs the register port crossing checkers bound into the design");
+      return;
+    end
+    watchdog_cycles = 400000;
+    set_ready(100);
+    sf_crossing::record = 1'b1;
+    cases = 0;
+    crossed_count = 0;
+    for (int length = RESET_CYCLES; length <= 24; length++) begin
+      $display("cfgreset: %0d-cycle rst_n swept over a read of ENABLE", length);
+      for (int offset = -2; offset <= 6; offset++) begin
+        repeat (2) begin
+          read_over_reset(length, offset, crossed);
+          cases++;
+          if (crossed) crossed_count++;
+        end
+      end
+    end
+    sf_crossing::record = 1'b0;
+    $display("cfgreset: %0d reads, %0d answered by an acknowledge from before the reset", cases, crossed_count);
+    if (crossed_count < cases / 8) fail($sformatf("cfgreset: only %0d of %0d reads were answered by an acknowledge from before the reset", crossed_count, cases));
+    check_registers();
+  endtask
+
   // Random mixed traffic
   task automatic test_random();
     for (int phase = 0; phase < 10; phase++) begin
@@ -2756,6 +2869,7 @@ module sf_top_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = ERROR_LIMIT;
     for (int s = 0; s < 8; s++) begin
       ready_percent[s] = 100;
       workload_step[s] = 0;
@@ -2773,6 +2887,7 @@ module sf_top_tb;
       "registers": test_registers();
       "counter": test_counter();
       "reset": test_reset();
+      "cfgreset": test_cfg_reset();
       "random": test_random();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));

@@ -3,9 +3,11 @@
 BENCH_DIR := build/tb
 BENCH_RTL ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
-BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/sf_top_tb.sv
+# The register port crossing checks are bound into the design here only, since the sign-off bench may not
+# reach inside it.
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/sf_top_tb.sv tb/checks/sf_port_crossing_check.sv
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vsf_top_tb
-BENCH_TESTS ?= workload latency sameset evict burst backpressure registers counter reset random directed
+BENCH_TESTS ?= workload latency sameset evict burst backpressure registers counter reset cfgreset random directed
 BENCH_PERIOD ?= 1.111
 BENCH_FLAGS ?=
 

@@ -1,5 +1,6 @@
-# Swapped slice scan links
-# Fault: the scan inputs of the 3rd and 8th flops of chain 0 are swapped, which closes flops 3 to 7 into a loop.
+# Swapped scan links
+# Fault: the scan inputs of the 3rd and 8th flops of chain BAD_CHAIN (0 where unset) are swapped, which
+# closes flops 3 to 7 into a loop.
 
 set input $::env(BAD_INPUT)
 set output $::env(BAD_OUTPUT)
@@ -29,10 +30,11 @@ proc next_scan_input {net} {
     return ""
 }
 
-# Follow chain 0 from scan_in
-set bterm [$block findBTerm {scan_in[0]}]
+# Follow the chain from scan_in
+set chain [expr {[info exists ::env(BAD_CHAIN)] ? $::env(BAD_CHAIN) : 0}]
+set bterm [$block findBTerm "scan_in\[$chain\]"]
 if {$bterm eq "NULL"} {
-    puts "Bad input: no port scan_in\[0\]"
+    puts "Bad input: no port scan_in\[$chain\]"
     exit 1
 }
 set net [$bterm getNet]
@@ -40,7 +42,7 @@ set flops {}
 while {[llength $flops] < 8} {
     set iterm [next_scan_input $net]
     if {$iterm eq ""} {
-        puts "Bad input: chain 0 ends after [llength $flops] flops"
+        puts "Bad input: chain $chain ends after [llength $flops] flops"
         exit 1
     }
     set inst [$iterm getInst]
@@ -57,7 +59,7 @@ $first disconnect
 $second disconnect
 $first connect $second_net
 $second connect $first_net
-puts "Bad input: swapped SI of [[lindex $flops 2] getName] and [[lindex $flops 7] getName]"
+puts "Bad input: swapped SI of [[lindex $flops 2] getName] and [[lindex $flops 7] getName] in chain $chain"
 
 write_db $output
 puts "Bad input: wrote $output"
