@@ -190,6 +190,7 @@ The answer is a superset of the true one only if the cores and the dispatch keep
 2. A core names a way in a fill (opcodes 0 to 2) only after it has sent the EVICT of that way's previous line.
 3. A core answers every other snoop at once, from its current state. A line that it does not hold, including one whose own fill is still outstanding, is a miss. This is also how an alias is answered.
 4. The dispatch handles the results of one line in the order in which its slice returns them, and starts the next transaction of a line only after the previous requester has acknowledged its fill.
+5. `rst_n` clears every entry, so assert it only while every core's cache is empty, for example together with the cores' own reset.
 
 Note that a core must not hold a snoop of a line whose fill is outstanding. The message model shows that this deadlocks, because the core cannot tell a snoop of an earlier transaction from one of a later transaction. Rule 4 keeps the fill and the later snoop apart instead.
 
@@ -225,8 +226,10 @@ A register access is a four-phase handshake on `cfg_clk`.
 
 1. You set `cfg_write`, `cfg_addr` and `cfg_wdata` and raise `cfg_req` in the same or a later cycle. You hold all four until `cfg_ack` is 1.
 2. The filter does the access in the `clk` domain and raises `cfg_ack`. For a read, `cfg_rdata` is valid while `cfg_ack` is 1.
-3. You lower `cfg_req`. The filter then lowers `cfg_ack`, about three `cfg_clk` cycles later.
+3. You lower `cfg_req`. The filter then lowers `cfg_ack`, about five `cfg_clk` cycles later.
 4. You may start the next access once `cfg_ack` is 0.
+
+You may stop `cfg_clk` while `cfg_req` and `cfg_ack` are both 0.
 
 An access takes about five `cfg_clk` cycles from `cfg_req` to `cfg_ack` at 900 MHz on `clk`.
 
@@ -246,7 +249,7 @@ An access takes about five `cfg_clk` cycles from `cfg_req` to `cfg_ack` at 900 M
    * - 0x01
      - INJECT
      - write
-     - none
+     - not armed
      - a write arms slice `wdata[2:0]`; its next entry update carries inverted parity; reads 0
    * - 0x02
      - READY
@@ -286,7 +289,7 @@ Other indexes read 0 and ignore writes. Bits not listed read 0.
      - an error has been logged; write 1 here to clear valid and overflow
    * - 13
      - overflow
-     - a later lookup found a parity failure while valid was 1
+     - a later lookup found a parity failure while valid was 1. A write to this bit has no effect; bit 12 clears it.
 
 A lookup of any opcode that finds one or more failing entries in its set logs the failing entry with the lowest index 8 x core + way, if valid is 0. If valid is already 1, it sets overflow instead. A clear leaves the set, core and way fields at their last values.
 
@@ -299,7 +302,7 @@ Reset
 
 Each reset must be held low for at least 4 cycles of its own clock, with both clocks running. When you assert both, also keep `rst_n` low until at least two `cfg_clk` cycles after `cfg_rst_n` has fallen, so that a request left in the register port by the power-up state is cleared before the `clk` side can act on it.
 
-`rst_n` low resets the whole `clk` domain. From the first rising edge of `clk` at which `rst_n` is sampled 0, `req_ready` and the `clk` side of the register port are 0, and no request is taken. `res_valid` falls just after the second such edge, so a result that was valid before the reset can still be transferred at the first or the second edge. Requests and results in flight, including a request taken at the first edge, are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished. If edge 0 is the first rising edge of `clk` at which `rst_n` is sampled 1, `req_ready` changes to 1 just after edge 67, so the first request can be taken at edge 68. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
+`rst_n` low resets the whole `clk` domain. From the first rising edge of `clk` at which `rst_n` is sampled 0, `req_ready` and the `clk` side of the register port are 0, and no request is taken. `res_valid` falls just after the second such edge. Until then results are presented and transferred as usual, so a result that becomes valid after the first edge can still be transferred at the second. Requests and results in flight, including a request taken at the first edge, are lost. After `rst_n` rises, every slice writes 0x8000 into all its entries, which takes 64 cycles. `req_ready` stays 0 until every slice has finished. If edge 0 is the first rising edge of `clk` at which `rst_n` is sampled 1, `req_ready` changes to 1 just after edge 67, so the first request can be taken at edge 68. The READY register then reads 0xFF. A request offered earlier waits, with `req_ready` at 0.
 
 `cfg_rst_n` low resets only the `cfg_clk` side of the register port. `cfg_ack` is 0 while it is low and `cfg_req` is ignored. Registers keep their values and traffic goes on. A write in flight when `cfg_rst_n` falls takes effect once or not at all. You must start the next access after `cfg_rst_n` has risen.
 

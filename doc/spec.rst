@@ -96,24 +96,41 @@ The slice's own ports are listed below. The top's ports are in the Gerfalcon-SF 
    * - Port
      - Width
      - Direction
+     - Use
    * - ``clk``, ``rst_n``
      - 1 each
      - in
+     - as at the top. ``stat_ready`` changes to 1 just after edge 64, where edge 0 is the first rising edge at which ``rst_n`` is sampled 1.
    * - ``req_valid``, ``req_ready``, ``req_core``, ``req_data``
      - 1, 1, 3, 48
      - in, out, in, in
+     - valid/ready, with ``req_core`` the requester. Offer requests only once ``stat_ready`` is 1, with ``line_addr[2:0]`` equal to the slice's number. Without contention, a request's result is valid three edges after its handshake.
    * - ``res_valid``, ``res_ready``, ``res_data``
      - 1, 1, 60
      - out, in, out
-   * - ``ctl_enable``, ``ctl_clear_log``, ``ctl_clear_count``, ``ctl_inject``
+     - valid/ready, as at the top.
+   * - ``ctl_enable``
+     - 1
+     - in
+     - a level, the slice's ENABLE bit.
+   * - ``ctl_clear_log``, ``ctl_clear_count``, ``ctl_inject``
      - 1 each
      - in
-   * - ``stat_ready``, ``stat_log``, ``stat_count``
-     - 1, 14, 16
+     - one-cycle pulses. Each acts as one LOG clear, one COUNT clear or one INJECT arm. Pulses of different kinds come at least 10 cycles apart.
+   * - ``stat_ready``
+     - 1
      - out
+     - 1 once the slice has cleared its entries
+   * - ``stat_log``, ``stat_count``
+     - 14, 16
+     - out
+     - LOG[13:0] and COUNT of the slice. They change one cycle after the result that they record becomes valid. A clear acts at the edge that samples its pulse.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 2, 2
      - in, in, out
+     - the slice's two scan chains
+
+A lookup taken at the port four or more cycles after a ``ctl_`` pulse or change sees it.
 
 Pipeline
 --------
