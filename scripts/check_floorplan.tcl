@@ -58,7 +58,7 @@ proc from_port {net name} {
             return [expr {[$bterm getName] eq $name}]
         }
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUFx* [[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
