@@ -36,19 +36,28 @@ signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)
 
 # Rebuild every level to GDS and sign it off
-# The top is synthesized while the slice is routed, the slice is signed off while the top is laid out, and
-# the top is signed off beside the own checks. Both sign-off runs and every own check run even when one of
-# them fails, and the target fails after. The own checks and the bad-input runs share the cores,
-# CHECK_THREADS (4) threads to a run.
+# The slice is signed off while the top is laid out, and the top beside the own checks. Where the slice's
+# stages fail at first, flow-all tries them again and the slice is signed off after it. Both sign-off runs
+# and every own check run even when one of them fails, and the target fails after. The own checks and the
+# bad-input runs share the cores, CHECK_THREADS (4) threads to a run.
 CHECK_JOBS = $(shell n=$$(( $(NUM_CORES) / 4 )); [ $$n -ge 1 ] || n=1; echo $$n)
 SIGNOFF_LOGS = build/signoff-logs
+signoff_slice = $(SIGNOFF) run signoff/sf_slice.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_slice.log 2>&1
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) -j 2 slice-abstract top-synth || status=1; \
-	echo "signoff: sf_slice, log in $(SIGNOFF_LOGS)/sf_slice.log"; \
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_slice.log 2>&1 & slice=$$!; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; slice=; \
+	if $(MAKE) slice-abstract; then \
+	  echo "signoff: sf_slice, log in $(SIGNOFF_LOGS)/sf_slice.log"; \
+	  $(signoff_slice) & slice=$$!; \
+	else \
+	  status=1; \
+	fi; \
 	$(MAKE) flow-all || status=1; \
-	wait $$slice || status=1; \
+	if [ -n "$$slice" ]; then \
+	  wait $$slice || status=1; \
+	else \
+	  echo "signoff: sf_slice, log in $(SIGNOFF_LOGS)/sf_slice.log"; \
+	  $(signoff_slice) || status=1; \
+	fi; \
 	cat $(SIGNOFF_LOGS)/sf_slice.log; \
 	echo "signoff: sf_top, log in $(SIGNOFF_LOGS)/sf_top.log"; \
 	$(SIGNOFF) run signoff/sf_top.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_top.log 2>&1 & top=$$!; \
