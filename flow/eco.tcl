@@ -50,7 +50,7 @@ proc report_slack {label} {
 # a net that a new buffer made had its pins' load only (run X-S13), and buffers sized for that drove 60 to
 # 90 um of wire in the routed slice (run S-S5).
 estimate_parasitics -placement
-read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack before
 
 # Record every cell's place and every net's pins
@@ -213,7 +213,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 # Save and report
 # The layout is written ahead of extraction, which rewrites the wires.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-read_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_extracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack after
 puts "ECO: $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"
 

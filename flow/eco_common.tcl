@@ -35,7 +35,7 @@ proc legalize_new_cells {places} {
 # Extraction in the repairing session rewrote every wire, after which the router read 300,000 markers,
 # and its slack disagreed with sign-off's (hold by 15 ps, setup by 140 ps). The SPEF read for each corner
 # agrees.
-proc read_parasitics {odb spef} {
+proc read_extracted {odb spef} {
     set ::env(ECO_EXTRACT_DB) $odb
     set ::env(ECO_EXTRACT_SPEF) $spef
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \

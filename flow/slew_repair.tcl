@@ -161,7 +161,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 set repaired $::env(RESULTS_DIR)/5_4_slew_repair.odb
 orfs_write_db $repaired
-read_parasitics $repaired $::env(RESULTS_DIR)/5_4_slew_repair.spef
+read_extracted $repaired $::env(RESULTS_DIR)/5_4_slew_repair.spef
 report_slack after
 set left [slow_pins $slew_limit]
 foreach entry $left {
