@@ -64,7 +64,7 @@ The slice's ECO from R-11's route (X-S36)
 Left open
 ---------
 
-- No whole run: issue's run (make signoff on a clean checkout with all three changes) is still to be made. It needs about five hours at 14 threads.
+- No whole run carries the register port change, the transition repair and the new trunk rule together. make signoff on a clean checkout needs about five hours at 14 threads.
 - The transition repair after the ECO has not run on a project layout, so the X-S34 class (137.2 and 128.9 ps) stays open.
 - The top's floorplan check has not run on a placed top, and its bad input has not run.
 - The trunk layers with the new rule were measured only at the slice's trunk route stage (9.41 um on 3 nets); the top with the new rule was not measured.
