@@ -54,7 +54,7 @@ R-11 is ``make signoff NUM_CORES=14`` on a clean clone of 7282b81 with ``build``
 - The ECO then stopped at its first extraction (``STA-0276 path instance ... 5_4_eco_before.spef not found``). ``eco.tcl`` sources ``scripts/check_common.tcl`` after ``flow/eco_common.tcl``, and the check's ``read_parasitics``, which takes a SPEF and an instance path, replaced the ECO's own, which takes a database and a SPEF.
 - The make command then signed off a top that did not exist and ran the own checks and bad inputs on missing layouts. It exited 2 at 22:07. The top's sign-off wrote six bench figures into the clone's ``runs/signoff.csv``, which were discarded. Of the own checks, ``check-floorplan`` passed on the placed slice, ``sim-reset4`` passed, and its bad input (the unreset result-queue flag) was caught. Every other check and bad input had no layout to read.
 
-Commits 52d975b (the recipe waits for the slice's stages without ``-j``, and starts the slice's sign-off only once they have succeeded) and ddaab7a (the ECO's helper is named ``read_extracted``) mend the two faults. The flow's inputs up to the slice's detailed route are the same in ddaab7a as in 7282b81, so the runs below continued in R-11's folder from its routed slice, with the tree brought forward to ddaab7a.
+Commits 52d975b (the recipe waits for the slice's stages without ``-j``, and starts the slice's sign-off only once they have succeeded) and ddaab7a (the ECO's extraction procedure is named ``read_extracted``) mend the two faults. The flow's inputs up to the slice's detailed route are the same in ddaab7a as in 7282b81, so the runs below continued in R-11's folder from its routed slice, with the tree brought forward to ddaab7a.
 
 The slice's ECO from R-11's route (X-S36)
 -----------------------------------------
