@@ -184,15 +184,24 @@ report_slack "after repair on the new global route"
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
-set route_args {}
+# The route stops after 24 passes: the markers that stood beyond that in run X-S36 (3 from about the 15th
+# pass to the 49th) were against power via stacks, which the router cannot move. Those stacks are then
+# taken away and the layout routed again from its wires, which mends what is left in a few passes.
+set route_passes 24
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    set route_passes [expr {min($route_passes, $::env(DETAILED_ROUTE_END_ITERATION))}]
 }
 foreach net $trunk {
     $net clearGuides
 }
 set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $report -verbose 1 {*}$route_args
+detailed_route -output_drc $report -verbose 1 -droute_end_iter $route_passes
+set markers [count_markers $report]
+puts "ECO: $markers markers after $route_passes passes"
+if {$markers && [remove_marked_power_vias $report]} {
+    file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc_first.rpt
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 16
+}
 set moved {}
 foreach net $trunk {
     if {[wire_signature $net] ne [dict get $trunk_names [$net getName]]} {
@@ -201,9 +210,7 @@ foreach net $trunk {
 }
 puts "ECO: [expr {[llength $trunk] - [llength $moved]}] of [llength $trunk] trunk nets kept their wires\
     through the route[expr {[llength $moved] ? ", changed: [lrange $moved 0 4]" : ""}]"
-set stream [open $report]
-set markers [llength [regexp -all -inline {violation type} [read $stream]]]
-close $stream
+set markers [count_markers $report]
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)

@@ -44,3 +44,100 @@ proc read_extracted {odb spef} {
         read_spef -corner $scene $spef
     }
 }
+
+# Count the markers in a detailed route report
+proc count_markers {report} {
+    set stream [open $report]
+    set markers [llength [regexp -all -inline {violation type} [read $stream]]]
+    close $stream
+    return $markers
+}
+
+# Remove the power via stacks that hold a marker
+# Where a signal wire cannot keep its spacing to the pads of a power via stack (a follow-pin rail joined to
+# the stripe above it), the detailed route can stand at the same few markers for tens of passes: run X-S36
+# stood at 3 such markers on M3 from about its 15th pass to its 49th. Each marker's stack is taken away, from
+# the rail's via up to the stripe, and the rail stays joined to its stripes through the stacks on either
+# side. Returns the stacks removed; markers without a power net are left to the router.
+proc remove_marked_power_vias {report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set pattern {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set removed 0
+    foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
+        set marker_layer [$tech findLayer $layer_name]
+        if {$marker_layer eq "NULL"} continue
+        set power NULL
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source - name]} continue
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+                set power $net
+            }
+        }
+        if {$power eq "NULL"} continue
+        set dbu [$block getDbUnitsPerMicron]
+        set cx [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+        set cy [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+        # The lowest stripe of the net above the marker's layer that crosses the marker's place
+        set stripe NULL
+        foreach swire [$power getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+                set layer [$box getTechLayer]
+                if {[$layer getRoutingLevel] <= [$marker_layer getRoutingLevel]} continue
+                set vertical [expr {[$box getDY] > [$box getDX]}]
+                set reach 200
+                if {$vertical && ($cx < [$box xMin] - $reach || $cx > [$box xMax] + $reach || $cy < [$box yMin] || $cy > [$box yMax])} continue
+                if {!$vertical && ($cy < [$box yMin] - $reach || $cy > [$box yMax] + $reach || $cx < [$box xMin] || $cx > [$box xMax])} continue
+                if {$stripe eq "NULL" || [$layer getRoutingLevel] < [[$stripe getTechLayer] getRoutingLevel]} {
+                    set stripe $box
+                }
+            }
+        }
+        if {$stripe eq "NULL"} {
+            puts "ECO: marker on $layer_name at ($x0, $y0) of [$power getName] lies under no stripe, left to the router"
+            continue
+        }
+        set top_level [[$stripe getTechLayer] getRoutingLevel]
+        set vertical [expr {[$stripe getDY] > [$stripe getDX]}]
+        # The stack: the net's vias and pads below the stripe, within the stripe's width and near the marker
+        set stack {}
+        foreach swire [$power getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getTopLayer] getRoutingLevel] > $top_level} continue
+                } else {
+                    if {[$box getWireShapeType] in {STRIPE FOLLOWPIN}} continue
+                    if {[[$box getTechLayer] getRoutingLevel] >= $top_level} continue
+                }
+                if {$vertical} {
+                    set inside [expr {[$box xMin] >= [$stripe xMin] - 20 && [$box xMax] <= [$stripe xMax] + 20 &&
+                        [$box yMax] >= $cy - 60 && [$box yMin] <= $cy + 60}]
+                } else {
+                    set inside [expr {[$box yMin] >= [$stripe yMin] - 20 && [$box yMax] <= [$stripe yMax] + 20 &&
+                        [$box xMax] >= $cx - 60 && [$box xMin] <= $cx + 60}]
+                }
+                if {$inside} {
+                    lappend stack $box
+                }
+            }
+        }
+        if {![llength $stack]} continue
+        puts "ECO: removed the [$power getName] via stack of [llength $stack] shapes under\
+            [[$stripe getTechLayer] getName] at ([format %.3f [expr {$cx / double($dbu)}]],\
+            [format %.3f [expr {$cy / double($dbu)}]]), marker on $layer_name with [lsearch -all -inline -not $sources net:[$power getName]]"
+        foreach box $stack {
+            odb::dbSBox_destroy $box
+        }
+        incr removed
+    }
+    return $removed
+}

@@ -146,9 +146,11 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
 # The route stops after 10 passes, since a marker against a fixed wire cannot be mended by moving it.
 set report $::env(REPORTS_DIR)/5_4_slew_repair_drc.rpt
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-set stream [open $report]
-set markers [llength [regexp -all -inline {violation type} [read $stream]]]
-close $stream
+set markers [count_markers $report]
+if {$markers && [remove_marked_power_vias $report]} {
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+    set markers [count_markers $report]
+}
 set unrouted 0
 dict for {name net} $changed {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
