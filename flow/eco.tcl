@@ -186,7 +186,8 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
 }
 # The route stops after 24 passes: the markers that stood beyond that in run X-S36 (3 from about the 15th
 # pass to the 49th) were against power via stacks, which the router cannot move. Those stacks are then
-# taken away and the layout routed again from its wires, which mends what is left in a few passes.
+# taken away and the layout is routed again from its wires in a session of its own, which mends what is
+# left in a few passes, and fills and connects it.
 set route_passes 24
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     set route_passes [expr {min($route_passes, $::env(DETAILED_ROUTE_END_ITERATION))}]
@@ -198,9 +199,11 @@ set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $route_passes
 set markers [count_markers $report]
 puts "ECO: $markers markers after $route_passes passes"
+set routed_again 0
 if {$markers && [remove_marked_power_vias $report]} {
     file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc_first.rpt
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 16
+    route_again $::env(RESULTS_DIR)/5_4_eco_again.odb $report 16
+    set routed_again 1
 }
 set moved {}
 foreach net $trunk {
@@ -212,14 +215,17 @@ puts "ECO: [expr {[llength $trunk] - [llength $moved]}] of [llength $trunk] trun
     through the route[expr {[llength $moved] ? ", changed: [lrange $moved 0 4]" : ""}]"
 set markers [count_markers $report]
 
-# Fill and connect
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# Save and report
-# The layout is written ahead of extraction, which rewrites the wires.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Fill, connect and save
+# The layout is written ahead of extraction, which rewrites the wires. A layout routed again is the one
+# that its own session wrote; this session's netlist is the same, so its extraction reads here.
+if {$routed_again} {
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_again.odb $::env(RESULTS_DIR)/5_route.odb
+} else {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
 read_extracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack after
 puts "ECO: $markers markers left, [expr {([clock seconds] - $start) / 60.0}] minutes"

@@ -141,3 +141,14 @@ proc remove_marked_power_vias {report} {
     }
     return $removed
 }
+
+# Write the layout and route it again from its wires in a session of its own (flow/route_again.tcl)
+# The written database comes back routed, filled and connected.
+proc route_again {db report passes} {
+    orfs_write_db $db
+    set ::env(ROUTE_AGAIN_DB) $db
+    set ::env(ROUTE_AGAIN_REPORT) $report
+    set ::env(ROUTE_AGAIN_PASSES) $passes
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(PROJECT_ROOT)/flow/route_again.tcl >@ stdout 2>@ stderr
+}

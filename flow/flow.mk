@@ -55,7 +55,7 @@ TRUNK_INPUTS = $(FLOW_ROOT)/flow/trunk_route.tcl $(FLOW_ROOT)/flow/route_layers.
 SLICE_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(TRUNK_INPUTS)
 SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/detail_route_trunk.tcl
 SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
 	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
 	$(FLOW_ROOT)/scripts/check_common.tcl
 SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
@@ -67,7 +67,7 @@ TOP_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(TRUNK_INP
 TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
 	$(FLOW_ROOT)/flow/detail_route_trunk.tcl
 TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
 	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
 	$(FLOW_ROOT)/scripts/check_common.tcl
 TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk

@@ -87,6 +87,13 @@ remove_fillers
 foreach net $held {
     $net setDoNotTouch 1
 }
+# The routed wires' parasitics are read again here, after the fillers are gone and the nets are held:
+# read only before that, repair_design stopped with EST-0104 (inconsistent parasitics state) at both
+# levels of run R-12; read again here, it repaired the slice's two pins (X-S38).
+estimate_parasitics -placement
+foreach scene $::env(CORNERS) {
+    read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 foreach net $held {
     $net setDoNotTouch 0
@@ -122,9 +129,12 @@ if {![dict size $changed]} {
 }
 puts "Slew repair: [dict size $changed] nets to route again"
 
-# Route the changed nets beside the fixed wires
+# Route the changed nets beside the fixed wires, in a session of their own
 # The global route gives every net guides. The other nets' guides are cleared, so that the detailed
-# router keeps their wires as they are and routes the changed nets alone.
+# router keeps their wires as they are and routes the changed nets alone. The route runs in a session of
+# its own (route_again in flow/eco_common.tcl), which reads the written layout, fails where a net with two
+# or more pins has no wire, and fills and connects it: counted in this session after its own route, the
+# slice of R-12 had 2 such nets, and the layout that the same session wrote had none (X-S38).
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -137,32 +147,16 @@ foreach net [$block getNets] {
         $net clearGuides
     }
 }
-proc grt::have_routes {} {
-    return 1
-}
-if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
-    source $::env(PRE_DETAIL_ROUTE_TCL)
-}
 # The route stops after 10 passes, since a marker against a fixed wire cannot be mended by moving it.
 set report $::env(REPORTS_DIR)/5_4_slew_repair_drc.rpt
-detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-set markers [count_markers $report]
-if {$markers && [remove_marked_power_vias $report]} {
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-    set markers [count_markers $report]
-}
-set unrouted 0
-dict for {name net} $changed {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-
-# Fill and extract
-filler_placement $::env(FILL_CELLS)
-global_connect
 set repaired $::env(RESULTS_DIR)/5_4_slew_repair.odb
-orfs_write_db $repaired
+if {[catch {route_again $repaired $report 10} message]} {
+    puts "Slew repair: WARNING the route stopped, 5_route.odb stays as routed: $message"
+    exit
+}
+set markers [count_markers $report]
+
+# Extract
 read_extracted $repaired $::env(RESULTS_DIR)/5_4_slew_repair.spef
 report_slack after
 set left [slow_pins $slew_limit]
@@ -173,11 +167,11 @@ foreach entry $left {
 # Keep the repair only where it is clean and costs no slack
 set setup_after [worst slow max]
 set hold_ok [expr {[worst fast min] >= min(0.0, $hold_fast_before) && [worst typ min] >= min(0.0, $hold_typ_before)}]
-if {$markers || $unrouted || [llength $left] || !$hold_ok || $setup_after < min(0.0, $setup_before)} {
-    puts "Slew repair: WARNING repair left $markers markers, $unrouted unrouted nets, [llength $left] pins over\
+if {$markers || [llength $left] || !$hold_ok || $setup_after < min(0.0, $setup_before)} {
+    puts "Slew repair: WARNING repair left $markers markers, [llength $left] pins over\
         $slew_limit ps, setup WNS [format %.1f $setup_after] ps; 5_route.odb stays as routed"
     exit
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $repaired $::env(RESULTS_DIR)/5_route.odb
 puts "Slew repair: [llength $slow] pins over $slew_floor ps repaired on [dict size $changed] nets routed again,\
     0 markers, setup WNS [format %.1f $setup_after] ps, [expr {([clock seconds] - $start) / 60.0}] minutes"

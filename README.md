@@ -92,7 +92,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level (`check-floorplan` below runs the same script on both levels) |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route, threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes and keeps its result only where it routes clean at no cost in slack) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route of at most 24 passes, after which each power via stack that holds a marker is taken away and the layout routed again from its wires in a session of its own (`flow/route_again.tcl`), threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes, in a session of its own, and keeps its result only where it routes clean at no cost in slack) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
