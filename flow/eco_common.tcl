@@ -53,6 +53,34 @@ proc count_markers {report} {
     return $markers
 }
 
+# Count the markers in a detailed route report that touch the given nets
+# A marker counts unless every one of its sources is a net outside the dict `nets` (keyed by net name). Returns
+# the markers that count and the markers left out.
+proc count_markers_on {report nets} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set counted 0
+    set left_out 0
+    foreach {- sources} [regexp -all -inline {violation type[^\n]*\n\s*srcs:([^\n]*)} $text] {
+        set outside [llength $sources]
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source - name] || [dict exists $nets $name]} {
+                set outside 0
+            }
+        }
+        if {$outside} {
+            incr left_out
+        } else {
+            incr counted
+        }
+    }
+    if {$counted + $left_out != [count_markers $report]} {
+        error "count_markers_on: [count_markers $report] markers in $report, [expr {$counted + $left_out}] read"
+    }
+    return [list $counted $left_out]
+}
+
 # Remove the power via stacks that hold a marker
 # Where a signal wire cannot keep its spacing to the pads of a power via stack (a follow-pin rail joined to
 # the stripe above it), the detailed route can stand at the same few markers for tens of passes: run X-S36

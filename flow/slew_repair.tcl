@@ -154,7 +154,15 @@ if {[catch {route_again $repaired $report 10} message]} {
     puts "Slew repair: WARNING the route stopped, 5_route.odb stays as routed: $message"
     exit
 }
-set markers [count_markers $report]
+# Markers between two nets that the repair did not route are left out of the guard: their wires are the
+# ECO's, whose full route read no marker, and the route beside fixed wires reads markers that the full route
+# does not. On a copy of R-12's top (X-T12) it read 34, every one between one of the top's 18 clock nets
+# with a non-default rule and a supply or signal net that the repair did not route, where the ECO's route
+# of the same wires had read none (E-T9). Sign-off's routing and DRC checks judge the whole layout.
+lassign [count_markers_on $report $changed] markers left_out
+if {$left_out} {
+    puts "Slew repair: $left_out markers between nets that the repair did not route, left to sign-off"
+}
 
 # Extract
 read_extracted $repaired $::env(RESULTS_DIR)/5_4_slew_repair.spef
@@ -174,4 +182,4 @@ if {$markers || [llength $left] || !$hold_ok || $setup_after < min(0.0, $setup_b
 }
 file copy -force $repaired $::env(RESULTS_DIR)/5_route.odb
 puts "Slew repair: [llength $slow] pins over $slew_floor ps repaired on [dict size $changed] nets routed again,\
-    0 markers, setup WNS [format %.1f $setup_after] ps, [expr {([clock seconds] - $start) / 60.0}] minutes"
+    0 markers on them, setup WNS [format %.1f $setup_after] ps, [expr {([clock seconds] - $start) / 60.0}] minutes"
