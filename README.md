@@ -4,9 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passes at both levels in a whole clean run. Run R-10, `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder, gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The block does **not yet meet all its targets**, so it is not signed off: the project's clock trunk layer check fails at both levels on R-10's layouts, and it stands in `signoff/pending` with its figures and cause. Every other own check passes on R-10's layouts, flat timing among them (setup +5.2 ps at SS, hold +8.0 ps at FF). `runs/eleventh_pass.rst` says what each run showed and which figures came from the make command itself.
-
-The flow now routes the clock trunk as a stage of its own (`flow/trunk_route.tcl`), a fifth approach to the trunk layers, tried on copies of R-10's databases and not yet in a whole run. In the slice it leaves 8.32 um below M5 on 3 nets, where R-10 has 166.88 um on 10, and the detailed route and the ECO keep its wires (X-S31, X-S32); a slice built that way passed every sign-off check but one, with two data transitions over the limit after the ECO (X-S34). At the top the stage did not end clean and is off. `runs/twelfth_pass.rst` records these runs.
+Sign-off passed at both levels in the last whole clean run, R-10: `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The flow has changed since: the slice's clock trunk is routed as a stage of its own, the trunk rule counts clock gate outputs, and the ECO ends with a transition repair. Run R-12 built both levels with those changes (up to commit 3d5bd9a), but it was stopped and taken up again in its own folder, so it is not a clean-checkout run. It missed sign-off on data transitions at both levels (slice 121.9 ps, S-S21; top 136.2 ps, in S-T22, which the end of the pass cut short), because the transition repair stopped at an error; commits c66483f and 4360062 mend that. On copies of R-12's layouts the mended repair brought both slice pins under the limit with no routing marker (X-S38). It also brought the top's pin under the limit, with markers only between nets that it did not route (X-T12). R-13, `make signoff NUM_CORES=14` on a clean clone of c66483f that was brought to 4360062 during the slice's ECO, had not finished when this pass ended. The block does **not yet meet all its targets**, so it is not signed off: data transitions, the clock trunk layers at both levels and the top's clock transition stand in `signoff/pending` with their figures and causes. `runs/fourteenth_pass.rst` and `runs/fifteenth_pass.rst` say what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -16,17 +14,17 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-10 (commit a4fb6df, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S12 and its sign-off run S-S20, the top's final layout F-T13 and its sign-off run S-T21, all made by that one make command, and the own checks O-13, which ran by hand on R-10's final databases with the committed scripts while the make command was still in its sign-off runs.
+Figures of run R-10 (commit a4fb6df, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S12 and its sign-off run S-S20, the top's final layout F-T13 and its sign-off run S-T21, all made by that one make command, and the own checks O-13, which ran by hand on R-10's final databases with the committed scripts while the make command was still in its sign-off runs. R-10 predates the trunk route stage and the transition repair. Where R-12, which built the current flow's layouts but is not a clean-checkout run, differs in kind, the row gives its figures too (S-S21, S-T22 and its own checks O-17).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, derates on | slack >= 0 in every mode | slice +5.2 ps, top +19.9 ps; flat +5.2 ps | S-S20, S-T21, O-13 |
 | Hold | slack >= 0 in every mode and corner | slice +8.0 ps, top +4.5 ps; flat +8.0 ps at FF (func), +5.5 ps at FF (shift) | S-S20, S-T21, O-13 |
-| Data transition | 120 ps | met at both levels | S-S20, S-T21 |
-| Clock transition | 60 ps at every clock pin | slice 53.2 ps, top 52.7 ps at most (SS) | O-13 (`make check-clock-slew`) |
+| Data transition | 120 ps | met at both levels in R-10; R-12 missed it: slice 121.9 ps, top 136.2 ps at SS (`signoff/pending`) | S-S20, S-T21; S-S21, S-T22 |
+| Clock transition | 60 ps at every clock pin | slice 53.2 ps, top 52.7 ps at most (SS) in R-10; R-12: slice 52.4 ps, top 73.5 ps at two trunk buffers (`signoff/pending`) | O-13, O-17 (`make check-clock-slew`) |
 | Clock skew, flat | at most 100 ps | 83.8 ps (SS), 48.4 ps (FF), 61.1 ps (TT) | O-13 (`make check-clock-tree`) |
 | Insertion from the `clk` port, flat | at most 595 ps | 542.4 ps (SS), 342.1 ps (FF), 415.0 ps (TT); slice part 287.3 ps at SS against its 280 ps budget | O-13 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 166.88 um below M5 on 10 nets, top 216.01 um below M6 on 17 nets | O-13 (`make check-clock-layers`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | R-10, by the rule without clock gate outputs: slice 166.88 um below M5 on 10 nets, top 216.01 um below M6 on 17; R-12, with the trunk route stage in the slice and the rule with clock gate outputs: slice 9.41 um on 3 nets, top 185.05 um on 16 (`signoff/pending`) | O-13, O-17 (`make check-clock-layers`) |
 | Routing and drc | no marker | none at either level | S-S20, S-T21 |
 | Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.26 mV at 214.5 mW) | S-S20, S-T21 |
 | SLVT share | at most 32% of cells at each level | slice 4.18%, top 0.62% | O-13 (`make check-utilization`) |
@@ -41,11 +39,13 @@ The testbench figures come from the bench runs inside S-S20 and S-T21. Sign-off'
 
 ## Signed off and open
 
-Sign-off passes every check at both levels in R-10 (S-S20, S-T21), as it did in R-6, R-8 and R-9. One own check fails on R-10's layouts and stands in `signoff/pending` with its figures and cause:
+Sign-off passes every check at both levels in R-10 (S-S20, S-T21), the last whole clean run, as it did in R-6, R-8 and R-9. The current flow's layouts of R-12 passed every sign-off check but electrical in the slice (S-S21, 27 passed), and every check read at the top before the pass ended but electrical (S-T22). These stand in `signoff/pending` with their figures and causes:
 
-- Clock trunk layers, at both levels. On R-10's layouts the slice has 166.88 um below M5 on 10 nets and the top 216.01 um below M6 on 17. The global router leaves some trunk nets below the clock layer range where the trunk layer's straps take a whole row of its grid (X-S33), and the detailed route and the ECO take more below. The trunk route stage of this pass, the fifth approach, leaves 8.32 um on 3 nets in the slice on R-10's global route (X-S31), and the detailed route and the ECO keep its wires (X-S32). The last three nets are leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route as before (X-T11). No whole run has carried the stage yet.
+- Data transitions, at both levels in R-12: the ECO's transition repair found the pins and stopped at an error (EST-0104, inconsistent parasitics state). Commit c66483f reads the routed parasitics again before the repair and routes the repaired nets in a session of their own; on a copy of R-12's slice it repaired both pins with 0 markers (X-S38). On a copy of R-12's top it repaired the pin, but its guard kept the routed layout for 34 markers, each between one of the top's clock nets with a non-default rule and a net that the repair did not route (X-T12); commit 4360062 has the guard count only the markers that touch a net that the repair routed. No whole run has carried these to sign-off yet.
+- Clock trunk layers, at both levels. In R-12 the slice has 9.41 um below M5 on 3 nets and the top 185.05 um below M6 on 16. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
+- The top's clock transition in R-12: two trunk buffers 110.6 um from their root at the column's west edge read 73.5 and 73.2 ps at SS. No fix was tried.
 
-Flat timing passes in R-10 (setup +5.2 ps at SS, hold +8.0 ps at FF), where R-9 read -26.5 ps of setup from the `res_ready` ports into the slices. The slices' timing views now carry the grade's derates (commit f541c72), and the slice pads `res_ready`'s short paths itself (commit f5faa0c), so the top put 8 hold buffers on the `res_ready` nets instead of 28. The flat_timing row has left `signoff/pending`. Flat skew, clock slew, utilization, scan shift and the four-state reset run pass too.
+Flat timing passes in R-12 (setup +2.1 ps at SS, hold +6.2 ps at FF), as in R-10, and so do flat skew (88.0 ps at SS), utilization, scan shift, the four-state reset run and the floorplan check at both levels, the top's included.
 
 ## What is where
 
@@ -92,7 +92,7 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level (`check-floorplan` below runs the same script on both levels) |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route of at most 24 passes, after which each power via stack that holds a marker is taken away and the layout routed again from its wires in a session of its own (`flow/route_again.tcl`), threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes, in a session of its own, and keeps its result only where it routes clean at no cost in slack) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route of at most 24 passes, after which each power via stack that holds a marker is taken away and the layout routed again from its wires in a session of its own (`flow/route_again.tcl`), threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes, in a session of its own, and keeps its result only where no marker touches those nets and slack is not lost) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
 
 ## Own checks
 
