@@ -42,3 +42,10 @@ Run R-13
 --------
 
 R-13 began as ``make signoff NUM_CORES=14`` on a clean clone of c66483f with an empty build folder (``/var/cache/gerfalcon-release13``) at 15:16. The slice's stages through its detailed route ran in 73 minutes (R-12: 84, with other runs beside it) with the same figures as R-11's and R-12's. At 17:00, with the slice's ECO in its detailed route, the run was stopped, the clone was brought to 4360062, and the same command was started again in the same folder; only the slice's ECO and the stages after it run again. Like R-12, R-13 is therefore not a clean-checkout run of one commit, though every stage that it keeps was made from inputs that 4360062 holds unchanged.
+
+R-13's slice, from the restart (E-S10, F-S14, S-S22):
+
+- ECO (61.1 minutes at 14 threads): every figure up to its detailed route as in R-12 (setup -14.8 ps at SS before, +10.4 ps after the rounds on the new global route, 241 cells added); 3 markers after 24 passes, the same three via stacks taken away, and the route in a session of its own then ended at 0 markers (``ECO: 0 markers left, 61.05 minutes``); 67 of 67 trunk nets kept their wires; setup -22.2 ps at SS on the routed extraction, +2.1 ps after 165 cells swapped to SLVT, hold +6.0 ps at FF;
+- transition repair (8.9 minutes): ``Slew repair: 2 pins over 114.0 ps repaired on 6 nets routed again, 0 markers on them, setup WNS 2.4 ps``;
+- final layout: 24,055 cells, 3,168.2 um2 of cell area (``runs/sf_slice_route_r13.png``, written by the flow's final stage);
+- sign-off, run by the recipe with ``--record``: ``SIGNOFF PASS sf_slice: 28 passed``, electrical among them (13 of 13 items), setup +2.4 ps, hold +6.2 ps, 25.48 mW. The rows that it wrote to ``runs/signoff.csv`` are committed.

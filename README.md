@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
 
-Sign-off passed at both levels in the last whole clean run, R-10: `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The flow has changed since: the slice's clock trunk is routed as a stage of its own, the trunk rule counts clock gate outputs, and the ECO ends with a transition repair. Run R-12 built both levels with those changes (up to commit 3d5bd9a), but it was stopped and taken up again in its own folder, so it is not a clean-checkout run. It missed sign-off on data transitions at both levels (slice 121.9 ps, S-S21; top 136.2 ps, in S-T22, which the end of the pass cut short), because the transition repair stopped at an error; commits c66483f and 4360062 mend that. On copies of R-12's layouts the mended repair brought both slice pins under the limit with no routing marker (X-S38). It also brought the top's pin under the limit, with markers only between nets that it did not route (X-T12). R-13, `make signoff NUM_CORES=14` on a clean clone of c66483f that was brought to 4360062 during the slice's ECO, had not finished when this pass ended. The block does **not yet meet all its targets**, so it is not signed off: data transitions, the clock trunk layers at both levels and the top's clock transition stand in `signoff/pending` with their figures and causes. `runs/fourteenth_pass.rst` and `runs/fifteenth_pass.rst` say what each run showed.
+Sign-off passed at both levels in the last whole clean run, R-10: `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The flow has changed since: the slice's clock trunk is routed as a stage of its own, the trunk rule counts clock gate outputs, and the ECO ends with a transition repair. Run R-12 built both levels with those changes (up to commit 3d5bd9a), but it was stopped and taken up again in its own folder, so it is not a clean-checkout run. It missed sign-off on data transitions at both levels (slice 121.9 ps, S-S21; top 136.2 ps, in S-T22, which the end of the pass cut short), because the transition repair stopped at an error; commits c66483f and 4360062 mend that. On copies of R-12's layouts the mended repair brought both slice pins under the limit with no routing marker (X-S38). It also brought the top's pin under the limit, with markers only between nets that it did not route (X-T12). R-13, `make signoff NUM_CORES=14` on a clean clone of c66483f that was brought to 4360062 during the slice's ECO, gave SIGNOFF PASS for `sf_slice` (S-S22, 28 checks passed, data transitions among them); its top had not been signed off when this pass ended. The block does **not yet meet all its targets**, so it is not signed off: data transitions, the clock trunk layers at both levels and the top's clock transition stand in `signoff/pending` with their figures and causes. `runs/fourteenth_pass.rst` and `runs/fifteenth_pass.rst` say what each run showed.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -20,7 +20,7 @@ Figures of run R-10 (commit a4fb6df, `make signoff NUM_CORES=12` on a clean clon
 |---|---|---|---|
 | Setup at SS, derates on | slack >= 0 in every mode | slice +5.2 ps, top +19.9 ps; flat +5.2 ps | S-S20, S-T21, O-13 |
 | Hold | slack >= 0 in every mode and corner | slice +8.0 ps, top +4.5 ps; flat +8.0 ps at FF (func), +5.5 ps at FF (shift) | S-S20, S-T21, O-13 |
-| Data transition | 120 ps | met at both levels in R-10; R-12 missed it: slice 121.9 ps, top 136.2 ps at SS (`signoff/pending`) | S-S20, S-T21; S-S21, S-T22 |
+| Data transition | 120 ps | met at both levels in R-10; R-12 missed it: slice 121.9 ps, top 136.2 ps at SS (`signoff/pending`); R-13's slice meets it | S-S20, S-T21; S-S21, S-T22; S-S22 |
 | Clock transition | 60 ps at every clock pin | slice 53.2 ps, top 52.7 ps at most (SS) in R-10; R-12: slice 52.4 ps, top 73.5 ps at two trunk buffers (`signoff/pending`) | O-13, O-17 (`make check-clock-slew`) |
 | Clock skew, flat | at most 100 ps | 83.8 ps (SS), 48.4 ps (FF), 61.1 ps (TT) | O-13 (`make check-clock-tree`) |
 | Insertion from the `clk` port, flat | at most 595 ps | 542.4 ps (SS), 342.1 ps (FF), 415.0 ps (TT); slice part 287.3 ps at SS against its 280 ps budget | O-13 (`make check-clock-tree`) |
@@ -41,7 +41,7 @@ The testbench figures come from the bench runs inside S-S20 and S-T21. Sign-off'
 
 Sign-off passes every check at both levels in R-10 (S-S20, S-T21), the last whole clean run, as it did in R-6, R-8 and R-9. The current flow's layouts of R-12 passed every sign-off check but electrical in the slice (S-S21, 27 passed), and every check read at the top before the pass ended but electrical (S-T22). These stand in `signoff/pending` with their figures and causes:
 
-- Data transitions, at both levels in R-12: the ECO's transition repair found the pins and stopped at an error (EST-0104, inconsistent parasitics state). Commit c66483f reads the routed parasitics again before the repair and routes the repaired nets in a session of their own; on a copy of R-12's slice it repaired both pins with 0 markers (X-S38). On a copy of R-12's top it repaired the pin, but its guard kept the routed layout for 34 markers, each between one of the top's clock nets with a non-default rule and a net that the repair did not route (X-T12); commit 4360062 has the guard count only the markers that touch a net that the repair routed. No whole run has carried these to sign-off yet.
+- Data transitions at the top (R-13's slice meets the limit, S-S22), and at both levels in R-12: the ECO's transition repair found the pins and stopped at an error (EST-0104, inconsistent parasitics state). Commit c66483f reads the routed parasitics again before the repair and routes the repaired nets in a session of their own; on a copy of R-12's slice it repaired both pins with 0 markers (X-S38). On a copy of R-12's top it repaired the pin, but its guard kept the routed layout for 34 markers, each between one of the top's clock nets with a non-default rule and a net that the repair did not route (X-T12); commit 4360062 has the guard count only the markers that touch a net that the repair routed. In R-13 the slice's repair mended its two pins with no marker and the slice passed sign-off; the top's had not run when this pass ended.
 - Clock trunk layers, at both levels. In R-12 the slice has 9.41 um below M5 on 3 nets and the top 185.05 um below M6 on 16. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
 - The top's clock transition in R-12: two trunk buffers 110.6 um from their root at the column's west edge read 73.5 and 73.2 ps at SS. No fix was tried.
 
