@@ -49,3 +49,12 @@ R-13's slice, from the restart (E-S10, F-S14, S-S22):
 - transition repair (8.9 minutes): ``Slew repair: 2 pins over 114.0 ps repaired on 6 nets routed again, 0 markers on them, setup WNS 2.4 ps``;
 - final layout: 24,055 cells, 3,168.2 um2 of cell area (``runs/sf_slice_route_r13.png``, written by the flow's final stage);
 - sign-off, run by the recipe with ``--record``: ``SIGNOFF PASS sf_slice: 28 passed``, electrical among them (13 of 13 items), setup +2.4 ps, hold +6.2 ps, 25.48 mW. The rows that it wrote to ``runs/signoff.csv`` are committed.
+
+R-13's top, as far as it had run when this pass ended: built from 18:19 on the slice's final views; its detailed route ended at 0 markers at 19:35; its ECO read setup +27.7 ps at SS and hold -0.5 ps at FF (on the flow's constraints, with the 40 ps ``res_ready`` hold margin) before repair, and +12.6 ps and +10.9 ps after its rounds on the new global route (75 cells added); at 20:01 its full detailed route was in its early passes (9,803 markers). The top's transition repair with 4360062's guard, its final stage, its sign-off, the own checks and the bad-input runs had not run. The run is left in its folder: the same command in the same clone takes it up again from the stages that it has finished.
+
+Left open at the end of this pass
+---------------------------------
+
+- No whole run of one commit from a clean checkout has ended. The whole ``make signoff`` takes about 6.5 hours at 14 threads (R-12 and R-13: slice through detailed route 73 to 84 minutes, slice ECO 61 to 72 minutes, top flow about 2 hours 10 minutes, top sign-off about 90 minutes).
+- The top's transition repair with the guard of 4360062 has not run on a layout (R-13 is its first run).
+- The top's clock transition at the odd root's loads (73.5 ps in R-12) and the trunk layers at both levels stand in ``signoff/pending``. The comment in ``flow/sf_top/clock.tcl`` that wires of about 1.4 slice pitches meet the 60 ps limit at SS does not hold for the root wires of 1.14 pitches; it was left as it is, since R-13 runs that file.
