@@ -2,9 +2,9 @@
 
 Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster. It keeps a 16-bit entry (14-bit hashed partial tag, valid and odd parity) for every line of every core's 256 KB, 8-way private cache, and answers each core's request with the other cores that may hold the line and the snoop to send them. It is built in ASAP7 at 900 MHz under a 15-year ageing grade as eight hardened slices (`sf_slice`, four `fakeram7_64x256` each) under a top (`sf_top`), with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route.png)
+![Routed top of run R-13: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route_r13.png)
 
-Sign-off passed at both levels in the last whole clean run, R-10: `make signoff NUM_CORES=12` on a clean clone of commit a4fb6df with an empty build folder gave SIGNOFF PASS for `sf_slice` (S-S20, 28 checks passed) and for `sf_top` (S-T21, 29 passed), each with `--record`. The flow has changed since: the slice's clock trunk is routed as a stage of its own, the trunk rule counts clock gate outputs, and the ECO ends with a transition repair. Run R-12 built both levels with those changes (up to commit 3d5bd9a), but it was stopped and taken up again in its own folder, so it is not a clean-checkout run. It missed sign-off on data transitions at both levels (slice 121.9 ps, S-S21; top 136.2 ps, in S-T22, which the end of the pass cut short), because the transition repair stopped at an error; commits c66483f and 4360062 mend that. On copies of R-12's layouts the mended repair brought both slice pins under the limit with no routing marker (X-S38). It also brought the top's pin under the limit, with markers only between nets that it did not route (X-T12). R-13, `make signoff NUM_CORES=14` on a clean clone of c66483f that was brought to 4360062 during the slice's ECO, gave SIGNOFF PASS for `sf_slice` (S-S22, 28 checks passed, data transitions among them); its top had not been signed off when this pass ended. The block does **not yet meet all its targets**, so it is not signed off: data transitions, the clock trunk layers at both levels and the top's clock transition stand in `signoff/pending` with their figures and causes. `runs/fourteenth_pass.rst` and `runs/fifteenth_pass.rst` say what each run showed.
+The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,38 +14,38 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-10 (commit a4fb6df, `make signoff NUM_CORES=12` on a clean clone with an empty build folder): the slice's final layout F-S12 and its sign-off run S-S20, the top's final layout F-T13 and its sign-off run S-T21, all made by that one make command, and the own checks O-13, which ran by hand on R-10's final databases with the committed scripts while the make command was still in its sign-off runs. R-10 predates the trunk route stage and the transition repair. Where R-12, which built the current flow's layouts but is not a clean-checkout run, differs in kind, the row gives its figures too (S-S21, S-T22 and its own checks O-17).
+Figures of run R-13 (flow files of commit 4360062, `make signoff NUM_CORES=14`, taken up twice in its own folder as said above): the slice's final layout F-S14 and its sign-off run S-S23, the top's final layout F-T15 and its sign-off run S-T23, and the own checks O-18, all made by that make command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +5.2 ps, top +19.9 ps; flat +5.2 ps | S-S20, S-T21, O-13 |
-| Hold | slack >= 0 in every mode and corner | slice +8.0 ps, top +4.5 ps; flat +8.0 ps at FF (func), +5.5 ps at FF (shift) | S-S20, S-T21, O-13 |
-| Data transition | 120 ps | met at both levels in R-10; R-12 missed it: slice 121.9 ps, top 136.2 ps at SS (`signoff/pending`); R-13's slice meets it | S-S20, S-T21; S-S21, S-T22; S-S22 |
-| Clock transition | 60 ps at every clock pin | slice 53.2 ps, top 52.7 ps at most (SS) in R-10; R-12: slice 52.4 ps, top 73.5 ps at two trunk buffers (`signoff/pending`) | O-13, O-17 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 83.8 ps (SS), 48.4 ps (FF), 61.1 ps (TT) | O-13 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 542.4 ps (SS), 342.1 ps (FF), 415.0 ps (TT); slice part 287.3 ps at SS against its 280 ps budget | O-13 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | R-10, by the rule without clock gate outputs: slice 166.88 um below M5 on 10 nets, top 216.01 um below M6 on 17; R-12, with the trunk route stage in the slice and the rule with clock gate outputs: slice 9.41 um on 3 nets, top 185.05 um on 16 (`signoff/pending`) | O-13, O-17 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S20, S-T21 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.26 mV at 214.5 mW) | S-S20, S-T21 |
-| SLVT share | at most 32% of cells at each level | slice 4.18%, top 0.62% | O-13 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-13 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S20, S-T21 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +2.4 ps, top +13.6 ps; flat +2.4 ps | S-S23, S-T23, O-18 |
+| Hold | slack >= 0 in every mode and corner | slice +6.2 ps; top -1.1 ps at FF from port `req_valid[2]` (`signoff/pending`); flat +6.2 ps at FF (func), +1.3 ps at FF (shift) | S-S23, S-T23, O-18 |
+| Data transition | 120 ps | met at both levels | S-S23, S-T23 |
+| Clock transition | 60 ps at every clock pin | slice 52.4 ps at most (SS); top 64.1 ps at SS at four trunk buffers (`signoff/pending`) | O-18 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 83.0 ps (SS), 50.3 ps (FF), 60.4 ps (TT) | O-18 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 549.1 ps (SS), 347.4 ps (FF), 421.2 ps (TT); slice part 287.5 ps at SS against its 280 ps budget | O-18 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 9.41 um below M5 on 3 nets, top 167.93 um below M6 on 12 nets (`signoff/pending`) | O-18 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S23, S-T23 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.27 mV at 214.9 mW) | S-S23, S-T23 |
+| SLVT share | at most 32% of cells at each level | slice 5.01%, top 1.50% | O-18 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-18 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S23, S-T23 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 24,032 routed, at `PUB_DEPTH` 4 | S-S20, F-S12 |
-| Top size | about 15,000 cells | 13,936 after synthesis (each slice one cell), 21,921 routed | S-T21, F-T13 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 24,055 routed, at `PUB_DEPTH` 4 | S-S23, F-S14 |
+| Top size | about 15,000 cells | 14,175 after synthesis (each slice one cell), 23,333 routed | S-T23, F-T15 |
 
-The testbench figures come from the bench runs inside S-S20 and S-T21. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S23 and S-T23. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-Sign-off passes every check at both levels in R-10 (S-S20, S-T21), the last whole clean run, as it did in R-6, R-8 and R-9. The current flow's layouts of R-12 passed every sign-off check but electrical in the slice (S-S21, 27 passed), and every check read at the top before the pass ended but electrical (S-T22). These stand in `signoff/pending` with their figures and causes:
+The slice passes every sign-off check in R-13 (S-S23). The top passes every sign-off check but slack (S-T23), which misses hold by 1.1 ps at one endpoint. These stand in `signoff/pending` with their figures and causes:
 
-- Data transitions at the top (R-13's slice meets the limit, S-S22), and at both levels in R-12: the ECO's transition repair found the pins and stopped at an error (EST-0104, inconsistent parasitics state). Commit c66483f reads the routed parasitics again before the repair and routes the repaired nets in a session of their own; on a copy of R-12's slice it repaired both pins with 0 markers (X-S38). On a copy of R-12's top it repaired the pin, but its guard kept the routed layout for 34 markers, each between one of the top's clock nets with a non-default rule and a net that the repair did not route (X-T12); commit 4360062 has the guard count only the markers that touch a net that the repair routed. In R-13 the slice's repair mended its two pins with no marker and the slice passed sign-off; the top's had not run when this pass ended.
-- Clock trunk layers, at both levels. In R-12 the slice has 9.41 um below M5 on 3 nets and the top 185.05 um below M6 on 16. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
-- The top's clock transition in R-12: two trunk buffers 110.6 um from their root at the column's west edge read 73.5 and 73.2 ps at SS. No fix was tried.
+- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The port budgets count from the register clock pin nearest the mean clock arrival over the corners in the session. The flow loads three corners and takes one pin for all; sign-off takes each corner's own, and at FF its pin is about 4.4 ps earlier (X-T13). The mend, counting the flow's minimum input delays from the FF corner's pin and its maximum ones from the SS corner's, has not been made.
+- The top's clock transition: the inputs of the four trunk buffers `clk_trunk_odd_north`, `clk_trunk_odd_south`, `clk_trunk_even_north` and `clk_trunk_even_south` read 60.4 to 64.1 ps at SS. No fix was tried.
+- Clock trunk layers, at both levels: the slice has 9.41 um below M5 on 3 nets and the top 167.93 um below M6 on 12. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
 
-Flat timing passes in R-12 (setup +2.1 ps at SS, hold +6.2 ps at FF), as in R-10, and so do flat skew (88.0 ps at SS), utilization, scan shift, the four-state reset run and the floorplan check at both levels, the top's included.
+Flat timing, flat skew, utilization, scan shift, the four-state reset run and the floorplan check at both levels pass in R-13 (O-18), and each own check failed on its bad input in the same command (9 of 9).
 
 ## What is where
 
