@@ -50,4 +50,6 @@ The constraints give each port its budget from the mean clock arrival (``at_mean
 
 X-T13 is a probe on R-13's final top in the flow's own session (``6_final.odb``, ``6_final.spef`` for each corner, 1 thread, about a minute). With each corner taken alone, the rule picks ``g_core[0].u_queue.head_data[18]$_DFFE_PP_/CLK`` at SS (3.5 ps earlier than the flow's pin), ``g_core[4].u_queue.entry[185]$_DFFE_PP_/CLK`` at FF (4.7 ps earlier, on the rising arrival that the rule reads) and ``g_core[4].u_queue.head_target[3]$_SDFF_PN0_/CLK`` at TT (4.5 ps earlier). With the request ports' minimum input delay counted from the FF pick, the flow's timer reads the same -1.07 ps on the same endpoint as sign-off, and the next two endpoints at +1.02 and +1.06 ps.
 
-So the flow times the port budgets of all three corners from one compromise pin, while sign-off times each corner from its own. The mend, not made in this pass: have the flow count each port's minimum input delay from the pin that the rule picks at FF alone, and its maximum input delay from the pin that it picks at SS alone, before the ECO's repairs; in both levels' flows. It changes the ECO's inputs at both levels, so it needs both levels laid out again. R-10's top passed hold at sign-off under the same rule (+4.5 ps, S-T21), so the miss depends on where the registers' arrivals fall; it is listed in ``signoff/pending`` (row ``port_hold``).
+So the flow times the port budgets of all three corners from one compromise pin, while sign-off times each corner from its own.
+
+X-T14 tried the obvious mend on a copy of R-13's build (``/var/cache/gerfalcon-xt14``, 8 threads, not committed): the top's ECO, run again from R-13's routed top with a probe script sourced after it reads the routed extraction, counted the request and ``res_ready`` ports' minimum input delays from the pin that the rule picks at FF alone (``g_core[1].u_queue.entry[170]$_DFFE_PP_/CLK`` on that layout) and their maximum delays from the SS pick. The ECO ran 67.2 minutes to 0 markers (setup +4.4 ps at SS, hold +5.3 ps at FF in its own view), no data pin was over 114 ps, and the final stage ran. ``signoff run signoff/sf_top.toml --only slack`` on it still read hold -1.6 ps at FF on the same endpoint (setup +13.9 ps). Sign-off's FF pick on the new layout was ``g_core[5].u_queue.valid[3]$_SDFF_PN0_/CLK``, whose clock arrives at 261.7 ps in its report. The pin nearest the mean therefore moves as the ECO changes the layout, and the arrival that the rule measures is not the early arrival that the hold check reads at that pin (287.6 ps against 262.4 ps for the same pin at FF in X-T13), so a pin picked before the ECO's route does not stand for sign-off's. The mend is not found: the next step is to read the spread of early arrivals among the pins that the rule could pick and repair the port paths to a hold margin that covers it. R-10's top passed hold at sign-off under the same rule (+4.5 ps, S-T21), so the miss depends on where the registers' arrivals fall; it is listed in ``signoff/pending`` (row ``port_hold``).

@@ -41,7 +41,7 @@ The testbench figures come from the bench runs inside S-S23 and S-T23. Sign-off'
 
 The slice passes every sign-off check in R-13 (S-S23). The top passes every sign-off check but slack (S-T23), which misses hold by 1.1 ps at one endpoint. These stand in `signoff/pending` with their figures and causes:
 
-- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The port budgets count from the register clock pin nearest the mean clock arrival over the corners in the session. The flow loads three corners and takes one pin for all; sign-off takes each corner's own, and at FF its pin is about 4.4 ps earlier (X-T13). The mend, counting the flow's minimum input delays from the FF corner's pin and its maximum ones from the SS corner's, has not been made.
+- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The port budgets count from the register clock pin nearest the mean clock arrival over the corners in the session. The flow loads three corners and takes one pin for all; sign-off takes each corner's own, and at FF its pin is about 4.4 ps earlier (X-T13). A probe ECO that counted the request ports' budgets from each corner's own pin, picked before its route, still left -1.6 ps, since sign-off's pin moved on the new layout (X-T14); no mend has been found.
 - The top's clock transition: the inputs of the four trunk buffers `clk_trunk_odd_north`, `clk_trunk_odd_south`, `clk_trunk_even_north` and `clk_trunk_even_south` read 60.4 to 64.1 ps at SS. No fix was tried.
 - Clock trunk layers, at both levels: the slice has 9.41 um below M5 on 3 nets and the top 167.93 um below M6 on 12. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
 
