@@ -36,10 +36,11 @@ signoff-early: slice-place top-synth
 	$(SIGNOFF) run signoff/sf_top.toml --early $(call flow_results,sf_top)/1_2_yosys.v -j $(NUM_CORES)
 
 # Rebuild every level to GDS and sign it off
-# The slice is signed off while the top is laid out, and the top beside the own checks. Where the slice's
-# stages fail at first, flow-all tries them again and the slice is signed off after it. Both sign-off runs
-# and every own check run even when one of them fails, and the target fails after. The own checks and the
-# bad-input runs share the cores, CHECK_THREADS (4) threads to a run.
+# The slice is signed off while the top is laid out, on a quarter of the cores. Where the slice's stages
+# fail at first, flow-all tries them again and the slice is signed off after it. The top is then signed off
+# on every core, since its DRC windows take most of its time and run one to a core, and the own checks and
+# the bad-input runs follow, CHECK_THREADS (4) threads to a run. Both sign-off runs and every own check run
+# even when one of them fails, and the target fails after.
 CHECK_JOBS = $(shell n=$$(( $(NUM_CORES) / 4 )); [ $$n -ge 1 ] || n=1; echo $$n)
 SIGNOFF_LOGS = build/signoff-logs
 signoff_slice = $(SIGNOFF) run signoff/sf_slice.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_slice.log 2>&1
@@ -60,8 +61,7 @@ signoff:
 	fi; \
 	cat $(SIGNOFF_LOGS)/sf_slice.log; \
 	echo "signoff: sf_top, log in $(SIGNOFF_LOGS)/sf_top.log"; \
-	$(SIGNOFF) run signoff/sf_top.toml -j $(CHECK_JOBS) --record > $(SIGNOFF_LOGS)/sf_top.log 2>&1 & top=$$!; \
-	$(MAKE) -k -j $(CHECK_JOBS) own-checks sim-reset4 own-checks-bad || status=1; \
-	wait $$top || status=1; \
+	$(SIGNOFF) run signoff/sf_top.toml -j $(NUM_CORES) --record > $(SIGNOFF_LOGS)/sf_top.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/sf_top.log; \
+	$(MAKE) -k -j $(CHECK_JOBS) own-checks sim-reset4 own-checks-bad || status=1; \
 	exit $$status

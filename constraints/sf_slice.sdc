@@ -60,22 +60,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Leave a margin on the inputs in the flow
-# Flat timing across the hierarchy read -5.1 ps from res_ready into a result-queue clock gate's enable, where
-# the slice alone read +32.3 ps on the same path (run R-2, func at SS), a gap of 37.4 ps. res_ready comes from
-# a top port, so its launch shares no clock path with the capture; the likely cause is that flat timing then
-# counts the derates over the top's part of the tree, which the slice alone does not see. The flow therefore
-# repairs res_ready's paths against 40 ps more input delay, and the other inputs, which come from top
-# registers, against 20 ps.
+# Flat timing across the hierarchy reads the path from res_ready into a result-queue clock gate's enable
+# about 37 ps worse than the slice alone does at SS. res_ready comes from a top port, so its launch shares
+# no clock path with the capture, and flat timing then likely counts the derates over the top's part of
+# the tree, which the slice alone does not see. The flow therefore repairs res_ready's paths against 40 ps
+# more input delay, and the other inputs, which come from top registers, against 20 ps.
 # res_ready also gets a hold margin of 40 ps in the flow. The top launches it from its port at the top's
 # mean register arrival and reaches the slice pin through a few buffers, so at FF it arrives before the
-# slice's own registers and the top's hold repair padded the shared net ahead of the pin: 28 hold buffers on
-# the 8 res_ready pins of run R-8 and none on any other slice input, each of which costs setup on
-# res_ready's long path into the result queue, where flat timing missed by 26.5 ps. With the margin the
-# slice pads res_ready's short paths itself. On trial X-T9 (slice and top to global route, on views that
-# carry the derates) the views' hold requirement at FF was about 44 ps below that of R-8's final slice, the
-# top placed 16 hold buffers there, its setup into res_ready read +45.8 ps at global route against +11.4 ps
-# on R-8's final slice without the margin (X-T7), and the slice's own worst setup at global route stayed at
-# +42.7 ps, as in run R-9.
+# slice's own registers. Without the margin the top's hold repair pads the shared net ahead of the pins,
+# and each such buffer costs setup on res_ready's long path into the result queue. With the margin the
+# slice pads res_ready's short paths itself, at no cost to its own worst setup.
 # The sign-off modes and the timing views, which set ::sdc_port_margin to 0, keep the budgets as they stand.
 set port_margin 0
 set result_margin 0

@@ -36,12 +36,11 @@ puts "Abstract: $::env(DESIGN_NAME)_$corner.lib"
 
 # Fold the grade's derates into the view's input checks
 # write_timing_model times the block without set_timing_derate, so the setup and hold requirements that it
-# writes at each input are those of an underated block: on the slice of run R-6 the setup requirement of
-# rst_n read 204.1 ps in the view and 244.3 ps with the derates, and flat timing found the difference as a
-# setup miss at the top (run X-S26). The clock-to-output arcs are cell arcs of the block's instance, which
-# the top's grade derates, and are left as written. For each data input and each data edge, the worst
-# setup and hold slack are timed from the block's clock port with the grade on and with every derate at
-# 1.0; the difference is the requirement that the derates add, and it is added to the view's constraint.
+# writes at each input are those of a block without derates, and the top then misses setup that flat timing
+# finds. The clock-to-output arcs are cell arcs of the block's instance, which the top's grade derates, and
+# are left as written. For each data input and each data edge, the worst setup and hold slack are timed
+# from the block's clock port with the grade on and with every derate at 1.0. The difference is the
+# requirement that the derates add, and it is added to the view's constraint.
 foreach port [get_ports * -filter "direction==input"] {
     if {[get_full_name $port] ne "clk"} {
         set_input_delay 0 -clock clk $port

@@ -42,8 +42,8 @@ proc distance {first second} {
 }
 
 # Keep the nets within reach
-# A branch longer than the tree's clustering diameter breaks the clock slew limit once routed (run F-S2),
-# so only nets that pass within that distance are tried, or the nearest few where none does.
+# A branch longer than the tree's clustering diameter breaks the clock slew limit once routed, so only
+# nets that pass within that distance are tried, or the nearest few where none does.
 set ::clock_reach_um 25.0
 set ::clock_feed_um 70.0
 set ::clock_feed_slew 45.0
@@ -223,7 +223,7 @@ proc unhang_sram_buffer {buffer index} {
 # The free-tree nets nearest by arrival are each tried in turn, and the buffer stays on the one whose timed
 # arrival at the macro comes nearest the target. A net that passes farther away than the clustering
 # diameter feeds the buffer through a tap buffer at its nearest pin, so that the long wire is a branch of
-# its own and loads no register's net (run F-S2). Returns the arrival error and the distance.
+# its own and loads no register's net. Returns the arrival error and the distance.
 proc aim_sram_buffer {inst_name buffer index target drivers} {
     set buffer_delay 40.0
     set tap_penalty 10.0
@@ -245,8 +245,8 @@ proc aim_sram_buffer {inst_name buffer index target drivers} {
     set candidates [lrange [lsort -real -index 1 $candidates] 0 11]
 
     # Keep the tap's feed short
-    # A tap 129 um from its macro's buffer read 134.8 ps at the buffer once routed (run F-S4), and feeds up
-    # to 68.5 um stayed within the limit (run F-S3).
+    # Routed feeds of up to about 70 um keep the buffer within the clock slew limit, and one of 129 um
+    # breaks it, so nets within that reach are taken where any is.
     set near [lmap candidate $candidates {
         if {[lindex $candidate 2 0] > $::clock_feed_um} continue
         set candidate
@@ -297,11 +297,10 @@ proc worst_setup_slack {pins} {
 # Hang the held SRAM clock pins on the register tree
 # Each macro gets a buffer of its own beside its pin, first aimed at the flops' mean arrival. The macro's
 # read paths start at its clock and its address and write paths end there, and which side is short differs
-# from macro to macro: with all four aimed at the mean, SRAM 2's read paths missed setup by 83 ps with
-# 39 ps to spare on its inputs, and SRAM 0's inputs missed by 42 ps with 66 ps to spare on its reads (run
-# S-S5). So each macro is then aimed again, at the mean plus half the difference between its read and its
-# input slack, which makes the two equal. The shift stays within 50 ps, which leaves the macro's inputs
-# over 20 ps of the 74 ps of hold that they had in that run.
+# from macro to macro, so that one macro's reads can miss setup while its inputs have slack to spare. Each
+# macro is therefore aimed again, at the mean plus half the difference between its read and its input
+# slack, which makes the two equal. The shift is held within 50 ps, which leaves over 20 ps of the macro
+# inputs' hold slack of about 74 ps.
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set flop_arrivals [lmap inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -464,8 +463,8 @@ foreach leaf $leaves {
     place_near $buffer {*}$spot
 
     # Feed it from the best net that keeps its input slew low
-    # The nearest feed of the first pass, a trunk net with five loads, read 77.0 ps at the new buffer once
-    # routed (run F-S3), so the best few are timed and the first within the slew budget is kept.
+    # The nearest feed can break the slew budget at the new buffer once routed, as a loaded trunk net does,
+    # so the best few are timed and the first within the budget is kept.
     set best ""
     foreach feed [lrange [lsort -real -index 1 [within_reach $feeds]] 0 5] {
         [$buffer findITerm A] connect [lindex $feed 0]
@@ -479,11 +478,10 @@ foreach leaf $leaves {
         if {$slew <= $::clock_feed_slew} break
     }
     # Move the leaf towards its feed while the feed's wire is too long
-    # The four result-queue registers at the slice's east edge got a leaf 100 um from the trunk that fed it,
-    # whose input read 66.7 ps at placement and 61.3 ps routed (runs F-S6, O-6). Where no feed keeps the
-    # input within the budget, the leaf moves part of the way from its registers to the feed's nearest pin,
-    # so that it splits the distance between its input wire and its output wire, and the position with the
-    # lowest slew on either side is kept.
+    # Where no feed keeps the input within the budget, as for registers far from the trunk at the slice's
+    # edge, the leaf moves part of the way from its registers to the feed's nearest pin, so that it splits
+    # the distance between its input wire and its output wire. The position with the lowest slew on either
+    # side is kept.
     set feed_point [lrange [nearest_pin $best $spot] 1 2]
     [$buffer findITerm A] connect $best
     set placed $spot
@@ -512,8 +510,7 @@ foreach leaf $leaves {
 }
 
 # Take out the leaves that the moves emptied
-# At the top, the only register of tap 6 moved to a leaf of tap 7, and the tap's buffer was left driving
-# nothing (run F-T6).
+# A leaf or tap buffer whose only register moved to another leaf drives nothing and is taken out.
 set emptied 0
 foreach leaf $leaves {
     set inst [lindex $leaf 0]

@@ -9,10 +9,9 @@ load_design 5_1_grt_trunk.odb 5_1_grt.sdc
 
 # Report the guides
 # The platform script stops unless the global router reports routes, and the router reports none once a
-# net has no guides: on run R-10's slice it read 1 on 5_1_grt.odb and 0 on the trunk route's database,
-# which differs only in the 48 trunk nets. The check is made here on the guides themselves, and the
-# router's answer is replaced by it for the rest of this session, where the layer set-up at the top also
-# reads it.
+# net has no guides, as the routed trunk nets have none here. The check is made on the guides themselves,
+# and the router's answer is replaced by it for the rest of this session, where the layer set-up at the
+# top also reads it.
 set guided 0
 set unguided {}
 foreach net [[ord::get_db_block] getNets] {

@@ -245,3 +245,12 @@ if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(
         $::env(PROJECT_ROOT)/flow/slew_repair.tcl >@ stdout 2>@ stderr} message]} {
     puts "ECO: WARNING the transition repair stopped, 5_route.odb stays as routed: $message"
 }
+
+# Repair port paths to sign-off's budgets
+# The port paths of the final layout are timed at each corner and mode as sign-off times them, in sessions
+# of their own (flow/port_repair.tcl), and those that miss get threshold voltage swaps on their paths.
+# 5_route.odb is written only where every port path then meets.
+if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(PROJECT_ROOT)/flow/port_repair.tcl >@ stdout 2>@ stderr} message]} {
+    puts "ECO: WARNING the port repair stopped, 5_route.odb stays as it was: $message"
+}

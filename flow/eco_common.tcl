@@ -180,3 +180,55 @@ proc route_again {db report passes} {
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
         $::env(PROJECT_ROOT)/flow/route_again.tcl >@ stdout 2>@ stderr
 }
+
+# Collect the nets that a repair changed
+# A net counts where its pins changed or where a cell on it is new, moved or resized. Returns a dict of
+# the nets by name.
+proc changed_nets {places pins_before} {
+    set block [ord::get_db_block]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    return $changed
+}
+
+# Route the changed nets beside the fixed wires, in a session of their own
+# The global route gives every net guides. The other nets' guides are cleared, so that the detailed
+# router keeps their wires as they are and routes the changed nets alone. The route runs in a session of
+# its own (route_again), which reads the written layout, fails where a net with two or more pins has no
+# wire, and fills and connects it, since the repairing session's own count of unrouted nets is wrong after
+# its route. The route stops after 10 passes, since a marker against a fixed wire cannot be mended by moving
+# it. Returns the markers that touch a changed net and those between nets that were not routed
+# (count_markers_on).
+proc route_changed {changed db report} {
+    set block [ord::get_db_block]
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -allow_congestion
+    foreach net [$block getNets] {
+        if {![dict exists $changed [$net getName]]} {
+            $net clearGuides
+        }
+    }
+    route_again $db $report 10
+    return [count_markers_on $report $changed]
+}

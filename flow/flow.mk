@@ -55,7 +55,8 @@ TRUNK_INPUTS = $(FLOW_ROOT)/flow/trunk_route.tcl $(FLOW_ROOT)/flow/route_layers.
 SLICE_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(TRUNK_INPUTS)
 SLICE_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/detail_route_trunk.tcl
 SLICE_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/port_repair.tcl \
+	$(FLOW_ROOT)/flow/port_check.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
 	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
 	$(FLOW_ROOT)/scripts/check_common.tcl
 SLICE_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_slice/layout.mk
@@ -67,7 +68,8 @@ TOP_TRUNK_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(TRUNK_INP
 TOP_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/route_layers.tcl \
 	$(FLOW_ROOT)/flow/detail_route_trunk.tcl
 TOP_ECO_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk $(FLOW_ROOT)/flow/eco.tcl \
-	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
+	$(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/slew_repair.tcl $(FLOW_ROOT)/flow/port_repair.tcl \
+	$(FLOW_ROOT)/flow/port_check.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/route_again.tcl \
 	$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/typ_corner.tcl \
 	$(FLOW_ROOT)/scripts/check_common.tcl
 TOP_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_ROOT)/flow/sf_top/layout.mk
@@ -110,7 +112,7 @@ $(eval $(call flow_hash,top-final,$(TOP_FINAL_INPUTS)))
 # Repair after routing
 # The ECO of flow/eco.tcl runs between detailed routing and the final stage. It repairs transition,
 # capacitance, hold and setup on the routed database and routes the whole layout again in detail from the
-# global routes, since an incremental route of the changed nets stalled (run E-S2). Transitions still over
+# global routes, since an incremental route of the changed nets stalls. Transitions still over
 # the limit after that route are repaired on the routed layout by flow/slew_repair.tcl, which routes only
 # the nets it changes. FLOW_ECO= (empty) leaves the ECO out.
 FLOW_ECO ?= 1

@@ -1,8 +1,7 @@
 # Detailed route from the wires, in a session of its own
-# The ECO and the transition repair run this after they have taken away power via stacks under markers
-# (remove_marked_power_vias in flow/eco_common.tcl). A second detailed route in the session that took the
-# stacks away still saw them: in the ECO of run R-12 it read the same 3 markers twice. A session that loads
-# the written database routes without them (run X-S37: 0 markers after one pass).
+# The repairs route here, in a session that loads the written database, since a detailed route in the
+# session that took power via stacks away (remove_marked_power_vias in flow/eco_common.tcl) still sees
+# them.
 # ROUTE_AGAIN_DB is read and written again, filled and connected; ROUTE_AGAIN_REPORT gets the markers,
 # ROUTE_AGAIN_PASSES bounds the passes. The session fails where a net with two or more pins has no wire.
 source $::env(SCRIPTS_DIR)/load.tcl

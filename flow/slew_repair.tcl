@@ -23,10 +23,8 @@ proc report_slack {label} {
 
 # List the data pins over a transition
 # The ECO repairs transitions on its global route's estimate, and its detailed route can still lay a net
-# longer or lower than its guides: in run X-S34 two nets laid mostly on M2 and M3 (92.6 um for a 79.7 um
-# pin span) left their loads at 137.2 and 128.9 ps at SS, with their drivers already on SLVT. Pins within
-# a twentieth of the grade's 120 ps limit (constraints/grade.tcl) are taken too, since sign-off extracts
-# the layout again.
+# longer or on lower layers than its guides. Pins within a twentieth of the grade's 120 ps limit
+# (constraints/grade.tcl) are taken too, since sign-off extracts the layout again.
 set slew_limit 120.0
 set slew_floor [expr {0.95 * $slew_limit}]
 proc slow_pins {floor} {
@@ -87,9 +85,8 @@ remove_fillers
 foreach net $held {
     $net setDoNotTouch 1
 }
-# The routed wires' parasitics are read again here, after the fillers are gone and the nets are held:
-# read only before that, repair_design stopped with EST-0104 (inconsistent parasitics state) at both
-# levels of run R-12; read again here, it repaired the slice's two pins (X-S38).
+# The routed wires' parasitics are read again once the fillers are gone and the nets are held, since
+# repair_design stops with EST-0104 (inconsistent parasitics state) on those read before.
 estimate_parasitics -placement
 foreach scene $::env(CORNERS) {
     read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_after.spef
@@ -103,63 +100,24 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 legalize_new_cells $places
 report_slack "after repair, on estimates for the changed nets"
 
-# Collect the nets to route again
-# A net is routed again where its pins changed or where a cell on it is new, moved or resized.
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
+# Route the nets that the repair changed beside the fixed wires (route_changed in flow/eco_common.tcl)
+set changed [changed_nets $places $pins_before]
 if {![dict size $changed]} {
     puts "Slew repair: WARNING repair changed no net, the layout stays as routed"
     exit
 }
 puts "Slew repair: [dict size $changed] nets to route again"
-
-# Route the changed nets beside the fixed wires, in a session of their own
-# The global route gives every net guides. The other nets' guides are cleared, so that the detailed
-# router keeps their wires as they are and routes the changed nets alone. The route runs in a session of
-# its own (route_again in flow/eco_common.tcl), which reads the written layout, fails where a net with two
-# or more pins has no wire, and fills and connects it: counted in this session after its own route, the
-# slice of R-12 had 2 such nets, and the layout that the same session wrote had none (X-S38).
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -allow_congestion
-foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]]} {
-        $net clearGuides
-    }
-}
-# The route stops after 10 passes, since a marker against a fixed wire cannot be mended by moving it.
 set report $::env(REPORTS_DIR)/5_4_slew_repair_drc.rpt
 set repaired $::env(RESULTS_DIR)/5_4_slew_repair.odb
-if {[catch {route_again $repaired $report 10} message]} {
-    puts "Slew repair: WARNING the route stopped, 5_route.odb stays as routed: $message"
+if {[catch {route_changed $changed $repaired $report} result]} {
+    puts "Slew repair: WARNING the route stopped, 5_route.odb stays as routed: $result"
     exit
 }
+lassign $result markers left_out
 # Markers between two nets that the repair did not route are left out of the guard: their wires are the
-# ECO's, whose full route read no marker, and the route beside fixed wires reads markers that the full route
-# does not. On a copy of R-12's top (X-T12) it read 34, every one between one of the top's 18 clock nets
-# with a non-default rule and a supply or signal net that the repair did not route, where the ECO's route
-# of the same wires had read none (E-T9). Sign-off's routing and DRC checks judge the whole layout.
-lassign [count_markers_on $report $changed] markers left_out
+# ECO's, whose full route read no marker, and a route beside fixed wires reads markers between the clock
+# nets with a non-default rule and their neighbours that a full route does not. Sign-off's routing and DRC
+# checks judge the whole layout.
 if {$left_out} {
     puts "Slew repair: $left_out markers between nets that the repair did not route, left to sign-off"
 }

@@ -11,11 +11,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 source $::env(CONSTRAINTS_DIR)/grade.tcl
 
 # Time the slices' outputs early at the top
-# The slice's timing view gives its clock-to-output arcs a few ps more than flat timing of the same layouts:
-# the min arc from clk to stat_count[0] read 200.8 ps at FF on the view and 193.5 ps flat, and flat hold
-# missed by 0.06 ps into the register file where the top on the view read +7.2 ps (run R-2). The top's flow
-# therefore gives the slice instances' cell arcs an early derate of 0.91 in place of the grade's 0.95, about
-# 8 ps less on such an arc, so that hold repair leaves the margin that flat timing needs. Sign-off and the
+# The slice's timing view gives its min clock-to-output arcs about 7 ps more at FF than flat timing of the
+# same layouts, so hold met at the top on the view can still miss in flat timing. The top's flow therefore
+# gives the slice instances' cell arcs an early derate of 0.91 in place of the grade's 0.95, about 8 ps
+# less on such an arc, so that hold repair leaves the margin that flat timing needs. Sign-off and the
 # own checks read the grade alone.
 if {$::env(DESIGN_NAME) eq "sf_top"} {
     set slice_cells [get_cells -quiet g_slice*]
@@ -30,9 +29,9 @@ if {$::env(DESIGN_NAME) eq "sf_top"} {
 set_wire_rc -clock -layer [lindex [dict get $::clock_trunk_layers $::env(DESIGN_NAME)] 0]
 
 # Scale the signal wire capacitance to what routing gives
-# Routed nets over 10 fF carried 1.235 times the capacitance of the global route's estimate, and all nets
-# 1.134 times, while resistance stayed within 7% (run X-S6, 21,574 slice nets). Repair before routing
-# therefore left long nets too slow and with transitions that sign-off found again. The routing layers'
+# Routed slice nets over 10 fF carry 1.235 times the capacitance of the global route's estimate, and all
+# nets 1.134 times, while resistance stays within 7%. Unscaled, repair before routing leaves long nets too
+# slow and with transitions that sign-off finds again. The routing layers'
 # capacitance, which the global-route estimate reads, and the signal wire value, which placement estimates
 # read, are raised by a fifth. Extraction reads its own rules and is not changed.
 set signal_cap_scale 1.2

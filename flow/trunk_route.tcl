@@ -2,14 +2,13 @@
 #
 # Routes the clock trunk alone on its own layers between the global and the detailed route, in a session of
 # its own, and writes 5_1_grt_trunk.odb for the main detailed route. The global router gives its clock
-# layer range only to nets that it takes for non-leaf clocks, and even so it laid some trunk nets along M4
-# where the M6 straps take a whole row of its grid (up to 49.4 um on one slice net in run R-10, X-S33),
-# which the detailed router kept. Here the trunk nets, taken by the
-# trunk layer check's own rule, get guides on the trunk layers with a stack at each pin, every layer below
-# the trunk layers is blocked outside a window round each trunk pin, and the detailed router routes those
-# nets alone. The obstructions are then taken away and the trunk nets' guides cleared, so that the main
-# route, which reads this database in a new session, keeps the trunk wires as they are. Routing in the
-# same session as the main route left the router holding the obstructions (run X-S22).
+# layer range only to nets that it takes for non-leaf clocks, and even so it can lay trunk nets along M4
+# where the M6 straps take a whole row of its grid, which the detailed router keeps. Here the trunk nets,
+# taken by the trunk layer check's own rule, get guides on the trunk layers with a stack at each pin, every
+# layer below the trunk layers is blocked outside a window round each trunk pin, and the detailed router
+# routes those nets alone. The obstructions are then taken away and the trunk nets' guides cleared, so that
+# the main route, which reads this database in a new session, keeps the trunk wires as they are. The main
+# route cannot share this session, since the router keeps the obstructions that it read first.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -31,9 +30,9 @@ set permitted [dict get $::clock_trunk_layers $::env(DESIGN_NAME)]
 set lowest [[$tech findLayer [lindex $permitted 0]] getRoutingLevel]
 set highest [[$tech findLayer [lindex $permitted end]] getRoutingLevel]
 set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-# The window leaves room for the stack from the pin to the lowest trunk layer and no more: the check
-# allows a pin-access stub of 2 um of wire below the trunk layers.
-# Windows of 0.2 and 0.3 um left the router at 18 and 3 markers for many passes (X-S31).
+# The window leaves room for the stack from the pin to the lowest trunk layer and little more, since the
+# check allows only a pin-access stub of 2 um of wire below the trunk layers. Windows of 0.2 and 0.3 um
+# are too narrow, and the router then keeps markers for many passes.
 set window [expr {round(0.5 * $unit)}]
 set gap [expr {round(0.05 * $unit)}]
 puts "Trunk route: $::env(DESIGN_NAME) on [join $permitted -], layers\
@@ -138,11 +137,10 @@ proc trunk_pins {net} {
 # Where two windows of one net would meet, each is cut back short of the line halfway between the two
 # pins, on the side where they lie furthest apart, so that an obstruction stands between them. Met
 # windows let the router join neighbouring pins of one net below the trunk layers, as at the clock gates
-# that a leaf buffer drives (run X-S31: 11.15 um below M5 on 4 nets with whole windows, 8.86 um on 3 nets
-# with these cuts). The windows of different nets are left whole: cutting every pair, or also the input
-# and output of one cell, left windows too narrow for a via stack, and the router stayed at 46 and at 2
-# markers. Where a leaf buffer sits among the gates that it drives, its input's window, which belongs to
-# the net above, still joins two windows of the net below.
+# that a leaf buffer drives. The windows of different nets are left whole, since cutting every pair, or
+# also the input and output of one cell, leaves windows too narrow for a via stack and the router does not
+# clear its markers. Where a leaf buffer sits among the gates that it drives, its input's window, which
+# belongs to the net above, still joins two windows of the net below.
 proc pin_windows {pins window gap die} {
     set boxes {}
     foreach pin $pins {
@@ -193,9 +191,8 @@ proc pin_windows {pins window gap die} {
 
 # Lay the trunk guides
 # Each trunk net gets a guide over its pins' whole extent on every trunk layer, and each pin a stack of
-# one global-route cell from its own layer up through the trunk layers. Guides that followed the global
-# route's path lifted onto the trunk layers left more below them (X-S31: 14.37 um on 9 nets against 11.15
-# um on 4).
+# one global-route cell from its own layer up through the trunk layers. Guides that follow the global
+# route's path lifted onto the trunk layers leave more wire below them.
 set all_pins {}
 set guide_count 0
 foreach net $trunk {
@@ -236,8 +233,8 @@ puts "Trunk route: $guide_count guides laid for the trunk, [llength $windows] pi
 # The die less the windows is cut into upright strips at every window edge, and each strip's open
 # stretches are blocked. The layer just below the trunk gets its windows stretched a further 0.5 um each
 # way along its own direction, so that a stack under a strap of the lowest trunk layer can step out from
-# under it: at the top, a tap's stack under a pair of M6 straps (0.672 um across) stayed in 2 markers
-# against them for 20 passes (X-T11).
+# under it. Without the stretch, a stack under a pair of M6 straps, 0.672 um across, keeps its markers
+# against them.
 proc blocked_strips {windows die} {
     set edges [list [$die xMin] [$die xMax]]
     foreach box $windows {
@@ -305,8 +302,8 @@ puts "Trunk route: [llength $obstructions] obstructions in $strip_count strips"
 
 # Route the trunk alone
 # The layer set-up gives the detailed router its range, which at the top ends on M7 only when the global
-# router reports routes. With the other nets' guides set aside it reports none, and the top's trunk route
-# took 305 um of the trunk onto M8 (X-T11), so the answer is given here from the guides just laid.
+# router reports routes. With the other nets' guides set aside it reports none, and the trunk then goes up
+# onto M8, so the answer is given here from the guides just laid.
 proc grt::have_routes {} {
     return 1
 }
@@ -318,9 +315,9 @@ proc count_markers {report} {
     close $stream
     return $markers
 }
-# The route ends after 20 passes, since where a window leaves too little room its last markers stayed for
-# 20 passes and more (X-S31). A second route in this session to mend them with the layers open does not
-# serve: the router keeps the obstructions that it read first, and read 4 shorts with the removed ones.
+# The route ends after 20 passes, since where a window leaves too little room its last markers do not
+# clear in further passes. A second route in this session to mend them with the layers open does not serve,
+# since the router keeps the obstructions that it read first.
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
 set markers [count_markers $report]
 

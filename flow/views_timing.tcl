@@ -98,9 +98,9 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name==SE"]
 
     # Time no path from scan_en
-    # Sign-off holds scan_en at 1 in shift, so it starts no path there. Freed here, it reached scan_out[14]
-    # through the top's chain output gates with -207.0 ps (release run R-1's views), a path that shift never
-    # has. The flat timing check does the same.
+    # Sign-off holds scan_en at 1 in shift, so it starts no path there. Freed here, it would reach scan_out
+    # through the top's chain output gates on a path that shift never has. The flat timing check does the
+    # same.
     set_false_path -from [get_ports scan_en]
 }
 

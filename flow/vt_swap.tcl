@@ -33,8 +33,8 @@ set ::hold_typ [worst typ min]
 # The routed ECO moves setup by tens of picoseconds when it routes the layout again, so the last setup
 # misses are taken here by swapping logic cells on failing paths from LVT to SLVT, which share a layout.
 # Flops, clock cells and cells without an SLVT twin stay as they are. A pin's slack and slew properties
-# come in the SDC's unit (ps) already: read as seconds and scaled again, the 5 ps margin counted as none,
-# and only failing paths were taken (runs E-S5, E-T3 and the ECO of F-S6).
+# come in the SDC's unit (ps) already, and are not scaled again, which would make the 5 ps margin count as
+# none.
 set setup_margin 5.0
 set hold_floor 5.0
 proc candidates {margin} {
@@ -91,11 +91,10 @@ puts "Swap: $swapped cells swapped to SLVT, $reverted tried and put back, [expr 
 
 # Swap the drivers of slow transitions
 # The ECO repairs transitions on its global route's estimate, and the detailed route can still lay a
-# repaired net a little longer than its guide: after three rounds of repair, sign-off found one slice pin
-# at 120.6 ps at SS against the 120 ps limit (wire16511/A, run F-S6). A driver swapped to SLVT keeps its
-# layout and drives harder, so the LVT driver of each net with a load over the limit less a tenth at the
-# slow corner is swapped, where the transition falls, setup doesn't get worse than the margin or than it
-# was, and hold keeps its floor.
+# repaired net a little longer than its guide, which can leave a pin just over the limit at SS. A driver
+# swapped to SLVT keeps its layout and drives harder, so the LVT driver of each net with a load over the
+# limit less a tenth at the slow corner is swapped, where the transition falls, setup doesn't get worse
+# than the margin or than it was, and hold keeps its floor.
 # The limit is the grade's data transition limit (constraints/grade.tcl).
 set slew_limit 120.0
 set slew_floor [expr {0.9 * $slew_limit}]

@@ -56,9 +56,9 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 # The standard cells fill about a quarter of the space beside the macros. At a density of 0.62 the placer
-# packed them into the lower strip and the channel mouths and left the upper third of the strip empty, and
-# detailed routing did not converge there (run D-S2). A lower density and a site of padding on each side
-# spread them over the strip.
+# packs them into the lower strip and the channel mouths and leaves the upper third of the strip empty, and
+# detailed routing does not converge there. A lower density and a site of padding on each side spread them
+# over the strip.
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Repair keeps a fifth of the transition and capacitance limits in hand, which the routed wires take up.

@@ -58,6 +58,22 @@ proc add_trunk_buffer {name master_name u v input_net {side 0}} {
     return $net
 }
 
+# Add a run of the trunk up or down the west column
+# A run outside the slices may be laid on any layer, so it is cut into equal pieces of at most
+# ::trunk_run_limit um by repeaters named after its end buffer. The end buffer stands at to_v and its net
+# is returned.
+proc add_trunk_run {name master_name u from_v to_v input_net {side 0}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length [expr {abs($to_v - $from_v) * $::trunk_pitch / double($dbu)}]
+    set pieces [expr {max(1, int(ceil($length / $::trunk_run_limit)))}]
+    set net $input_net
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set v [expr {$from_v + ($to_v - $from_v) * $piece / double($pieces)}]
+        set net [add_trunk_buffer ${name}_run_$piece $master_name $u $v $net $side]
+    }
+    return [add_trunk_buffer $name $master_name $u $to_v $net $side]
+}
+
 # Take the clock loads off the port
 set clock_net [[$block findBTerm clk] getNet]
 set loads [lmap iterm [$clock_net getITerms] {
@@ -70,15 +86,23 @@ foreach iterm $loads {
 
 # Build the slice trunk
 # Two roots sit at the west edge of the column halfway up the stack of pins, one for the even and one for
-# the odd slices, and their first buffers stand in the two middle channels. From there each level goes
-# one pitch north and one pitch south, so every path from the port runs three and a half pitches up or
-# down the stack and one pitch and a fifth east. The east run is shared out so that no wire exceeds about
-# 1.4 pitches, which the 60 ps clock slew limit allows at the slow corner. Every long wire has one driver
-# and ends at a pair of buffers side by side, so that a fork costs two buffer inputs and no second wire.
-# The last buffer of each path sits on its slice's clock pin, so that the net into the slice is only a
-# pin-access stub and every longer net is one that the router keeps on the trunk layers.
+# the odd slices. Each drives a lead buffer straight down or up the column to the middle channel of its
+# half, and the lead drives that half's first buffers in the channel. From there each level goes one
+# pitch north and one pitch south, so every path from the port runs three and a half pitches up or down
+# the stack and one pitch and a fifth east. Every long wire has one driver and ends at a pair of buffers
+# side by side, so that a fork costs two buffer inputs and no second wire. The last buffer of each path
+# sits on its slice's clock pin, so that the net into the slice is only a pin-access stub.
+# Wire lengths follow from where the route may lay a wire. A slice blocks M1 to M6, so a run across a
+# slice can only be on M7, the layer that the longest runs (the feeds, up to 1.4 pitches) were sized on.
+# In the west column and the channels the route may use any layer from M2 to M7, and the two roots' wires
+# there, each 1.1 pitches to a pair of buffers, were over the 60 ps clock slew limit at the slow corner
+# when the route laid part of them on M5. So every run there is kept to at most ::trunk_run_limit um: the
+# root's run along the column (half a pitch), the lead's run east along the channel (0.635 pitches) and
+# each run of the register spine below. Such a run, with a pair of buffers at its end, stays within the
+# limit at the slow corner even when laid wholly on M4 or M5.
 # The roots stand at the column's west edge because, with the roots 17 um further east, the router took
 # their wires round by that edge all the same, where M7 was free.
+set ::trunk_run_limit 62.0
 set root_u [expr {([[$block getCoreArea] xMin] + $dbu / 2 - $::trunk_x) / double($::trunk_pitch)}]
 set half_u [expr {$root_u + 0.635}]
 set branch_u [expr {$half_u + 0.1}]
@@ -86,8 +110,9 @@ set feed_u [expr {$branch_u + 0.05}]
 set half_v [dict create even 3 odd 4]
 set trunk_nets [dict create]
 foreach half {even odd} side {0 1} {
-    dict set trunk_nets root_$half [add_trunk_buffer clk_trunk_root_$half BUFx24_ASAP7_75t_L $root_u 3.5 \
-        $clock_net $side]
+    set root_net [add_trunk_buffer clk_trunk_root_$half BUFx24_ASAP7_75t_L $root_u 3.5 $clock_net $side]
+    dict set trunk_nets root_$half [add_trunk_run clk_trunk_lead_$half BUFx24_ASAP7_75t_L $root_u 3.5 \
+        [dict get $half_v $half] $root_net $side]
 }
 
 # Feed each slice from a branch two channels away
@@ -137,25 +162,26 @@ set register_high [lindex $heights end]
 # registers and get a shallow tree, which the balance step makes up for.
 # A balanced spine along the column's west edge, where M7 is free, reaches every tap through the same
 # length of wire. It runs two eighths north and south from the middle, with a repeater after the first,
-# then one eighth, then half an eighth. The branch hangs on the port beside the slice trunk's roots, and
-# its delay to the slices' registers is added after the tree is built.
+# then one eighth, then half an eighth. Each run longer than ::trunk_run_limit gets repeaters. The branch
+# hangs on the port beside the slice trunk's roots, and its delay to the slices' registers is added after
+# the tree is built.
 set register_u [expr {([[$block getCoreArea] xMin] + $dbu - $::trunk_x) / double($::trunk_pitch)}]
 set eighth [expr {($register_high - $register_low) / 8.0 / $::trunk_pitch}]
 set middle [expr {($register_low + $register_high) / 2.0 / $::trunk_pitch - $::trunk_y / double($::trunk_pitch)}]
 set port_v [expr {([[[$block findBTerm clk] getBBox] yMin] - $::trunk_y) / double($::trunk_pitch)}]
 set register_master BUFx16f_ASAP7_75t_L
 set head_net [add_trunk_buffer clk_registers_head $register_master $register_u $port_v $clock_net]
-set spine_net [add_trunk_buffer clk_registers_spine $register_master $register_u $middle $head_net]
+set spine_net [add_trunk_run clk_registers_spine $register_master $register_u $port_v $middle $head_net]
 set tap_nets {}
 foreach side {south north} sign {-1 1} {
-    set repeat_net [add_trunk_buffer clk_registers_${side}_1 $register_master $register_u \
+    set repeat_net [add_trunk_run clk_registers_${side}_1 $register_master $register_u $middle \
         [expr {$middle + $sign * $eighth}] $spine_net]
-    set far_net [add_trunk_buffer clk_registers_${side}_2 $register_master $register_u \
-        [expr {$middle + $sign * 2 * $eighth}] $repeat_net]
+    set far_net [add_trunk_run clk_registers_${side}_2 $register_master $register_u \
+        [expr {$middle + $sign * $eighth}] [expr {$middle + $sign * 2 * $eighth}] $repeat_net]
     foreach step {-1 1} {
         set span_v [expr {$middle + $sign * 2 * $eighth + $step * $eighth}]
-        set span_net [add_trunk_buffer clk_registers_${side}_span_[expr {$step > 0 ? "up" : "down"}] \
-            $register_master $register_u $span_v $far_net]
+        set span_net [add_trunk_run clk_registers_${side}_span_[expr {$step > 0 ? "up" : "down"}] \
+            $register_master $register_u [expr {$middle + $sign * 2 * $eighth}] $span_v $far_net]
         foreach half {-0.5 0.5} {
             set tap_v [expr {$span_v + $half * $eighth}]
             set tap [expr {int(round(($tap_v - ($register_low - $::trunk_y) / double($::trunk_pitch)) / $eighth - 0.5))}]

@@ -75,12 +75,10 @@ set register_pins [concat {*}[dict values $tap_registers]]
 
 # Correct the estimate
 # The placement estimate reads the trunk's long wires slower than extraction of the routed top does, and the
-# register branch, whose length is mostly buffers, nearly as extraction does. On run R-6's top at SS, this
-# stage's estimate read the slices' pins at 286.6 ps and the registers at a mean of 563.4 ps, 2.0 ps before
-# the slices' pins plus their insertion; extraction of the routed top read 244.8 and 545.8 ps, and flat
-# timing put the registers 27.2 ps after the slices' registers (mean 518.6 ps), which made the flat skew
-# 105.5 ps and cost 25 ps on paths from the top's registers into the slices. The target is therefore
-# 29 ps before the estimate's slice registers.
+# register branch, whose length is mostly buffers, nearly as extraction does. Aimed at the estimate's
+# slice registers, the top's registers land about 29 ps after the slices' registers in flat timing at SS,
+# which costs setup on paths from the top's registers into the slices. The target is therefore 29 ps
+# before the estimate's slice registers.
 set estimate_correction 29.0
 set target [expr {[mean_arrival $slice_pins] + $slice_insertion - $estimate_correction}]
 

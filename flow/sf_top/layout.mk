@@ -17,8 +17,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export SLICE_CLOCK_INSERTION_FILE = $(SLICE_VIEWS)/6_final_clock_insertion.txt
 export CONSTRAINTS_SDC = $(SDC_FILE)
 # Hold is repaired before routing to a margin above the post-route ECO's 10 ps, so that the many short
-# scan links get their delay cells while routing is still cheap. With 5 ps here, the slice's ECO inserted
-# 558 hold buffers, mostly on scan links, and its full route took 2 hours (run S-S5).
+# scan links get their delay cells while routing is still cheap. A margin of 5 ps leaves hundreds of hold
+# buffers, mostly on scan links, to the ECO and makes its full route far slower.
 export HOLD_SLACK_MARGIN = 12
 export CTS_REPAIR_PASSES = 150
 export TNS_END_PERCENT = 10
@@ -29,9 +29,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 # The clock trunk is routed alone on its own layers ahead of the detailed route (flow/trunk_route.tcl);
-# 0 leaves it to the detailed route. At the top the trunk route on M6 and M7 with M2 to M5 blocked did not
-# end clean (X-T11: 263 markers after 7 passes, 191 of them shorts on M6, where the slices' abstracts block
-# M6 over their whole area), so the top's trunk is routed with the signals until that is solved.
+# 0 leaves it to the detailed route. At the top the trunk route on M6 and M7 with M2 to M5 blocked does not
+# end clean, mostly for shorts on M6, where the slices' abstracts block M6 over their whole area. The top's
+# trunk is therefore routed with the signals.
 export TRUNK_ROUTE = 0
 
 # Final layout

@@ -10,7 +10,7 @@ Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-
 
 ## RTL freeze
 
-The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason from a report, a review case or a failing test, and the commit names it. Two changes have been made since. The first is a second reset register for the register file, loaded in the same cycle as the first, for the top's setup miss from the reset register into the register file's control registers (S-T8, -70.2 ps). The second (commit 7282b81) keeps the register port's read data steady through a `rst_n` reset: the register file remembers an answered request until `port_request` falls, so a request held across the reset is acknowledged again without a second access, and `cfg_rdata` can no longer load a word that the `clk` side is rewriting. The bench test `cfgreset` failed 70 of its 378 reads before that change.
+The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason from a report, a review case or a failing test, and the commit names it. Two changes have been made since. The first is a second reset register for the register file, loaded in the same cycle as the first, for the top's setup miss from the reset register into the register file's control registers (S-T8, -70.2 ps). The second (commit 7282b81) keeps the register port's read data steady through a `rst_n` reset: the register file remembers an answered request until `port_request` falls, so a request held across the reset is acknowledged again without a second access, and `cfg_rdata` can no longer load a word that the `clk` side is rewriting.
 
 ## Targets
 
@@ -85,14 +85,14 @@ It runs the reference model's checks, `signoff` on lock, design, bench, coverage
 | `make slice-cts`, `slice-grt`, `slice-trunk`, `slice-route`, `slice-final`, `slice-abstract` | the slice's clock tree, global route, clock trunk route, detailed route, final layout with GDS, and its timing and layout views |
 | `make top-cts`, `top-grt`, `top-trunk`, `top-route`, `top-final` | the same stages of the top, on the slice's views |
 | `make flow-all` | every level to GDS in order, and the top's bump feed points |
-| `make signoff` | `flow-all` with a whole `signoff run` of each level with `--record`, the project's own checks, the four-state reset run and the bad-input runs. The slice is signed off while the top is laid out, and the top is signed off beside the own checks, which run side by side at four threads each |
+| `make signoff` | `flow-all` with a whole `signoff run` of each level with `--record`, the project's own checks, the four-state reset run and the bad-input runs. The slice is signed off while the top is laid out. The top is then signed off on every core, and the own checks follow, side by side at four threads each |
 | `make own-checks` | the project's own checks on the final layouts (below) |
 | `make own-checks-bad` | each own check once on a deliberately bad input; passes only if every check fails there |
 | `make views` | the hand-off views in `build/views`, each read back once, with a manifest |
 | `make slice-check`, `make top-check` | floorplan and scan targets of the placed level (`check-floorplan` below runs the same script on both levels) |
 | `make signoff-function`, `make signoff-early` | sign-off's function checks, and its early constraint checks |
 
-`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route of at most 24 passes, after which each power via stack that holds a marker is taken away and the layout routed again from its wires in a session of its own (`flow/route_again.tcl`), threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes, in a session of its own, and keeps its result only where no marker touches those nets and slack is not lost) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out.
+`NUM_CORES` sets the thread count of the flow (default 4). A stage of the flow is redone when the content of its inputs changes, not their dates (hashes in `build/flow/stamps`). `TOP_SLICE_VIEWS=grt` builds the top on views written from the slice's global route, so that the top can start while the slice is in detailed routing; a release build keeps the default, the slice's final views. Between the global and the detailed route, the slice's clock trunk is routed alone on its own layers (`flow/trunk_route.tcl`: the trunk nets by the trunk layer check's own rule, which takes the nets of the clock port and of every clock buffer, inverter or clock gate that drives no register or macro clock pin, guides on the trunk layers with a stack at each pin, and the layers below blocked outside a window round each trunk pin), and the detailed route (`flow/detail_route_trunk.tcl`) and the ECO keep those wires. A trunk net that the stage cannot route clean is handed back with its global route to the detailed route. `TRUNK_ROUTE` in each level's `layout.mk` turns the stage on; it is off at the top, where the stage did not end clean (X-T11), so the top's trunk is routed with the signals. The ECO after routing (`flow/eco.tcl`: transition, capacitance, hold and setup repair on the routed layout's extraction, then a full global route, rounds of setup, hold, transition and capacitance repair on that route with incremental global routes, a full detailed route of at most 24 passes, after which each power via stack that holds a marker is taken away and the layout routed again from its wires in a session of its own (`flow/route_again.tcl`), threshold voltage swaps on the routed layout by `flow/vt_swap.tcl`, then a transition repair by `flow/slew_repair.tcl` of any data pin still within a twentieth of the limit, which routes only the nets it changes, in a session of its own, and keeps its result only where no marker touches those nets and slack is not lost) runs between detailed routing and the final stage by default, and `FLOW_ECO=` leaves it out. Its last step, `flow/port_repair.tcl`, times the port paths of the routed layout at each corner and mode in sessions of their own, with that corner's libraries alone and the sign-off constraints, so that each port budget counts from the register clock pin that sign-off picks on that layout (`flow/port_check.tcl`). Where a port path misses, the session of its corner swaps threshold voltages on the path, which keeps the wires, until it reads 3 ps, and the check runs again; `5_route.odb` is replaced only once every port path meets.
 
 ## Own checks
 
