@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top of run R-13: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route_r13.png)
 
-The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start.
+The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start. Commit d886b4d mends the causes of the top's two misses in the flow (`runs/seventeenth_pass.rst`), and R-14, a whole `make signoff NUM_CORES=14` on a clean clone of it, was still running when this README was written; the figures below are R-13's.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -41,8 +41,8 @@ The testbench figures come from the bench runs inside S-S23 and S-T23. Sign-off'
 
 The slice passes every sign-off check in R-13 (S-S23). The top passes every sign-off check but slack (S-T23), which misses hold by 1.1 ps at one endpoint. These stand in `signoff/pending` with their figures and causes:
 
-- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The port budgets count from the register clock pin nearest the mean clock arrival over the corners in the session. The flow loads three corners and takes one pin for all; sign-off takes each corner's own, and at FF its pin is about 4.4 ps earlier (X-T13). A probe ECO that counted the request ports' budgets from each corner's own pin, picked before its route, still left -1.6 ps, since sign-off's pin moved on the new layout (X-T14); no mend has been found.
-- The top's clock transition: the inputs of the four trunk buffers `clk_trunk_odd_north`, `clk_trunk_odd_south`, `clk_trunk_even_north` and `clk_trunk_even_south` read 60.4 to 64.1 ps at SS. No fix was tried.
+- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The flow timed the port budgets of all corners from the reference pin that its clock tree stage chose, while sign-off picks the register clock pin nearest the mean arrival at each corner alone on the final layout (X-T13, X-T14). The ECO's last step now times the port paths as sign-off does and swaps threshold voltages on a miss; on a copy of R-13's top that gave sign-off's slack check a pass with hold +3.3 ps (X-T15). No whole run has shown it yet.
+- The top's clock transition: the inputs of the four trunk buffers `clk_trunk_odd_north`, `clk_trunk_odd_south`, `clk_trunk_even_north` and `clk_trunk_even_south` read 60.4 to 64.1 ps at SS. They are the loads of the two roots, whose wires ran outside the slices, where the route may use any layer. The tree now keeps every run there to at most 62 um (X-T16); no routed layout has shown it yet.
 - Clock trunk layers, at both levels: the slice has 9.41 um below M5 on 3 nets and the top 167.93 um below M6 on 12. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
 
 Flat timing, flat skew, utilization, scan shift, the four-state reset run and the floorplan check at both levels pass in R-13 (O-18), and each own check failed on its bad input in the same command (9 of 9).
