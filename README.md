@@ -4,7 +4,7 @@ Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster
 
 ![Routed top of run R-13: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route_r13.png)
 
-The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start. Commit d886b4d mends the causes of the top's two misses in the flow (`runs/seventeenth_pass.rst`), and R-14, a whole `make signoff NUM_CORES=14` on a clean clone of it, was still running when this README was written; the figures below are R-13's.
+The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start. Commit d886b4d mends the causes of the top's two misses in the flow (`runs/seventeenth_pass.rst`), but no whole run has shown them yet: R-14, on a clean clone of d886b4d, was stopped by the end of a working session before its slice's ECO and has no end, and R-15, a whole `make signoff NUM_CORES=14` on a clean clone of dc1b52d (d886b4d's flow, with only records changed), was still running when this README was written (`runs/eighteenth_pass.rst`). The last finished layout is therefore R-13's, of commit 4360062, and the figures below are R-13's.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
