@@ -22,17 +22,17 @@ sf_top,bench_latency_cycles,5
 sf_top,bench_requests_per_clock,4
 sf_top,bench_workload_end_ns,5013.9
 sf_top,bench_workload_start_ns,569.9
-sf_top,cell_area_um2,3058.08
+sf_top,cell_area_um2,3096.38
 sf_top,core_area_um2,164559
 sf_top,die_area_um2,166719
 sf_top,excepted_endpoints,182
 sf_top,exceptions,8
-sf_top,hold_slack_ns,-0.001065
+sf_top,hold_slack_ns,0.006844
 sf_top,max_delays_ns,1
 sf_top,multicycles,17
 sf_top,period_ns,1.111
-sf_top,power_mw,214.886
-sf_top,setup_slack_ns,0.013641
+sf_top,power_mw,215.06
+sf_top,setup_slack_ns,0.035714
 sf_top,synth_cells,14175
 sf_top,timed_endpoints,11787
-sf_top,wire_length_um,330120
+sf_top,wire_length_um,331814

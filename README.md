@@ -2,9 +2,9 @@
 
 Gerfalcon-SF is the partial-tag snoop filter of an automotive eight-core cluster. It keeps a 16-bit entry (14-bit hashed partial tag, valid and odd parity) for every line of every core's 256 KB, 8-way private cache, and answers each core's request with the other cores that may hold the line and the snoop to send them. It is built in ASAP7 at 900 MHz under a 15-year ageing grade as eight hardened slices (`sf_slice`, four `fakeram7_64x256` each) under a top (`sf_top`), with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of run R-13: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route_r13.png)
+![Routed top of run R-15: eight slices stacked in slice order, the column of queues and registers on the west side](runs/sf_top_route_r15.png)
 
-The last whole run is R-13: `make signoff NUM_CORES=14` on a clean clone with an empty build folder. It ran in three parts in one folder, each taken up by the same command: on commit c66483f up to the slice's ECO, then on 4360062, to which the clone was brought, from the slice's ECO, and, after the end of a working session had stopped it, on 4360062 again from the top's ECO. Make kept every finished stage whose inputs had not changed, so every stage of R-13 was made from inputs that 4360062 holds, and the commits after it change only records, pictures and documents; it is not an uninterrupted run from a clean checkout. It gave SIGNOFF PASS for `sf_slice` (S-S23, 28 checks passed) and SIGNOFF FAIL for `sf_top` (S-T23, 28 checks passed, slack failed on one hold endpoint by 1.1 ps), each with `--record`. The block does **not meet all its targets**, so it is not signed off: the top's hold at one request port, the top's clock transition and the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes. `runs/sixteenth_pass.rst` records R-13's end; `runs/fifteenth_pass.rst` its start. Commit d886b4d mends the causes of the top's two misses in the flow (`runs/seventeenth_pass.rst`), but no whole run has shown them yet: R-14, on a clean clone of d886b4d, was stopped by the end of a working session before its slice's ECO and has no end, and R-15, a whole `make signoff NUM_CORES=14` on a clean clone of dc1b52d (d886b4d's flow, with only records changed), was still running when this README was written (`runs/eighteenth_pass.rst`). The last finished layout is therefore R-13's, of commit 4360062, and the figures below are R-13's.
+The last whole run is R-15: `make signoff NUM_CORES=14` on a clean clone of commit dc1b52d with an empty build folder, run once from start to end (`runs/eighteenth_pass.rst`). Commit dc1b52d differs from d886b4d only in records, and the commits after it change only records, pictures and documents. It gave SIGNOFF PASS for `sf_slice` (S-S24, 28 checks passed) and SIGNOFF PASS for `sf_top` (S-T24, 29 checks passed), each with `--record`. The block still does **not meet all its targets**, so it is not signed off: the clock trunk layers at both levels stand in `signoff/pending` with their figures and causes.
 
 Release 1.0 is the earlier release run R-1 on commit 284a0dc, which missed sign-off by one data transition at each level (S-S10, S-T11, SIGNOFF OPEN); `runs/sixth_pass.rst` records it, and the integration notes carry its figures.
 
@@ -14,38 +14,36 @@ The RTL is frozen at commit cdcdfee. A later change to `rtl/` needs a reason fro
 
 ## Targets
 
-Figures of run R-13 (flow files of commit 4360062, `make signoff NUM_CORES=14`, taken up twice in its own folder as said above): the slice's final layout F-S14 and its sign-off run S-S23, the top's final layout F-T15 and its sign-off run S-T23, and the own checks O-18, all made by that make command.
+Figures of run R-15 (commit dc1b52d, `make signoff NUM_CORES=14` on a clean clone): the slice's final layout F-S15 and its sign-off run S-S24, the top's final layout F-T16 and its sign-off run S-T24, and the own checks O-19, all made by that make command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, derates on | slack >= 0 in every mode | slice +2.4 ps, top +13.6 ps; flat +2.4 ps | S-S23, S-T23, O-18 |
-| Hold | slack >= 0 in every mode and corner | slice +6.2 ps; top -1.1 ps at FF from port `req_valid[2]` (`signoff/pending`); flat +6.2 ps at FF (func), +1.3 ps at FF (shift) | S-S23, S-T23, O-18 |
-| Data transition | 120 ps | met at both levels | S-S23, S-T23 |
-| Clock transition | 60 ps at every clock pin | slice 52.4 ps at most (SS); top 64.1 ps at SS at four trunk buffers (`signoff/pending`) | O-18 (`make check-clock-slew`) |
-| Clock skew, flat | at most 100 ps | 83.0 ps (SS), 50.3 ps (FF), 60.4 ps (TT) | O-18 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 549.1 ps (SS), 347.4 ps (FF), 421.2 ps (TT); slice part 287.5 ps at SS against its 280 ps budget | O-18 (`make check-clock-tree`) |
-| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 9.41 um below M5 on 3 nets, top 167.93 um below M6 on 12 nets (`signoff/pending`) | O-18 (`make check-clock-layers`) |
-| Routing and drc | no marker | none at either level | S-S23, S-T23 |
-| Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.27 mV at 214.9 mW) | S-S23, S-T23 |
-| SLVT share | at most 32% of cells at each level | slice 5.01%, top 1.50% | O-18 (`make check-utilization`) |
-| Slice starting utilization | 54% | 53.86% at floorplan | O-18 (`make check-utilization`) |
-| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S23, S-T23 |
+| Setup at SS, derates on | slack >= 0 in every mode | slice +2.4 ps, top +35.7 ps; flat +2.4 ps | S-S24, S-T24, O-19 |
+| Hold | slack >= 0 in every mode and corner | slice +6.2 ps, top +6.8 ps; flat +6.2 ps at FF (func), +6.2 ps at FF (shift) | S-S24, S-T24, O-19 |
+| Data transition | 120 ps | met at both levels | S-S24, S-T24 |
+| Clock transition | 60 ps at every clock pin | slice 52.4 ps, top 48.4 ps at most (SS) | O-19 (`make check-clock-slew`) |
+| Clock skew, flat | at most 100 ps | 92.2 ps (SS), 48.4 ps (FF), 63.0 ps (TT) | O-19 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 572.6 ps (SS), 355.4 ps (FF), 433.3 ps (TT); slice part 287.5 ps and top part 272.5 to 278.1 ps at SS, against budgets of 280 ps each | O-19 (`make check-clock-tree`) |
+| Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 9.41 um below M5 on 3 nets, top 135.75 um below M6 on 12 nets (`signoff/pending`) | O-19 (`make check-clock-layers`) |
+| Routing and drc | no marker | none at either level | S-S24, S-T24 |
+| Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.27 mV at 215.1 mW) | S-S24, S-T24 |
+| SLVT share | at most 32% of cells at each level | slice 5.01%, top 1.08% | O-19 (`make check-utilization`) |
+| Slice starting utilization | 54% | 53.86% at floorplan | O-19 (`make check-utilization`) |
+| Die area | slice at most 16,900 um2, top at most 170,000 um2 | slice 16,528 um2, top 166,719 um2 | S-S24, S-T24 |
 | Latency without contention | at most 8 cycles | 5 cycles | testbench run `latency` |
 | Throughput | 4 requests per clock | 4.00 | testbench run `workload` |
-| Slice size | about 22,000 cells | 16,990 after synthesis, 24,055 routed, at `PUB_DEPTH` 4 | S-S23, F-S14 |
-| Top size | about 15,000 cells | 14,175 after synthesis (each slice one cell), 23,333 routed | S-T23, F-T15 |
+| Slice size | about 22,000 cells | 16,990 after synthesis, 24,055 routed, at `PUB_DEPTH` 4 | S-S24, F-S15 |
+| Top size | about 15,000 cells | 14,175 after synthesis (each slice one cell), 23,791 routed | S-T24, F-T16 |
 
-The testbench figures come from the bench runs inside S-S23 and S-T23. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
+The testbench figures come from the bench runs inside S-S24 and S-T24. Sign-off's coverage reads 100% of lines and branches at both levels, and its mutant check passes in the slice with the four survivors that `tb/mutants.rst` explains.
 
 ## Signed off and open
 
-The slice passes every sign-off check in R-13 (S-S23). The top passes every sign-off check but slack (S-T23), which misses hold by 1.1 ps at one endpoint. These stand in `signoff/pending` with their figures and causes:
+Both levels pass every sign-off check in R-15 (S-S24, S-T24). The top's port paths meet setup and hold at every corner and mode, and every clock pin of both levels is at or below 60 ps at SS, FF and TT. The one target that R-15 misses stands in `signoff/pending` with its figures and cause:
 
-- The top's hold from the request port `req_valid[2]` to `g_core[2].u_queue.valid[3]`, -1.1 ps at FF, where the flow's ECO read +3.4 ps. The flow timed the port budgets of all corners from the reference pin that its clock tree stage chose, while sign-off picks the register clock pin nearest the mean arrival at each corner alone on the final layout (X-T13, X-T14). The ECO's last step now times the port paths as sign-off does and swaps threshold voltages on a miss; on a copy of R-13's top that gave sign-off's slack check a pass with hold +3.3 ps (X-T15). No whole run has shown it yet.
-- The top's clock transition: the inputs of the four trunk buffers `clk_trunk_odd_north`, `clk_trunk_odd_south`, `clk_trunk_even_north` and `clk_trunk_even_south` read 60.4 to 64.1 ps at SS. They are the loads of the two roots, whose wires ran outside the slices, where the route may use any layer. The tree now keeps every run there to at most 62 um (X-T16); no routed layout has shown it yet.
-- Clock trunk layers, at both levels: the slice has 9.41 um below M5 on 3 nets and the top 167.93 um below M6 on 12. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
+- Clock trunk layers, at both levels: the slice has 9.41 um below M5 on 3 nets and the top 135.75 um below M6 on 12. The slice's trunk route stage leaves those three nets, leaf buffers placed among the clock gates that they drive, where the windows of neighbouring pins join; that needs a change at placement, which was not tried. At the top the stage did not end clean once M8 was kept out of it (263 markers, most of them on M6, which the slices' abstracts block), so the top's flow leaves its trunk to the detailed route (X-T11).
 
-Flat timing, flat skew, utilization, scan shift, the four-state reset run and the floorplan check at both levels pass in R-13 (O-18), and each own check failed on its bad input in the same command (9 of 9).
+Flat timing, flat skew and insertion, clock transition, utilization, scan shift, the four-state reset run and the floorplan check at both levels pass in R-15 (O-19), and each own check failed on its bad input in the same command (9 of 9).
 
 ## What is where
 
