@@ -23,7 +23,7 @@ Figures of run R-15 (commit dc1b52d, `make signoff NUM_CORES=14` on a clean clon
 | Data transition | 120 ps | met at both levels | S-S24, S-T24 |
 | Clock transition | 60 ps at every clock pin | slice 52.4 ps, top 48.4 ps at most (SS) | O-19 (`make check-clock-slew`) |
 | Clock skew, flat | at most 100 ps | 92.2 ps (SS), 48.4 ps (FF), 63.0 ps (TT) | O-19 (`make check-clock-tree`) |
-| Insertion from the `clk` port, flat | at most 595 ps | 572.6 ps (SS), 355.4 ps (FF), 433.3 ps (TT); slice part 287.5 ps and top part 272.5 to 278.1 ps at SS, against budgets of 280 ps each | O-19 (`make check-clock-tree`) |
+| Insertion from the `clk` port, flat | at most 595 ps | 572.6 ps (SS), 355.4 ps (FF), 433.3 ps (TT); slice part 287.5 ps at SS, over its 280 ps budget, and top part 272.5 to 278.1 ps, within its 280 ps | O-19 (`make check-clock-tree`) |
 | Clock trunk layers | M5-M6 in the slice, M6-M7 at the top | slice 9.41 um below M5 on 3 nets, top 135.75 um below M6 on 12 nets (`signoff/pending`) | O-19 (`make check-clock-layers`) |
 | Routing and drc | no marker | none at either level | S-S24, S-T24 |
 | Static IR drop | 0.4% slice, 1.6% top | slice 0.24% (1.67 mV at 25.5 mW); top 1.32% (9.27 mV at 215.1 mW) | S-S24, S-T24 |
